@@ -592,6 +592,11 @@ module vcat_tb;
   bit         count_after_hold = 1'b0;
   bit         ready_random = 1'b0;
   int         ready_percent = 100;
+  // dout_ready outside the random phases. The test sequence sets this level and the clocked
+  // process below is the only driver of dout_ready. When the sequence itself assigned dout_ready,
+  // the simulator kept the flattened netlist's logic on the old value for one cycle, so the
+  // netlist missed a word that the bench counted as taken.
+  bit         ready_level = 1'b1;
   int         mst_reported = 0;
   int         toggle_window = 12000;       // the specification gives no time for the toggle within its period
 
@@ -712,6 +717,8 @@ module vcat_tb;
     drive_deframer(now);
     if (ready_random)
       dout_ready <= (test_random() % 100) < ready_percent;
+    else
+      dout_ready <= ready_level;
     cycle <= now;
   end
 
@@ -1153,7 +1160,7 @@ module vcat_tb;
     ready_random = 1'b1;
     wait_cycles(3000);
     ready_random = 1'b0;
-    dout_ready <= 1'b1;
+    ready_level = 1'b1;
     wait_done(34);
     check_frame_registers();
 
@@ -1163,11 +1170,11 @@ module vcat_tb;
     for (int m = 0; m < MEMBERS; m++)
       mst_expect[m] = ANY;
     u_model.allow_restart(1'b1);
-    dout_ready <= 1'b0;
+    ready_level = 1'b0;
     wait_cycles(3500);
     words_after_hold = 0;
     count_after_hold = 1'b1;
-    dout_ready <= 1'b1;
+    ready_level = 1'b1;
     while (u_model.frame == truncated)
       @(posedge core_clk);
     u_model.allow_restart(1'b0);
