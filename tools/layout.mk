@@ -49,7 +49,7 @@ LAYOUT_CTS_FILES = $(addprefix flow/,cts_prepare.tcl cts_finish.tcl sram_lead.tc
 LAYOUT_ROUTE_FILES = $(addprefix flow/,route_prepare.tcl route_finish.tcl route_trim.tcl sram_lead.tcl detail_place.tcl)
 LAYOUT_FINAL_FILES = $(addprefix flow/,final_layers.tcl)
 
-$(LAYOUT_STAMPS)/inputs.md5: FORCE
+$(LAYOUT_STAMPS)/inputs.md5: $(LAYOUT_NETLIST) FORCE
 	$(call layout_checksum,true,$(LAYOUT_NETLIST) $(LAYOUT_SDC))
 
 $(LAYOUT_STAMPS)/floorplan.md5: FORCE
