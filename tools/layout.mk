@@ -113,6 +113,27 @@ $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_STAMPS)/fi
 	$(LAYOUT_FLOW) do-finish
 	$(LAYOUT_FLOW) do-gds
 
+# HAND-OFF VIEWS
+# GDS, LEF, netlist, SPEF, the routed SDC of each mode, and a timing model
+# at SS and at FF, each written in a session of its own.
+HANDOFF_DIR = $(CURDIR)/build/handoff
+HANDOFF_RUN = $(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HANDOFF_DIR=$(HANDOFF_DIR)
+
+.PHONY: handoff
+handoff: $(LAYOUT_RESULTS)/6_final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $(LAYOUT_RESULTS)/6_final.sdc > $(LAYOUT_RESULTS)/handoff.sdc
+	cp constraints/vcat_sink_shift.sdc $(LAYOUT_RESULTS)/handoff_shift.sdc
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_slow HANDOFF_VIEW=slow CORNERS=slow
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_fast HANDOFF_VIEW=fast CORNERS=fast
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_shift HANDOFF_VIEW=shift CORNERS=slow
+	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_DIR)/vcat_sink.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF_DIR)/vcat_sink.v
+	cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF_DIR)/vcat_sink.spef
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(HANDOFF_DIR)/vcat_sink_func.sdc
+	ls -l $(HANDOFF_DIR)
+
 # CHECKS
 # ci-place fails where the flow's own checks or the constraint reader found
 # a fault. A constraint that matches nothing is only a warning while the SDC
