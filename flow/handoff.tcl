@@ -1,0 +1,27 @@
+# HAND-OFF VIEWS
+# Each session loads one corner, because with several corners loaded the fast
+# timing model takes the slow corner's clock-to-output and hides hold misses
+# at the top. The timing models come from the routed SDC without its driving
+# cells, which would otherwise be counted into every input arc.
+source $::env(SCRIPTS_DIR)/load.tcl
+set ::clock_tree_built 1
+set view $::env(HANDOFF_VIEW)
+set out $::env(HANDOFF_DIR)
+
+if {$view == "shift"} {
+  load_design 6_final.odb handoff_shift.sdc
+  write_sdc -no_timestamp $out/vcat_sink_shift.sdc
+  exit
+}
+
+load_design 6_final.odb handoff.sdc
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+
+# The model adds the source latency to every arc, so it is set to zero.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model $out/vcat_sink_$view.lib
+
+if {$view == "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/vcat_sink.lef
+}
