@@ -115,7 +115,7 @@ $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_STAMPS)/fi
 
 # HAND-OFF VIEWS
 # GDS, LEF, netlist, SPEF, the routed SDC of each mode, and a timing model
-# at SS and at FF, each written in a session of its own.
+# at SS, TT and FF, each written in a session of its own.
 HANDOFF_DIR = $(CURDIR)/build/handoff
 HANDOFF_RUN = $(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HANDOFF_DIR=$(HANDOFF_DIR)
 
@@ -126,6 +126,7 @@ handoff: $(LAYOUT_RESULTS)/6_final.gds
 	grep -v '^set_driving_cell' $(LAYOUT_RESULTS)/6_final.sdc > $(LAYOUT_RESULTS)/handoff.sdc
 	cp constraints/vcat_sink_shift.sdc $(LAYOUT_RESULTS)/handoff_shift.sdc
 	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_slow HANDOFF_VIEW=slow CORNERS=slow
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_typical HANDOFF_VIEW=typical CORNERS=typical
 	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_fast HANDOFF_VIEW=fast CORNERS=fast
 	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_shift HANDOFF_VIEW=shift CORNERS=slow
 	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_DIR)/vcat_sink.gds
