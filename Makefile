@@ -10,7 +10,7 @@ CONFIG := signoff/vcat_sink.toml
 
 .PHONY: all ci bench mutants coverage signoff checks model clean handoff
 
-all: final
+all: handoff
 
 -include tools/synth.mk
 -include tools/layout.mk

@@ -109,27 +109,45 @@ typical only, so the SRAM power and timing figures are estimates.
 Hand-off views
 --------------
 
-The Makefile builds these views for both revisions:
+``make handoff`` writes these views into build/handoff/ from the routed
+layout:
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - contents
    * - GDS
+     - vcat_sink.gds
      - merged layout with the SRAM and standard-cell layouts
    * - netlist
+     - vcat_sink.v
      - routed Verilog netlist with scan stitched
    * - SPEF
-     - extracted parasitics
+     - vcat_sink.spef
+     - parasitics from the flow's extraction
    * - Liberty
+     - vcat_sink_slow.lib, vcat_sink_typical.lib, vcat_sink_fast.lib
      - timing model of the block at SS, TT and FF
    * - LEF
+     - vcat_sink.lef
      - abstract with pins and blockages
    * - SDC
-     - constraints for the func and shift modes
+     - vcat_sink_func.sdc, vcat_sink_shift.sdc
+     - routed constraints of the func and shift modes, with the port
+       budgets expanded
    * - pin order
      - ``flow/pin_order.txt``
+     - south-edge order of the data buses
+
+Each timing model is written with one corner loaded, because with several
+corners loaded the fast model takes the slow clock-to-output and hides
+hold misses at the top. The models are written without the SDC's driving
+cells, so the chip's own drivers are not counted twice. They leave out the
+block's internal exceptions between core_clk and pclk, which have no arc at
+the boundary. The SRAM view is typical only, so SRAM arcs are the same in
+all three models.
 
 Revision B is an ECO on the routed base database that keeps the macros, pins,
 power grid and clock tree. Its LEF and pin order are therefore the same as

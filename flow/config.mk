@@ -59,3 +59,7 @@ export SLEW_MARGIN = 10
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = flow/final_layers.tcl
+
+# HAND-OFF
+# The typical timing model takes its own list, like the two flow corners.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
