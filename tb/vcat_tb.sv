@@ -1044,10 +1044,10 @@ module vcat_tb;
         mst_expect[m] = {1'b0, !member_enabled[m] || expect_held[m] == 2'd1 || expect_failed[m] == 2'd1};
   endtask
 
-  task automatic start_group();
+  task automatic start_group(input int start = 15);
     for (int m = 0; m < MEMBERS; m++)
       mst_expect[m] = member_enabled[m] ? ANY : 2'd1;
-    start_traffic();
+    start_traffic(start);
   endtask
 
   // RESET PULSES
@@ -1259,66 +1259,80 @@ module vcat_tb;
 
   task automatic test_narrow();
     int lag_words [8] = '{0, 120, 30, 90, 60, 100, 15, 45};
+    int group [8] = '{0, 1, 2, 9, 4, 5, 6, 7};   // slots of the live group
     int live;
     int late;
     int early;
     int leaving;
+    int base;
     deadline_ns = 600000.0;
     live = 8;
-    late = MEMBERS - 2;
+    late = 3;
     early = MEMBERS - 1;
+
+    // The group starts at MFAS 143, so that its packet periods have MFAS bit 7 set, which no other run reaches.
+    base = 128;
     power_up(100.0);
     for (int m = 0; m < MEMBERS; m++) begin
       line_rate(m);
-      lag[m] = m < live ? 2 * lag_words[m] : 150 + 30 * (m - live);
+      lag[m] = 150;
+      first_frame[m] = base + 15;
     end
     lag[late] = 2 * 480;
     lag[early] = -2 * 117;
 
     // eight members in bursts of four, on clocks up to 0.1% apart so that bursts slide across frame boundaries
-    for (int m = 0; m < live; m++) begin
+    for (int i = 0; i < live; i++) begin
+      int m;
+      m = group[i];
+      lag[m] = 2 * lag_words[i];
       burst[m] = 4;
-      rate_den[m] = 6403 + 3 * (m - 3);
-      send_packets(m, 1, shuffled(m, live) == live - 1 ? EOS : NORM, shuffled(m, live));
-      if (shuffled(m, live) == 3)
+      rate_den[m] = 6403 + 3 * (i - 3);
+      send_packets(m, base / 16 + 1, shuffled(i, live) == live - 1 ? EOS : NORM, shuffled(i, live));
+      if (shuffled(i, live) == 3)
         leaving = m;
     end
 
     // one member leaves by IDLE and the sequence closes up
-    send_packets(leaving, 2, IDLE, 0);
-    for (int m = 0; m < live; m++)
-      if (m != leaving)
-        send_packets(m, 2, NORM, shuffled(m, live) - (shuffled(m, live) > 3));
+    send_packets(leaving, base / 16 + 2, IDLE, 0);
+    for (int i = 0; i < live; i++)
+      if (group[i] != leaving)
+        send_packets(group[i], base / 16 + 2, NORM, shuffled(i, live) - (shuffled(i, live) > 3));
 
     // a member 480 words behind the earliest, and one 3 us ahead of the live group that asks to join later
-    send_packets(late, 1, NORM, live);
-    send_packets(late, 2, NORM, live - 1);
-    first_frame[early] = 18;
+    send_packets(late, base / 16 + 1, NORM, live);
+    send_packets(late, base / 16 + 2, NORM, live - 1);
+    first_frame[early] = base + 18;
     rate_den[early] = rate_den[0];
     record_mode[early] = LATE;
-    send_packets(early, 2, EOS, live);
+    send_packets(early, base / 16 + 2, EOS, live);
+
+    // The late member's records come at the end of its frames, so that its new SQ is accepted only after the group
+    // has started the frame that the renumbering names.
+    record_mode[late] = LATE;
+
     u_model.hold_out(late, 0, FRAMES - 1);
     u_model.hold_out(early, 0, FRAMES - 1);
     expect_held[late] = 2'd1;
     expect_held[early] = ANY;
     expect_confirmed[early] = ANY;
     reg_write(REG_MEMBER_EN, ALL & ~(32'd1 << early));
-    start_group();
-    settle_status(20);
+    start_group(base + 15);
+    settle_status(base + 20);
 
     // The newcomer is enabled only once the group reads, since with no active member it would count as the earliest.
-    while (u_model.frame < 32)
+    while (u_model.frame < base + 32)
       @(posedge core_clk);
     reg_write(REG_MEMBER_EN, ALL);
     expect_mst(early, ANY);
-    wait_done(33);
+    wait_done(base + 33);
     check_frame_registers();
-    wait_done(49);
+    wait_done(base + 49);
     expect_held[early] = 2'd1;
     expect_confirmed[early] = 2'd1;
     expect_mst(early, 2'd1);
     check_frame_registers();
-    wait_done(52);
+    wait_done(base + 52);
     check_member_status();
     check_interrupts(7'b0000001, 7'h7F);
   endtask
@@ -1420,13 +1434,13 @@ module vcat_tb;
   endtask
 
   task automatic test_latency();
-    int lag_words [12] = '{0, 120, 30, 90, 60, 10, 150, 100, 40, 423, 70, 20};
+    int lag_words [12] = '{0, 120, 30, 90, 150, 10, 60, 100, 40, 423, 70, 20};
     int idle [$];
     int first;
     int late;
     int joined;
     deadline_ns = 520000.0;
-    first = 6;
+    first = 4;
     late = 9;
     power_up(100.0);
     for (int m = 0; m < MEMBERS; m++) begin
