@@ -299,6 +299,7 @@ module vcat_tb;
   longint record_time  [MEMBERS];
   int     record_frame [MEMBERS];
   longint record_sent  [MEMBERS];
+  int     records_sent [MEMBERS];
   longint record_deadline [MEMBERS];
   int     last_mfas    [MEMBERS];
   int     mfas_error   [MEMBERS][FRAMES];
@@ -333,6 +334,7 @@ module vcat_tb;
       record_time[m] = 0;
       record_frame[m] = 0;
       record_sent[m] = -1000;
+      records_sent[m] = 0;
       record_deadline[m] = 0;
       last_mfas[m] = -1;
       alternate[m] = 1'b0;
@@ -461,6 +463,7 @@ module vcat_tb;
     sb_defect <= defect[m][f % FRAMES] || cut[m];
     record_due[m] = 1'b0;
     record_sent[m] = now;
+    records_sent[m]++;
     if (member_enabled[m] && !cut[m] && last_mfas[m] >= 0 && mfas != (last_mfas[m] + 1) % FRAMES) begin
       mfi_errors_expected++;
       mfi_event_count++;
@@ -886,6 +889,22 @@ module vcat_tb;
       @(posedge core_clk);
   endtask
 
+  // Waits until every enabled member has sent the given number of records.
+  task automatic wait_records(input int count);
+    bit behind;
+    do begin
+      @(posedge core_clk);
+      behind = 1'b0;
+      for (int m = 0; m < MEMBERS; m++)
+        if (member_enabled[m] && records_sent[m] < count)
+          behind = 1'b1;
+    end while (behind);
+  endtask
+
+  function automatic bit record_out(input int m, input int f);
+    return record_frame[m] > f || (record_frame[m] == f && !record_due[m]);
+  endfunction
+
   task automatic wait_sent(input int f);
     bit behind;
     do begin
@@ -1134,6 +1153,8 @@ module vcat_tb;
   task automatic test_late_sideband();
     int lag_words [12] = '{194, 0, 97, 150, 45, 180, 5, 120, 66, 30, 140, 88};
     int truncated;
+    int stopped;
+    int f;
     deadline_ns = 460000.0;
     power_up(100.0);
     for (int m = 0; m < MEMBERS; m++) begin
@@ -1175,16 +1196,32 @@ module vcat_tb;
     words_after_hold = 0;
     count_after_hold = 1'b1;
     ready_level = 1'b1;
+
+    // Member 10, inside the range, stops at the end of its frame while the read side waits
+    // for the common frame. It sends no further frame or record and fails 256 cycles into that wait.
+    stopped = 10;
+    f = next_send[stopped] / BEATS + 1;
+    u_model.mark_undefined(stopped, f, FRAMES - 1);
+    u_model.leave_map(stopped, f, f + 2);
+    while (next_send[stopped] < f * BEATS)
+      @(posedge core_clk);
+    first_frame[stopped] = 2 * FRAMES;
+    wait_cycles(400);
+    expect_mst(stopped, 2'd1);
+    expect_failed[stopped] = 2'd1;
+    expect_confirmed[stopped] = ANY;
+
     while (u_model.frame == truncated)
       @(posedge core_clk);
     u_model.allow_restart(1'b0);
     $display("%0t stream restarted with frame %0d after frame %0d", $realtime, u_model.frame, truncated);
     wait_done(u_model.frame + 1);
     for (int m = 0; m < MEMBERS; m++)
-      mst_expect[m] = 2'd0;
+      if (m != stopped)
+        mst_expect[m] = 2'd0;
     check_frame_registers();
     check_member_status();
-    check_interrupts(7'b0000110, 7'h7F);
+    check_interrupts(7'b0100110, 7'h7F);
   endtask
 
   task automatic test_lcas();
@@ -1438,10 +1475,12 @@ module vcat_tb;
     int idle [$];
     int first;
     int late;
+    int far;
     int joined;
     deadline_ns = 520000.0;
     first = 4;
     late = 9;
+    far = MEMBERS - 1;
     power_up(100.0);
     for (int m = 0; m < MEMBERS; m++) begin
       line_rate(m);
@@ -1452,6 +1491,10 @@ module vcat_tb;
     burst[first] = 2;
     stray_beats = 1'b1;
 
+    // An idle member 2,200 words ahead, over four frames, is held out as well and must not upset the others.
+    lag[far] = -2 * 2200;
+    expect_held[far] = 2'd1;
+
     // one member alone, then a second one 7 us behind it that is held out until it catches up
     send_packets(first, 1, NORM, 0);
     send_packets(late, 1, EOS, 1);
@@ -1460,6 +1503,12 @@ module vcat_tb;
     latency_members = 1 << first;
     reg_write(REG_IRQ_ENABLE, 32'd1 << IRQ_MFI);
     start_group();
+
+    // With no active member the late member is held out once a window round of 264 cycles has run on
+    // the full set, well within 1,000 cycles of the last confirming record.
+    wait_records(2);
+    wait_cycles(1000);
+    expect_mst(late, 2'd1);
     settle_status(20);
     wait_done(32);
     check_frame_registers();
@@ -1483,6 +1532,7 @@ module vcat_tb;
         rate_next_den[late] = 6403;
       end
     join_none
+    expect_held[far] = ANY;
     mfi_sweep(idle);
     while (u_model.frame < 0 || !(u_model.active_mask(u_model.frame) & (1 << late)))
       @(posedge core_clk);
@@ -1874,6 +1924,68 @@ module vcat_tb;
     expect_confirmed[m] = 2'd1;
   endtask
 
+  // MEMBERS ENABLED LATE
+  // Members 3 and 9 send from the start but are enabled only in frame 18, while the read side steps
+  // with no active member.
+  int late_enabled [2] = '{3, 9};
+
+  task automatic late_members_start(input int latest);
+    foreach (late_enabled[i]) begin
+      first_frame[late_enabled[i]] = 15;
+      lag[late_enabled[i]] = lag[latest] - 2 * 20 * (i + 1);
+      record_mode[late_enabled[i]] = AT_BEAT;
+    end
+  endtask
+
+  // The record of the frame before sets the MFI and that of frame f confirms it.
+  task automatic confirmed_in(input int m, input int f);
+    while (!record_out(m, f))
+      @(posedge core_clk);
+    expect_mst(m, ANY);
+    wait_cycles(30);
+    expect_mst(m, 2'd0);
+  endtask
+
+  task automatic late_members_check();
+    logic [31:0] used;
+    logic [31:0] added;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    used = member_enabled;
+    added = '0;
+
+    // enable them far from their records, which come halfway through each frame
+    foreach (late_enabled[i]) begin
+      added |= 32'd1 << late_enabled[i];
+      while (next_send[late_enabled[i]] < 18 * BEATS + 100)
+        @(posedge core_clk);
+    end
+    reg_read(REG_STATUS, status_before);
+    reg_write(REG_MEMBER_EN, used | added);
+
+    fork
+      confirmed_in(late_enabled[0], 19);
+      confirmed_in(late_enabled[1], 19);
+    join
+
+    // the read side steps once in between
+    reg_read(REG_STATUS, status_after);
+    if (status_before[7:0] !== 8'h01 || status_after[7:0] !== 8'h01 || status_after[15:8] !== status_before[15:8] + 8'd1)
+      fail($sformatf("STATUS reads %h and a frame later %h with no active member", status_before, status_after));
+    reg_check(REG_MFI_ERRORS, 32'd0, '1, "MFI_ERRORS after members were enabled");
+    expect_interrupts(7'd0, 7'b0100101, "after members were enabled");
+
+    // back to the members of the test
+    foreach (late_enabled[i])
+      expect_mst(late_enabled[i], ANY);
+    reg_write(REG_MEMBER_EN, used);
+    wait_cycles(10);
+    foreach (late_enabled[i]) begin
+      first_frame[late_enabled[i]] = 2 * FRAMES;
+      expect_mst(late_enabled[i], 2'd1);
+    end
+  endtask
+
   // TESTS OF THE MODEL-CHECKING CASES
   task automatic test_lcas_ack();
     deadline_ns = 920000.0;
@@ -1894,8 +2006,10 @@ module vcat_tb;
     send_packets(1, 3, EOS, 0);
 
     use_members(32'h3);
+    late_members_start(1);
     reg_write(REG_IRQ_ENABLE, 32'd1 << IRQ_CRC | 32'd1 << IRQ_SEQ);
     start_group();
+    late_members_check();
     settle_status(20);
     wait_done(33);
     expect_map(33, '{0});
@@ -2058,9 +2172,32 @@ module vcat_tb;
     check_frame_registers();
     check_member_status();
     check_interrupts(7'b0100000, 7'h7F);
+
+    // The map holds members 0, 2, 3, 4 and 5 at 0, 30, 45, 60 and 75 words. Under a limit of 60 words
+    // member 0 is held out, because its gap to the next member is the wider one. Member 1 lies inside
+    // the range but outside the map and may be held out too.
+    expect_mst(1, ANY);
+    lower_limit(0, 5, 32'd60);
   endtask
 
   // DELAY TESTS
+  // A lower DELAY_LIMIT takes one end of the group out. The write falls about 110 words into the
+  // latest member's frame, away from a read frame boundary.
+  task automatic lower_limit(input int leaving, input int latest, input logic [31:0] limit);
+    int f;
+    f = next_send[latest] / BEATS + 1;
+    while (next_send[latest] < f * BEATS + 220)
+      @(posedge core_clk);
+    u_model.mark_undefined(leaving, f, FRAMES - 1);
+    expect_mst(leaving, ANY);
+    reg_write(REG_DELAY_LIMIT, limit);
+    wait_cycles(400);
+    expect_mst(leaving, 2'd1);
+    reg_check(REG_MEMBER_0 + 12'(4 * leaving), 32'h0002_0000, 32'h0002_0000, "MEMBER after a lower limit");
+    expect_interrupts(7'b0000001, 7'b0000001, "after a lower limit");
+    wait_cycles(200);
+  endtask
+
   task automatic test_delay_join();
     int outlier;
     int slow_frame;
