@@ -11,6 +11,12 @@ A second reading of the failure, delay, SRAM port, hold-out, latency and
 reset rules, done the same way, gave rows SR1 to SR6. Their fixes are part of
 the specification.
 
+Rows TR1 to TR6 came after the RTL freeze, from runs of the testbench
+written while sharpening it against surviving mutants. Each was reproduced
+in simulation. TR1, TR2, TR3 and TR5 are open faults of the frozen RTL, and
+no run of the committed testbench exercises them. TR4 meets the interface
+and is kept as a note. TR6 failed a committed run and was fixed in the RTL.
+
 The cases were worked for the twelve members of the plan. Where a figure
 depends on the member count it is given here for the eleven members that the
 block now has. The LCAS and swap rules were settled later by model checking,
@@ -200,3 +206,62 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        by two plain flops. The 40 ns minimum length was rechecked and holds.
      - test=resets at every nanosecond of an access, check-reset4, and setup
        and hold on the synchronized reset at SS and FF in sign-off
+   * - TR1
+     - With no active member and DELAY_LIMIT at 511 words (more than the
+       476 words of a frame), a member 490 words ahead whose confirming
+       record comes early in its frame is counted for alignment. The read
+       side then waits for a frame start that it holds only as an invalid
+       older record, and STATUS.MFI stayed unchanged for over 70 us.
+     - moderate
+     - None yet. The interface should either bound DELAY_LIMIT below one
+       frame or the read side should step past the missing record.
+     - none, scratch run only
+   * - TR2
+     - DELAY_LIMIT is raised just after a member was held out. The member is
+       released at the next read frame boundary while it has not yet started
+       that frame, so its slice reloads from the older record, its fill count
+       passes 256 and the block raises LOA and realigns.
+     - moderate
+     - None yet. A release should wait until the member has recorded the
+       frame that it rejoins.
+     - none, scratch run of test=delay_join only
+   * - TR3
+     - The leads are clamped at 2,047 words. If the first candidate in slot
+       order is more than 2,047 words from the others, their leads all clamp
+       to one value and the window search sees them as level. A member 423
+       words behind then stays counted until alignment, and the common frame
+       and the release wait for it.
+     - minor
+     - None yet. The window search should measure from a member within the
+       clamp, or hold out a candidate beyond it first.
+     - none; test=latency keeps its far member in slot 10, where the fault
+       does not show
+   * - TR4
+     - A member that stops right after the last beat of a frame is failed
+       before its last bytes leave, because a slice needs the next frame's
+       first word before the frame's last decision. The frame's last word
+       carries filler in that member's columns.
+     - minor
+     - None. A failed member's bytes are undefined, so the interface is met.
+       The failure clause of the frame-boundary wait therefore acts only in
+       the wait for the common frame after a loss of alignment.
+     - test=late_sideband (the wait after LOA)
+   * - TR5
+     - A cut member that keeps sending defect records without frame starts
+       counts an MFI error on every record after the first.
+     - minor
+     - None yet. MFI_ERRORS overstates errors during a cut, while
+       sb_defect is already reported as a failure.
+     - test=outages masks the MFI checks during the cut
+   * - TR6
+     - At alignment the first pair of scans takes the read frame's position
+       as its reference while rd_mfi still holds the frame before the common
+       frame. Every lead clamps to the same value, every member looks level,
+       and a held-out member is released for one pair (24 cycles): stat_mst
+       of a member 423 words behind showed OK for 24 cycles.
+     - moderate
+     - The read frame's position becomes the reference only when it was
+       sampled after rd_mfi took the common frame. Until then the pair keeps
+       the reference of the search.
+     - test=latency, a member 423 words behind that must stay FAIL from
+       1,000 cycles after its confirming record until it catches up

@@ -309,7 +309,11 @@ boundary.
 
 The positions are compared by one scan that takes a member a cycle, 12 cycles
 for the eleven members and the read frame. Scans come in pairs under one
-reference. The first measures and the second judges. With no active member
+reference. The reference is the first candidate of the scan before while the
+block searches, and the start of the read frame once it is aligned. The read
+frame's start takes over only after rd_mfi holds the common frame, so the
+pair that straddles alignment keeps the search's reference. Of the two scans,
+the first measures and the second judges. With no active member
 each slot in turn is the anchor of a window that reaches back by the limit
 from its lead, one anchor per pair. The judging scan counts the members in
 the window, and after a round over every slot (264 cycles) the largest window

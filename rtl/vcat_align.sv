@@ -308,6 +308,10 @@ module vcat_align #(
   logic [16:0]        reference;
   logic [16:0]        reference_next;
   logic               reference_taken;
+  logic               was_aligned;
+  logic               read_sampled_1;     // rd_mfi already holds the common frame
+  logic               read_sampled_2;
+  logic               read_sampled_3;
   logic signed [17:0] folded;
 
   always_ff @(posedge clk) begin
@@ -341,6 +345,9 @@ module vcat_align #(
     phase_3 <= phase_2;
     phase_4 <= phase_3;
     phase_5 <= phase_4;
+    read_sampled_1 <= was_aligned && aligned;
+    read_sampled_2 <= read_sampled_1;
+    read_sampled_3 <= read_sampled_2;
     if (scan_index == 4'(MEMBERS)) begin
       mfi_1 <= rd_mfi;
       words_1 <= '0;
@@ -380,7 +387,10 @@ module vcat_align #(
   end
 
   // The reference stays fixed for a measuring scan and the judging scan after it. Aligned, it is
-  // the start of the read frame, otherwise the first candidate of the scan before.
+  // the start of the read frame, otherwise the first candidate of the scan before. The read
+  // frame's position is used only once it was sampled after rd_mfi took the common frame. A
+  // sample from the cycle of alignment carries the old rd_mfi, which clamps every lead alike and
+  // released every held-out member for one pair of scans.
   always_comb begin
     for (int m = 0; m < MEMBERS; m++) begin
       candidate[m] = member_en[m] && !failed[m] && mfi_ok[m];
@@ -393,11 +403,13 @@ module vcat_align #(
       reference <= '0;
       reference_next <= '0;
       reference_taken <= 1'b0;
+      was_aligned <= 1'b0;
     end else begin
+      was_aligned <= aligned;
       if (index_3 == 4'(MEMBERS)) begin
         reference_taken <= 1'b0;
         if (phase_3) begin
-          reference <= aligned ? position_3 : reference_next;
+          reference <= (aligned && read_sampled_3) ? position_3 : reference_next;
         end
       end else if (valid_3 && !aligned && !reference_taken && candidate_view[index_3]) begin
         reference_next <= position_3;
