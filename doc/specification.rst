@@ -797,11 +797,13 @@ The limits of revision B have no check yet.
 Implementation status
 ---------------------
 
-The RTL is frozen with ``MEMBERS`` = 11. The frozen netlist has 52,201
+The RTL is frozen with ``MEMBERS`` = 11. The frozen netlist had 52,201
 cells and 16,830 registers, and the 46% starting utilization gave a core of
 362.88 x 241.92 um in a die of 369.36 x 246.24 um. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, given in
-its commit.
+its commit. One change followed, the reference of the scan pair at
+alignment (row TR6 of the design review), and the netlist now has 52,265
+cells and 16,834 registers. Revision A is signed off on layout final-3.
 
 The run records give the figures of synthesis and layout, with what was run
 and what was not. The first placement runs (place-1 to place-8) used the

@@ -32,3 +32,4 @@ route-12,51528 cells,route,not timed,not timed,not timed,0,0,41721,48,scan_out_g
 route-13,51528 cells,route,68.85 (sign-off),0.00,7.05 (sign-off),0,0,41505,47,hold_margin.rst
 final-1,52201 cells,route,112.22 (sign-off),0.00,6.75 (sign-off),0,0,42059,48,final_pass.rst
 final-2,52201 cells,route,96.37 (sign-off),0.00,6.77 (sign-off),0,0,42059,48,final_pass.rst
+final-3,52265 cells,route,113.20 (sign-off),0.00,7.37 (sign-off),0,0,41612,47,signed_off.rst
