@@ -105,6 +105,18 @@ A rebuild of final-2 from a clean clone gave databases identical to the
 committed run at every stage (same checksums of 3_place.odb, 4_cts.odb,
 5_route.odb and 6_final.def), so the flow repeats exactly at 8 threads.
 
+``make signoff`` from a clean clone of commit eb68a90 rebuilt synthesis and
+the layout (the same 6_final.def checksum as final-3), ran the whole
+sign-off command and the project's own checks, and ended with exit 0 in 31
+minutes::
+
+   SIGNOFF PASS vcat_sink: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   4 passed, 0 failed
+
+In that run the record check compared its figures with runs/signoff.csv
+(16 of 16 items passed), and lock was not applicable because the clone had
+no lock folder beside it.
+
 Not run or not judged
 ---------------------
 
