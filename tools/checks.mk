@@ -9,3 +9,6 @@ SIM_NO_SPECIFY = -nospecify
 # LAYOUT DATABASE AND TIMER
 # laypnr runs the OpenROAD scripts of the checks.
 CHECK_PNR = laypnr -no_splash -threads $(CHECKS_THREADS) -exit
+
+# Sources are read from a list file.
+SIM_FILE_LIST = -f
