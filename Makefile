@@ -18,6 +18,7 @@ include eco/revb_sources.mk
 -include tools/eco.mk
 -include model/model.mk
 -include scripts/checks.mk
+include tests/late_join/late_join.mk
 
 # FUNCTION
 bench:
