@@ -2555,6 +2555,67 @@ module vcat_tb;
     expect_interrupts(7'b0010000, 7'b0011000, "after NORM with SQ 20");
     reg_check(REG_MEMBER_0, {16'd0, 8'd20, 4'd0, NORM}, 32'h0000_FF0F, "MEMBER_0");
     check_interrupts(7'd0, 7'b0011000, 1'b0);
+    far_confirmed_last();
+  endtask
+
+  // FAR MEMBERS CONFIRMED LAST
+  // After a core reset slots 0, 3 and 4 start level and slots 1 and 2 run 2,200 words ahead of them, past the
+  // clamp. The records of each frame go out in one burst, the far members last, so that all five are confirmed
+  // within a few cycles and the first measuring scan sees them together, with slot 0 as the reference. Three
+  // members lie within the clamp and two beyond it, so slot 0 is no far reference and must never report FAIL,
+  // and slots 1 and 2 are held out.
+  task automatic far_confirmed_last();
+    int lag_words [5] = '{0, -2200, -2203, 10, 20};
+    int order [5] = '{0, 3, 4, 1, 2};
+    int pulses;
+    bit due;
+    deadline_ns = $realtime + 60000.0;
+    pulses = core_pulses + 1;
+    core_reset_pulse(0.0, 100.0);
+    wait_core_pulses(pulses);
+    wait_cycles(20);
+    use_members(32'h1F);
+    for (int m = 0; m < 5; m++) begin
+      full_rate(m);
+      lag[m] = 2 * lag_words[m];
+      first_frame[m] = 15;
+      record_mode[m] = HELD;
+      expect_failed[m] = 2'd0;
+      expect_confirmed[m] = ANY;
+      expect_held[m] = ANY;
+    end
+    clear_interrupts();
+    start_group();
+
+    // once confirmed, the members level with the reference stay OK
+    for (int i = 0; i < 3; i++)
+      fork
+        automatic int m = order[i];
+        begin
+          while (stat_mst[m] !== 1'b0)
+            @(posedge core_clk);
+          expect_mst(m, 2'd0);
+        end
+      join_none
+    for (int k = 0; k < 3; k++) begin
+      do begin
+        @(posedge core_clk);
+        due = 1'b1;
+        for (int m = 0; m < 5; m++)
+          due &= record_due[m] && record_time[m] > cycle + 20;
+      end while (!due);
+      for (int i = 0; i < 5; i++)
+        record_time[order[i]] = cycle + 2 + i;
+      while (record_due[2])
+        @(posedge core_clk);
+    end
+    wait_cycles(1000);
+    for (int m = 0; m < 5; m++)
+      expect_mst(m, m == 1 || m == 2 ? 2'd1 : 2'd0);
+    reg_check(REG_MEMBER_0 + 12'd4, 32'h0002_0000, 32'h0002_0000, "MEMBER_1 2,200 words ahead");
+    reg_check(REG_MEMBER_0, 32'h0000_0000, 32'h0002_0000, "MEMBER_0 level with slots 3 and 4");
+    wait_cycles(2000);
+    expect_interrupts(7'b0000001, 7'b0000011, "with far members confirmed last");
   endtask
 
   // REVIEW CASES
@@ -2718,8 +2779,9 @@ module vcat_tb;
 
   // PAYLOAD BEHIND A LARGER IDLE WINDOW
   // After a core reset every member is IDLE, and alignment runs long before the first packet. Slots 0 to 2 carry
-  // NORM, NORM and EOS within 20 words, while four IDLE members in slots 3 to 6 run 250 to 260 words behind them
-  // and form the larger window. Once the packets are accepted the group must still start with slots 0 to 2.
+  // NORM, NORM and EOS within 20 words, while slots 3 to 6 run 250 to 260 words behind them and form the larger
+  // window. Slot 5 among them sends FIXED and the others stay IDLE. Once the packets are accepted the group must
+  // still start with slots 0 to 2.
   function automatic bit first_word_of(input int f, input logic [127:0] data);
     for (int j = 0; j < 16; j++)
       if (data[127 - 8 * j -: 8] !== beat_data(j % 3, f, 0)[127 - 8 * (j / 3) -: 8])
@@ -2728,19 +2790,20 @@ module vcat_tb;
   endfunction
 
   task automatic payload_window();
-    int lag_words [7] = '{0, 10, 20, 250, 253, 257, 260};
+    int lag_words [11] = '{0, 10, 20, 250, 253, 257, 260, 3, 7, 13, 17};
     int f;
     bit done;
     logic [31:0] data;
-    deadline_ns = $realtime + 300000.0;
+    deadline_ns = $realtime + 400000.0;
     reg_write(REG_DELAY_LIMIT, 32'h0000_00C3);
-    for (int m = 0; m < 7; m++) begin
+    for (int m = 0; m < MEMBERS; m++) begin
       full_rate(m);
       lag[m] = 2 * lag_words[m];
     end
     send_packets(0, 1, NORM, 0);
     send_packets(1, 1, NORM, 1);
     send_packets(2, 1, EOS, 2);
+    send_packets(5, 1, FIXED, 3);
     // Slots 3 to 6 lie beyond the limit from slots 0 to 2 and stay held out, so their late packets change nothing.
     for (int m = 0; m < 7; m++)
       u_model.hold_out(m, 0, FRAMES - 1);
@@ -2748,6 +2811,8 @@ module vcat_tb;
     // The first word is held until the bench knows which frame it starts.
     ready_level = 1'b0;
     use_members(32'h7F);
+    for (int m = 7; m < MEMBERS; m++)
+      first_frame[m] = 30;
     start_group();
     while (!(dout_valid && dout_sof) && next_send[0] < 37 * BEATS)
       @(posedge core_clk);
@@ -2773,9 +2838,68 @@ module vcat_tb;
     for (int m = 0; m < 3; m++)
       u_model.join_map(m, f, f);
     ready_level = 1'b1;
+    for (int m = 7; m < MEMBERS; m++)
+      expect_mst(m, ANY);
+    reg_write(REG_MEMBER_EN, 32'h7FF);
     wait_done_by(f, cycle + 2 * BEATS * 12, done);
     for (int m = 0; m < 3; m++)
       expect_mst(m, 2'd0);
+    wait_cycles(2);
+    fixed_alone();
+  endtask
+
+  // FIXED MEMBER ALONE BESIDE A LARGER IDLE WINDOW
+  // Slots 7 to 10 send IDLE level with slots 0 to 2 and join the candidates once the group runs. Slots 0 to 3 are
+  // then disabled, which leaves slot 5 the only member with a payload CTRL, and no member active. Its window of
+  // three members must win over the four IDLE members 250 words ahead, so slot 5 rejoins with its FIXED packet
+  // and the others are held out.
+  task automatic fixed_alone();
+    int d;
+    int f;
+    int leaving;
+    bit done;
+    longint last_cycle;
+    logic [31:0] member_5;
+    while (stat_mst[10:7] !== 4'b0000)
+      @(posedge core_clk);
+    d = u_model.frame + 1;
+    leaving = removal(d + 2);
+    wait_inside(d, 10);
+    for (int m = 0; m < 4; m++) begin
+      expect_mst(m, ANY);
+      if (m < 3) begin
+        u_model.mark_undefined(m, d, leaving - 1);
+        u_model.leave_map(m, leaving, leaving);
+      end
+    end
+    for (int m = 7; m < MEMBERS; m++)
+      expect_mst(m, ANY);
+    expect_mst(5, ANY);
+    u_model.join_map(5, leaving, leaving + 3);
+    reg_write(REG_MEMBER_EN, 32'h7F0);
+
+    // The model reads MEMBER_EN as presence in the map, so it keeps slots 0 to 2 until leave_map takes them out.
+    member_enabled[2:0] = 3'b111;
+    $display("%0t slots 0 to 3 disabled in read frame %0d, slot 5 alone carries FIXED", $realtime, d);
+    wait_done_by(leaving - 1, cycle + 4 * BEATS * 12, done);
+    member_enabled[2:0] = 3'b000;
+    last_cycle = cycle + 5 * BEATS * 12;
+    while (!((u_model.active_mask(u_model.frame) >> 5) & 1) && cycle < last_cycle)
+      @(posedge core_clk);
+    if (!((u_model.active_mask(u_model.frame) >> 5) & 1)) begin
+      reg_read(REG_MEMBER_0 + 12'd20, member_5);
+      fail($sformatf("slot 5 carries FIXED alone, but no read frame took it by cycle %0d (MEMBER_5 %h)", cycle, member_5));
+      return;
+    end
+    f = u_model.frame;
+    $display("%0t slot 5 rejoins alone at read frame %0d", $realtime, f);
+    while (u_model.word < 64)
+      @(posedge core_clk);
+    expect_mst(5, 2'd0);
+    for (int m = 7; m < MEMBERS; m++)
+      expect_mst(m, 2'd1);
+    for (int m = 0; m < 4; m++)
+      expect_mst(m, 2'd1);
     wait_cycles(2);
   endtask
 
