@@ -32,7 +32,7 @@ Rows RB1 to RB5 come from a review of revision B, made from the documents
 alone in the same way. Their fixes are in revision B's RTL patch and in the
 documents. Their directed cases are in the base testbench and take the
 expected frames from the revision, so each revision's bench checks its own
-rule. RB3 has no directed case.
+rule.
 
 The cases were worked for the twelve members of the plan. Where a figure
 depends on the member count it is given here for the eleven members that the
@@ -462,8 +462,9 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        separates the members that carry payload from the lane map, names
        bit 19 "in the lane map", and lists these four fields as following
        the lane map, one frame later in revision B.
-     - none; the register timing is stated in the interface, and no directed
-       case reads IRQ_STATUS and MEMBER_m in the held frame
+     - test=lcas_ack, STATUS, MAP, MEMBER_m and the SWAP bit read in read
+       frame 48, which the joint change names and revision B holds, and SWAP
+       read again after frame 49 (directed case, both revisions)
    * - RB4
      - At X = 11, MEMBER_EN = 0x3FF is written in read frame R. Member 10's
        beats are ignored, but it stays in the map up to R+1 (revision A) or

@@ -151,7 +151,7 @@
      recovery_after_stall(38, cut_member);
      wait_sent(43);
      for (int m = 0; m < MEMBERS; m++)
-@@ -2164,8 +2194,8 @@
+@@ -2174,8 +2204,8 @@
      expect_toggles(1, "after the first period");
  
      // The defect lasts three frames, so that the failed member also meets a defect record whose MFI matches.
@@ -162,7 +162,7 @@
      defect[1][37] = 1'b1;
      defect[1][38] = 1'b1;
      defect_in(1, 36);
-@@ -2176,9 +2206,9 @@
+@@ -2186,9 +2216,9 @@
      recovered(1);
      clear_interrupts();
  
@@ -175,7 +175,7 @@
      defect_in(2, 52);
      wait_done(55);
      expect_map(55, '{0});
-@@ -2267,9 +2297,9 @@
+@@ -2277,9 +2307,9 @@
      expect_toggles(1, "after the first period");
  
      // a FIXED member fails and comes back with the first FIXED packet after its recovery
@@ -188,7 +188,7 @@
      defect_in(3, 36);
      wait_done(40);
      recovered(3);
-@@ -2445,7 +2475,7 @@
+@@ -2455,7 +2485,7 @@
      clear_interrupts();
      newcomers_start();
      wait_done(49);

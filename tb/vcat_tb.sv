@@ -2107,9 +2107,19 @@ module vcat_tb;
     wait_done(33);
     expect_map(33, '{0});
     expect_toggles(1, "after the first period");
+
+    // Read frame 48 is named by the joint change. Revision B holds the change through it, so SWAP, STATUS,
+    // MAP and the lane map bit of MEMBER_1 must still show the map of frame 47 there, and change at 49.
+    wait_done(46);
+    clear_interrupts();
+    while (u_model.frame < 48)
+      @(posedge core_clk);
+    check_frame_registers();
+    expect_interrupts({u_model.swap_event, 6'd0}, 7'h40, "in read frame 48");
     wait_done(49);
     expect_map(49, '{0, 1});
     expect_toggles(1, "in the period of a joint change");
+    expect_interrupts({u_model.swap_event, 6'd0}, 7'h40, "after read frame 49");
     check_frame_registers();
     clear_interrupts();
 
