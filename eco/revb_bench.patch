@@ -73,7 +73,67 @@
      check_frame_registers();
      check_member_status();
      check_interrupts(7'd0, 7'h7F);
-@@ -1350,12 +1350,13 @@
+@@ -1298,6 +1298,59 @@
+     check_member_status();
+     check_interrupts(7'b0100110, 7'h7F);
+     recovery_before_removal(1);
++    removal_past_restart(6);
++  endtask
++
++  // REMOVAL NAMED FOR A SKIPPED FRAME
++  // Member m fails in read frame r, so its removal is named for r + 2, and it stays failed. Back-pressure late in
++  // r + 1 then raises LOA, and the members are far enough into their frames that the read side starts again only
++  // at r + 3 or later. A change whose frame was skipped applies from the first frame after the restart, with no
++  // hold, so m must be out of that frame.
++  task automatic removal_past_restart(input int m);
++    int f;
++    int r;
++    int g;
++    int truncated;
++    bit done;
++    deadline_ns = $realtime + 12.0 * BEATS * 13.0 * period_ns;
++    f = next_send[m] / BEATS + 2;
++    for (int k = f; k < f + 8; k++)
++      defect[m][k] = 1'b1;
++    record_mode[m] = AT_BEAT;
++    record_beat[m] = 100;
++    expect_mst(m, ANY);
++    expect_failed[m] = ANY;
++    expect_confirmed[m] = ANY;
++    while (stat_mst[m] !== 1'b1)
++      @(posedge core_clk);
++    r = u_model.in_frame ? u_model.frame : u_model.frame + 1;
++    u_model.mark_undefined(m, r, FRAMES - 1);
++    u_model.leave_map(m, r + 2, r + 7);
++    $display("%0t member %0d failed in read frame %0d, its removal is named for %0d", $realtime, m, r, r + 2);
++
++    wait_inside(r + 1, 90);
++    truncated = u_model.frame;
++    for (int i = 0; i < MEMBERS; i++)
++      if (i != m && mst_expect[i] != 2'd1)
++        mst_expect[i] = ANY;
++    u_model.allow_restart(1'b1);
++    ready_level = 1'b0;
++    wait_cycles(3500);
++    words_after_hold = 0;
++    count_after_hold = 1'b1;
++    ready_level = 1'b1;
++    while (u_model.frame == truncated)
++      @(posedge core_clk);
++    u_model.allow_restart(1'b0);
++    g = u_model.frame;
++    $display("%0t stream restarted with frame %0d after frame %0d, member %0d %s", $realtime, g, truncated, m,
++             (u_model.active_mask(g) >> m) & 1 ? "still in the map" : "out of the map");
++    if (g <= r + 2)
++      fail($sformatf("stimulus: the read side restarted at frame %0d, not past the named frame %0d", g, r + 2));
++    else if ((u_model.active_mask(g) >> m) & 1)
++      fail($sformatf("member %0d is in the map of read frame %0d, the first after the restart, past its removal at %0d",
++                     m, g, r + 2));
++    wait_done_by(g, cycle + 2 * BEATS * 14, done);
+   endtask
+ 
+   task automatic test_lcas();
+@@ -1350,12 +1403,13 @@
      wait_done(49);
      check_frame_registers();
  
@@ -90,7 +150,7 @@
      wait_sent(64);
      record_mode[failing] = RANDOM;
      expect_mst(failing, ANY);
-@@ -1364,7 +1365,7 @@
+@@ -1364,7 +1418,7 @@
      expect_mst(failing, 2'd1);
      expect_failed[failing] = 2'd1;
      expect_confirmed[failing] = ANY;
@@ -99,7 +159,7 @@
      check_frame_registers();
      check_member_status();
      check_interrupts(7'b0100000, 7'h7F);
-@@ -1603,7 +1604,7 @@
+@@ -1603,7 +1657,7 @@
        begin
          while ((next_send[first] - next_send[late]) / 2 > 200)
            @(posedge core_clk);
@@ -108,7 +168,7 @@
          latency_members |= 1 << late;
          while ((next_send[first] - next_send[late]) / 2 > 120)
            @(posedge core_clk);
-@@ -1630,6 +1631,32 @@
+@@ -1630,6 +1684,32 @@
      check_interrupts(7'b0000001, 7'h7B, 1'b0);
    endtask
  
@@ -141,7 +201,7 @@
    task automatic test_outages();
      int lag_words [12] = '{0, 40, 80, 20, 60, 120, 10, 50, 90, 30, 70, 100};
      int cut_member;
-@@ -1694,6 +1721,9 @@
+@@ -1694,6 +1774,9 @@
      bus_hold = 1'b1;
      wait_cycles(6000);
      bus_hold = 1'b0;
@@ -151,7 +211,7 @@
      recovery_after_stall(38, cut_member);
      wait_sent(43);
      for (int m = 0; m < MEMBERS; m++)
-@@ -2174,8 +2204,8 @@
+@@ -2174,8 +2257,8 @@
      expect_toggles(1, "after the first period");
  
      // The defect lasts three frames, so that the failed member also meets a defect record whose MFI matches.
@@ -162,7 +222,7 @@
      defect[1][37] = 1'b1;
      defect[1][38] = 1'b1;
      defect_in(1, 36);
-@@ -2186,9 +2216,9 @@
+@@ -2186,9 +2269,9 @@
      recovered(1);
      clear_interrupts();
  
@@ -175,7 +235,7 @@
      defect_in(2, 52);
      wait_done(55);
      expect_map(55, '{0});
-@@ -2277,9 +2307,9 @@
+@@ -2277,9 +2360,9 @@
      expect_toggles(1, "after the first period");
  
      // a FIXED member fails and comes back with the first FIXED packet after its recovery
@@ -188,7 +248,7 @@
      defect_in(3, 36);
      wait_done(40);
      recovered(3);
-@@ -2455,7 +2485,7 @@
+@@ -2455,7 +2538,7 @@
      clear_interrupts();
      newcomers_start();
      wait_done(49);
