@@ -55,10 +55,13 @@ Answered survivors
 Remaining survivors
 -------------------
 
-The draw on the present RTL catches 27 of 30 mutants over all modules and
-17 of 20 in control logic, so both bars are met. Its numbers differ from
-the first draw's. Six mutants survive it. The four below were read, and no
-input that the specification allows shows them.
+The draw on the present RTL caught 27 of 30 mutants over all modules and
+17 of 20 in control logic, so both bars were met. Its numbers differ from
+the first draw's. Six mutants survived it. The four below were read, and
+no input that the specification allows was found to show them. This is
+reasoning and a count of branch hits, not a proof, and they remain
+survivors of the draw. The other two, 12 and 97, are now caught, which
+gives 28 of 30 and 18 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -99,39 +102,8 @@ input that the specification allows shows them.
        stays in reset for at least 43 ns, so it needs a shorter reset or a
        stopped pclk.
 
-Mutant 12 can be reached within the specification, but no run shows it
-yet, and mutant 97 is still open. Each needs a group start of its own with
-a member layout that none of the twelve runs has, and the runs are already
-over their time budget.
-
-- 12 (CTRL bit 2 of member 5 inverted in the FIXED test of the payload
-  flag): member 5 must be the only member whose accepted CTRL is FIXED,
-  NORM or EOS while no member is active, with a larger set of IDLE members
-  beyond the limit from it. The design then keeps the window of member 5,
-  and the mutant counts no payload member, takes the larger IDLE window and
-  holds member 5 out, so X stays 0. Wherever member 5 sends FIXED in the
-  runs (test=lcas_fixed), members 0, 1 and 3 carry payload in the same
-  window and the choice does not change. A packet must be accepted first,
-  so the case takes two packet periods (32 frames). A case on a copy of the
-  bench showed it, with member 5 sending FIXED alone and members 0 to 3
-  idle 250 to 260 words behind under a limit of 195. The design started a
-  read frame with member 5 at 178 us, and the mutant had started none by
-  member 5's frame 37 (231 us), with member 5 held out. The case was not
-  added to a run, because it is a group start of its own and costs about
-  180 us of simulated time.
-- 97 (bit 2 of the far balance stuck at 1 in its increment): the balance
-  gains 4 too many when a clamped lead arrives at a balance of 0 to 3 or
-  -8 to -5, so the mutant can call a reference far that the design keeps.
-  In test=latency the far member is the reference and every other lead
-  clamps, and in test=lcas_fixed the one far member comes last, after six
-  or more members within, so both end alike there. A case on a copy of the
-  bench put member 0 first, members 1 and 2 2,200 words ahead and members
-  3 and 4 within 40 words, which should end the balance at 1 in the mutant
-  and at -1 in the design. The far rule fired in neither over 40 us, and
-  the member registers read alike. The members confirm their MFI at
-  different times, so the scans before a window is chosen saw fewer
-  tracked members than the layout has. No input that reaches this mutant
-  was found, and it was not shown to be unreachable.
+Mutants 12 and 97 can both be reached within the specification, and each
+now has a case inside one of the twelve runs (see `Mutants 12 and 97`_).
 
 What the merge found
 --------------------
@@ -302,3 +274,254 @@ RTL. The processor time moved by a quarter between repeats with the load
 of the machine, so the instruction count of one run, which does not
 depend on it, is given as well. It grew by 2.8%, 1.7% of it from the
 bench and the rest from the fixed RTL.
+
+Mutants 12 and 97
+-----------------
+
+Both mutants were reached with cases inside existing runs. Each case was
+run on the RTL and on a copy of the RTL with the mutant written in by hand,
+and the mutant check of the final runs below counts both as caught, 12 by
+test=resets and 97 by test=counters.
+
+Mutant 12 needs member 5 to be the only candidate with a FIXED, NORM or EOS
+CTRL while no member is active, beside a larger set of IDLE members beyond
+the limit. The payload window case of test=resets (row AR3) already starts
+a group with slots 3 to 6 250 to 260 words behind slots 0 to 2, so the new
+case reuses that start. Slot 5 now sends FIXED with SQ 3 from the first
+packet, which leaves the AR3 case as it was, since slots 0 to 2 still carry
+three payload members against one. Slots 7 to 10 start sending at frame 30,
+level with slots 0 to 2, and are enabled once the group runs. When they are
+confirmed, slots 0 to 3 are disabled. Slot 5 is then the only payload
+member, with slots 4 and 6 in its window, and four IDLE members lie 250
+words ahead.
+
+- RTL: slots 0 to 2 leave at read frame 36 and slot 5 joins there alone,
+  with its bytes checked. In revision B the group starts at 33 and slot 5
+  joins at 38.
+- Mutant: slot 5 stays held out (MEMBER_5 reads 0fd60300) and no read frame
+  takes it within five frames::
+
+     ERROR 340013300: slot 5 carries FIXED alone, but no read frame took it by cycle 340013 (MEMBER_5 0fd60300)
+
+Mutant 97 adds 4 to the far balance when a clamped lead arrives at a
+balance of 0 to 3. It shows only if the far members are tracked in a
+measuring scan before any window is chosen. The earlier attempt failed
+because a member 2,200 words ahead begins sending at frame 20 while the
+others begin at 15, so the level members were confirmed, judged and
+aligned long before the far ones joined. The new case runs at the end of
+test=counters, after a core reset. Slots 0, 3 and 4 start level and slots 1
+and 2 2,200 words ahead, and the records of each frame are sent in one
+burst, far members last, so that all five are confirmed within six cycles.
+With slot 0 as the reference the balance ends at -1 in the design and at 3
+in the mutant.
+
+- RTL: slot 0 never reports FAIL after it is confirmed, and slots 1 and 2
+  are held out with DELAY.
+- Mutant: slot 0 is taken for a far reference and held out, slot 1 becomes
+  the reference, and the far members win the window::
+
+     ERROR 1101333500: stat_mst[0] is 1, expected 0
+     ERROR 1112843500: MEMBER_1 2,200 words ahead (044) reads 00240005, expected 00020000 under mask 00020000
+
+Register timing of the held frame (RB3)
+---------------------------------------
+
+test=lcas_ack now reads STATUS, MAP_LOW, MAP_HIGH and every MEMBER_m in
+read frame 48, which the joint change of its second period names, and the
+SWAP bit there and once frame 49 is done. The expected values come from the
+reference model, so revision A must show the new map and SWAP in frame 48,
+and revision B the map of frame 47 with SWAP still clear. Revision B's
+testbench against revision A's RTL stops on the scoreboard at the first
+word of frame 48, before the registers are read. The case was therefore
+shown on a copy of revision B's RTL in which the register file takes the
+upcoming mask of the swap control instead of the active one::
+
+   ERROR 349453300: STATUS reads 00033011 in frame 48, expected aligned, X 1, MFI 30, active 001
+   ERROR 349453300: MEMBER_1 reads 03cc0103, expected 00040103 under mask 000fff0f
+
+Both revisions' RTL pass the run, which keeps its 707 us.
+
+Revision B's draw
+-----------------
+
+Revision B's RTL gives a draw of its own. On the testbench before this
+round it caught 26 of 30 over all modules (survivors 4, 12, 21 and 31) and
+17 of 20 in control logic (94, 96 and 97). Mutants 12, 21, 31, 94, 96 and
+97 sit at the same sites as in revision A's draw, so the notes above hold
+for them. Survivor 4 is revision B's own:
+
+- 4 (``u_swap.pending_late`` stuck at 0 where ``judged_late`` picks it,
+  that is when no map arrives in the cycle of the decision): a pending map
+  whose frame has passed is then never loaded at the first decision after
+  it. The LCAS unit sends such a map again, named for the next frame, only
+  at its own frame step 4 cycles later, so revision B then holds it through
+  that frame and the change comes two frames late. The interface gives the
+  case in its table of revision B timing: the read side starts again after
+  a loss of alignment at a frame G later than the named one, and the change
+  applies from G. The mutant passed all twelve runs. A copy of revision
+  B's RTL with a print in the swap control was run on test=late_sideband,
+  test=outages, test=resets, test=lcas and test=narrow, and no decision met
+  a late map with no map held. The LOA of test=late_sideband restarts at
+  the frame after the lost one, and its late maps arrived while an earlier
+  one was held, which loads them by the hold.
+
+Revision B's testbench now ends test=late_sideband with such a case. Member
+6 fails in read frame 43 and stays failed, so its removal is named for 45.
+dout_ready then drops at 90% of read frame 44 and the block loses
+alignment, and since the members are well into frame 45 by then, the read
+side starts again at 46. Member 6 must be out of frame 46. A first version
+failed the member a frame earlier, and its removal joined a map still
+pending in the LCAS unit for frame 43, which revision B held across the
+LOA, so it missed the path. In the final version the print shows the map
+named 45 pending, with no hold, at the decision that starts 46. The case is
+in revision B's testbench only, because revision A loads every map that is
+due at its own frame or later through one comparison.
+
+- RTL: the stream restarts with frame 46 without member 6.
+- Mutant, written into a copy of revision B's RTL:
+
+  ::
+
+     395230500 stream restarted with frame 46 after frame 44, member 6 still in the map
+     ERROR 395230500: member 6 is in the map of read frame 46, the first after the restart, past its removal at 45
+
+The case went into revision B's testbench after the final mutant run of
+revision B below had started, so that run still lists survivor 4. The case
+was run on revision B's RTL and on the mutant by hand only, and the mutant
+check of revision B has not been run with it.
+
+Bench time of these cases
+-------------------------
+
+Only test=resets and test=counters grew in both revisions, and
+test=late_sideband in revision B. The times are simulated time and the
+wall time of each run as the bench check's log gives it. The runs before
+are from ``signoff run ... --only design,bench`` on the testbench before
+this round, with the machine nearly idle. The runs after are from the
+final runs below, while other jobs loaded the machine, so their wall times
+carry that load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - revision A, us
+     - revision A, s
+     - revision B, us
+     - revision B, s
+   * - test=workload
+     - 444.5
+     - 2.42 / 2.51
+     - 444.5
+     - 2.57 / 2.42
+   * - test=late_sideband
+     - 346.5
+     - 1.82 / 1.89
+     - 346.5 / 407.4
+     - 1.90 / 1.83
+   * - test=lcas
+     - 645.4
+     - 3.53 / 3.70
+     - 666.3
+     - 3.62 / 3.64
+   * - test=narrow
+     - 466.8
+     - 2.54 / 2.61
+     - 466.8
+     - 2.47 / 2.52
+   * - test=latency
+     - 327.9
+     - 1.71 / 1.87
+     - 327.9
+     - 1.72 / 1.70
+   * - test=outages
+     - 379.5
+     - 1.94 / 2.27
+     - 379.5
+     - 1.98 / 2.05
+   * - test=resets
+     - 254.3 / 291.6
+     - 1.26 / 1.49
+     - 264.8 / 312.6
+     - 1.36 / 1.68
+   * - test=lcas_ack
+     - 707.1
+     - 3.67 / 3.72
+     - 707.1
+     - 3.46 / 3.46
+   * - test=lcas_fail
+     - 875.5
+     - 4.42 / 4.62
+     - 875.5
+     - 4.22 / 4.29
+   * - test=lcas_fixed
+     - 683.3
+     - 3.87 / 3.71
+     - 735.6
+     - 3.92 / 3.83
+   * - test=delay_join
+     - 541.3
+     - 3.08 / 3.09
+     - 551.9
+     - 2.75 / 2.78
+   * - test=counters
+     - 1,086.6 / 1,115.0
+     - 5.14 / 5.18
+     - 1,086.6 / 1,115.0
+     - 4.98 / 5.17
+   * - total
+     - 6,758.8 / 6,824.5
+     - 35.39 / 36.65
+     - 6,853.1 / 6,990.2
+     - 34.94 / 35.38
+
+The figures of revision B's test=late_sideband after this round (407.4 us)
+come from the scratch run of the case above, and its wall time and the
+total wall time of revision B are those of the final run, which did not
+yet hold the case. That run alone took 2.16 s in the scratch run. The
+simulated time grows by 1.0% in revision A and 2.0% in revision B.
+
+Results of this round
+---------------------
+
+``signoff run signoff/vcat_sink.toml --only design,bench,coverage,mutants``
+and the same on revision B's configuration, one after the other, each with
+its own output folder, on commit 3d7a7e7 (the cases of mutants 12 and 97
+and of RB3). Revision B's case for survivor 4 came later and was not in
+these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - revision A
+     - revision B
+   * - bench, 12 runs
+     - pass
+     - pass
+   * - rtl_simulation_s, as reported
+     - 35.8 s
+     - 35.3 s
+   * - coverage, lines
+     - 99.38% (1,443 of 1,452)
+     - 99.32% (1,452 of 1,462)
+   * - coverage, branches
+     - 99.44% (537 of 540)
+     - 99.45% (542 of 545)
+   * - mutants, all modules (bar 26 of 30)
+     - 28 of 30, survivors 21 and 31
+     - 27 of 30, survivors 4, 21 and 31
+   * - mutants, control logic (bar 14 of 20)
+     - 18 of 20, survivors 94 and 96
+     - 18 of 20, survivors 94 and 96
+   * - mutant 12
+     - caught by test=resets
+     - caught by test=resets
+   * - mutant 97
+     - caught by test=counters
+     - caught by test=counters
+
+Before this round revision B's draw gave 26 of 30 and 17 of 20. Survivors
+21, 31, 94 and 96 are the four of `Remaining survivors`_, which stay
+undecided: they were read and no input was found that shows them, but no
+proof or assertion stands for any of them.
