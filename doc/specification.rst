@@ -678,6 +678,15 @@ The core side holds its handshake registers until the synchronized
   states until both ends of the handshake have left reset.
 - Both together start the block as after power-up.
 
+Not every register is reset. The frame-start records of the alignment unit
+(``newest_mfi``, ``newest_address`` and ``older_address``) have none, and
+every slice is reloaded from them at each read frame boundary, so a slice
+whose member has no record yet takes an unknown start address. In the
+four-state runs of a late join (``make fourstate-join``) that unknown
+reaches the read frame start and LOA decisions, and one run loses alignment
+when its member joins. This is an open functional fault of both revisions,
+whose fix is a reset of those records.
+
 The cycle counts that these give at the ports are in *Cromarty-VCAT
 interface*, section Resets.
 
