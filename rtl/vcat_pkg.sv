@@ -2,7 +2,11 @@
 package vcat_pkg;
 
   // GROUP
+`ifdef VCAT_TWELVE
+  localparam int MEMBERS = 12;               // the derivative vcat_sink_twelve
+`else
   localparam int MEMBERS = 11;               // nearer the planned cell count than 12
+`endif
 
   // FRAME AND MEMORY
   localparam int FRAME_WORDS = 476;          // 32-byte words in one member's frame

@@ -1,5 +1,9 @@
 // OPU2-Xv virtual concatenation sink for up to twelve ODU2 members.
+`ifdef VCAT_TWELVE
+module vcat_sink_twelve #(
+`else
 module vcat_sink #(
+`endif
   parameter int MEMBERS = vcat_pkg::MEMBERS
 ) (
   input  logic                 core_clk,

@@ -103,7 +103,11 @@ module vcat_tb;
   logic [15:0]          scan_in = 16'd0;
   logic [15:0]          scan_out;
 
+`ifdef VCAT_TWELVE
+  vcat_sink_twelve dut (
+`else
   vcat_sink dut (
+`endif
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .pclk        (pclk),
