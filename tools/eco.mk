@@ -7,7 +7,7 @@
 # is synthesized by the same script, compared with the base
 # netlist, and patched into the routed base database. ECO_BASE names the
 # folder of that database, the base layout's results by default.
-ECO_DIR = build/eco
+ECO_DIR = $(BUILD)/eco
 ifndef ECO_SYNTH_CALL
 ECO_RTL = $(addprefix $(REVB_DIR)/,$(SYNTH_RTL))
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
@@ -36,7 +36,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(REVB_DIR)/design.json $(SYNTH_SDC) design.json tools/synth.tcl
+$(ECO_NETLIST): $(REVB_DIR)/design.json $(SYNTH_SDC) $(DESIGN) tools/synth.tcl
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)" ECO_SYNTH_CALL=1
 
 # BASE NETLIST

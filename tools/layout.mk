@@ -1,7 +1,7 @@
 # LAYOUT
 FLOW_HOME ?= /opt/orfs/flow
-LAYOUT_DIR ?= $(CURDIR)/build/flow
-LAYOUT_NETLIST ?= build/synth/vcat_sink.v
+LAYOUT_DIR ?= $(CURDIR)/$(BUILD)/flow
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/vcat_sink_func.sdc
 LAYOUT_CONFIG = $(CURDIR)/flow/config.mk
 LAYOUT_RESULTS = $(LAYOUT_DIR)/results
@@ -23,6 +23,8 @@ LAYOUT_THREADS = 8
 # the content of each stage's inputs.
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) \
+  DESIGN_NAME=$(SYNTH_TOP) \
+  DESIGN_NICKNAME=$(SYNTH_TOP) \
   WORK_HOME=$(LAYOUT_DIR) \
   RESULTS_DIR=$(LAYOUT_RESULTS) \
   LOG_DIR=$(LAYOUT_DIR)/logs \
@@ -53,7 +55,7 @@ $(LAYOUT_STAMPS)/inputs.md5: $(LAYOUT_NETLIST) FORCE
 	$(call layout_checksum,true,$(LAYOUT_NETLIST) $(LAYOUT_SDC))
 
 $(LAYOUT_STAMPS)/floorplan.md5: FORCE
-	$(call layout_checksum,awk '$$0 == "# CLOCK TREE" { exit } 1' $(LAYOUT_CONFIG),$(LAYOUT_FLOORPLAN_FILES))
+	$(call layout_checksum,echo $(SYNTH_TOP); awk '$$0 == "# CLOCK TREE" { exit } 1' $(LAYOUT_CONFIG),$(LAYOUT_FLOORPLAN_FILES))
 
 $(LAYOUT_STAMPS)/place.md5: FORCE
 	$(call layout_checksum,true,$(LAYOUT_PLACE_FILES))
@@ -118,7 +120,7 @@ $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_STAMPS)/fi
 # corner written in a session of its own, and the routed SDC of each mode.
 # Each revision gets its own folder, and the two must agree on LEF and pins.
 # Revision B's views are made in tools/eco.mk, once its results are named.
-HANDOFF_DIR = $(CURDIR)/build/handoff
+HANDOFF_DIR = $(CURDIR)/$(BUILD)/handoff
 
 define handoff_views
 rm -rf $(2)
@@ -130,15 +132,15 @@ for view in slow:slow typical:typical fast:fast shift:slow; do \
     HANDOFF_PIN_SCRIPT=$(CURDIR)/flow/pin_order_view.tcl RUN_LOG_NAME_STEM=handoff_$${view%%:*} \
     HANDOFF_VIEW=$${view%%:*} CORNERS=$${view##*:} || exit 1; \
 done
-cp $(1)/6_final.gds $(2)/vcat_sink.gds
-cp $(1)/6_final.v $(2)/vcat_sink.v
-cp $(1)/6_final.sdc $(2)/vcat_sink_func.sdc
+cp $(1)/6_final.gds $(2)/$(SYNTH_TOP).gds
+cp $(1)/6_final.v $(2)/$(SYNTH_TOP).v
+cp $(1)/6_final.sdc $(2)/$(SYNTH_TOP)_func.sdc
 endef
 
 .PHONY: handoff handoff-revision-a handoff-revision-b
 handoff: handoff-revision-a handoff-revision-b
-	cmp $(HANDOFF_DIR)/revision_a/vcat_sink.lef $(HANDOFF_DIR)/revision_b/vcat_sink.lef
-	cmp $(HANDOFF_DIR)/revision_a/vcat_sink_pins.txt $(HANDOFF_DIR)/revision_b/vcat_sink_pins.txt
+	cmp $(HANDOFF_DIR)/revision_a/$(SYNTH_TOP).lef $(HANDOFF_DIR)/revision_b/$(SYNTH_TOP).lef
+	cmp $(HANDOFF_DIR)/revision_a/$(SYNTH_TOP)_pins.txt $(HANDOFF_DIR)/revision_b/$(SYNTH_TOP)_pins.txt
 	ls -l $(HANDOFF_DIR)/*
 
 handoff-revision-a: $(LAYOUT_RESULTS)/6_final.gds
@@ -154,17 +156,24 @@ ci-place: place
 	! grep -H '\[WARNING STA-03[0-9][0-9]\].* not found' $(LAYOUT_DIR)/logs/*.log
 
 check-floorplan: place
-	CHECK_DB=$(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_PNR) -exit scripts/check_floorplan.tcl
-	CHECK_DB=$(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_PNR) -exit scripts/check_floorplan.tcl
+	CHECK_MEMBERS=$(MEMBERS) CHECK_DB=$(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_PNR) -exit scripts/check_floorplan.tcl
+	CHECK_MEMBERS=$(MEMBERS) CHECK_DB=$(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_PNR) -exit scripts/check_floorplan.tcl
 
-# The pin order in tests/cases puts the stream ahead of the deframer bus, so
-# the check must fail on the placed design.
+# The pin order in tests/cases puts the stream ahead of the deframer bus, and
+# the second case moves member 10's SRAM to the low slot of its column, so
+# the check must fail on both.
 check-floorplan-bad: place
-	! CHECK_DB=$(LAYOUT_RESULTS)/3_place.odb CHECK_PIN_ORDER=tests/cases/pin_order_swapped.txt \
+	! CHECK_MEMBERS=$(MEMBERS) CHECK_DB=$(LAYOUT_RESULTS)/3_place.odb CHECK_PIN_ORDER=tests/cases/pin_order_swapped.txt \
 	  $(LAYOUT_PNR) -exit scripts/check_floorplan.tcl
+	mkdir -p $(LAYOUT_DIR)/bad
+	CHECK_DB=$(LAYOUT_RESULTS)/2_floorplan.odb CHECK_BAD_DB=$(LAYOUT_DIR)/bad/slot.odb \
+	  $(LAYOUT_PNR) -exit tests/cases/sram_slot_moved.tcl > $(LAYOUT_DIR)/bad/slot_edit.log
+	! CHECK_MEMBERS=$(MEMBERS) CHECK_DB=$(LAYOUT_DIR)/bad/slot.odb \
+	  $(LAYOUT_PNR) -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/bad/slot.log
+	grep 'FAIL sram-slots.*member 10 low' $(LAYOUT_DIR)/bad/slot.log
 
 early: place
-	signoff run signoff/vcat_sink.toml --early $(LAYOUT_RESULTS)/3_place.def --out $(LAYOUT_DIR)/early
+	signoff run $(CONFIG) --early $(LAYOUT_RESULTS)/3_place.def --out $(LAYOUT_DIR)/early
 
 # The SRAM clock lead at SS and FF, and the clock tree, for tuning. LEAD_DB
 # picks another stage, LEAD_SPEF_DIR the parasitics of a sign-off run

@@ -37,7 +37,11 @@ set_keep_hierarchy -across -all
 
 # DESIGN
 
-read_rtl -top $top $rtl_files
+set defines {}
+foreach name $::env(SYNTH_DEFINES) {
+    lappend defines -define $name
+}
+read_rtl -top $top {*}$defines $rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Paths between registers are built 5% longer than the constraints say, as margin for placement.
