@@ -5,8 +5,26 @@
 
 SHELL := /bin/bash
 ROOT := $(abspath .)
+
+# LEVEL
+# The eleven-member block builds in build/. LEVEL=vcat_sink_twelve builds the
+# twelve-member derivative from the same sources, with VCAT_TWELVE defined,
+# in build/twelve.
+LEVEL ?= vcat_sink
+ifeq ($(LEVEL),vcat_sink)
 BUILD := build
-CONFIG := signoff/vcat_sink.toml
+DESIGN := design.json
+MEMBERS := 11
+else ifeq ($(LEVEL),vcat_sink_twelve)
+BUILD := build/twelve
+DESIGN := design_twelve.json
+MEMBERS := 12
+else
+$(error LEVEL must be vcat_sink or vcat_sink_twelve)
+endif
+LEVEL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines", [])))')
+CONFIG := signoff/$(LEVEL).toml
+LEVELS := vcat_sink vcat_sink_twelve
 
 .PHONY: all ci bench mutants coverage signoff checks model clean handoff
 
@@ -61,12 +79,20 @@ ci:
 # each followed by the project's own checks on the same layout. The clock
 # check reads the parasitics that the command extracted. make release runs
 # the same with the release bars.
-SIGNOFF_DIR = $(BUILD)/signoff/vcat_sink
-SIGNOFF_DIR_REVB = $(BUILD)/signoff/vcat_sink_revb
+SIGNOFF_DIR = $(BUILD)/signoff/$(LEVEL)
+SIGNOFF_DIR_REVB = $(BUILD)/signoff/$(LEVEL)_revb
 SIGNOFF_FLAGS ?=
 
-.PHONY: release checks-revb
-signoff: final eco
+# Both levels, the eleven-member block first.
+.PHONY: release checks-revb signoff-level
+signoff:
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
+	done; \
+	exit $$status
+
+signoff-level: final eco
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); status=$$?; \
 	$(MAKE) --no-print-directory checks CLOCK_PARASITICS=$(SIGNOFF_DIR)/parasitics || status=1; \
 	signoff run $(REVB_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR_REVB) || status=1; \

@@ -1,10 +1,10 @@
 # REVISION B SOURCES
 # Revision B's RTL and testbench are the base files with the patches of eco/ applied, in a copy
-# under build/revb. Its design description is design.json with its paths moved to that copy.
+# under the level's build folder. Its design description is the level's with its paths moved to that copy.
 REVB_DIR := $(BUILD)/revb
 REVB_PATCHES := eco/revb_rtl.patch eco/revb_bench.patch
-REVB_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)) design.json
-REVB_CONFIG := signoff/vcat_sink_revb.toml
+REVB_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)) $(DESIGN)
+REVB_CONFIG := signoff/$(LEVEL)_revb.toml
 
 .PHONY: revb-src revb-bench ci-revb
 
@@ -17,7 +17,7 @@ $(REVB_DIR)/design.json: $(REVB_PATCHES) $(REVB_SOURCES)
 	for patch_file in $(REVB_PATCHES); do \
 	  patch -p1 -s --batch --forward --no-backup-if-mismatch -d $(REVB_DIR).tmp < $$patch_file || exit 1; \
 	done
-	sed -e 's|"rtl/|"$(REVB_DIR)/rtl/|g' -e 's|"tb/|"$(REVB_DIR)/tb/|g' design.json > $(REVB_DIR).tmp/design.json
+	sed -e 's|"rtl/|"$(REVB_DIR)/rtl/|g' -e 's|"tb/|"$(REVB_DIR)/tb/|g' $(DESIGN) > $(REVB_DIR).tmp/design.json
 	mv $(REVB_DIR).tmp $(REVB_DIR)
 
 # FUNCTION

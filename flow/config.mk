@@ -20,9 +20,15 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
 
 # FLOORPLAN
-# 896 rows give a 1.5:1 core at 46% from the synthesis with 11 members.
+# 896 rows give a 1.5:1 core at 46% from the synthesis with 11 members, and
+# 936 rows from the synthesis with 12.
+ifeq ($(DESIGN_NAME),vcat_sink_twelve)
+export DIE_AREA = 0 0 385.56 257.04
+export CORE_AREA = 3.24 2.16 382.32 254.88
+else
 export DIE_AREA = 0 0 369.36 246.24
 export CORE_AREA = 3.24 2.16 366.12 244.08
+endif
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACE_HALO = 2 2

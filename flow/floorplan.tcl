@@ -41,10 +41,11 @@ puts [format "outline: this core is %.2f x %.2f um (%.3f:1), utilization %.1f%%"
   [expr { 100.0 * $total_area / ($core_width * $core_height) }]]
 
 # SRAM COLUMNS
-# Member 2k sits low and member 2k+1 high in column k, counted from the west.
-# A column with one SRAM holds it high, flush with the north edge, and the
-# room below it joins the band. Every SRAM stays in R0, so its pin edge
-# faces the channel to its west.
+# Member 2k sits low and member 2k+1 high in column k, counted from the west,
+# except in the east column. There member 10 holds the high slot, flush with
+# the north edge, in both sizes, and member 11 of the twelve-member block
+# sits below it. With eleven members the room below member 10 joins the band.
+# Every SRAM stays in R0, so its pin edge faces the channel to its west.
 set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr { [$sram_master getWidth] / double($dbu) }]
 set sram_height [expr { [$sram_master getHeight] / double($dbu) }]
@@ -68,9 +69,9 @@ foreach member [lsort -integer [dict keys $members]] {
   set column [expr { $member / 2 }]
   set x [expr { ($column + 1) * $channel + $column * $sram_width }]
   set x [expr { $core_x0 + round($x / $site_width) * $site_width }]
-  set alone [expr { $member % 2 == 0 && ![dict exists $members [expr { $member + 1 }]] }]
-  set y [expr { $core_y1 - ($alone ? 1 : 2 - $member % 2) * $sram_height }]
-  if { !$alone && $member % 2 == 0 } {
+  set high [expr { $column == 5 ? $member == 10 : $member % 2 == 1 }]
+  set y [expr { $core_y1 - ($high ? 1 : 2) * $sram_height }]
+  if { !$high } {
     set y [expr { $y - $stack_gap }]
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact

@@ -10,7 +10,7 @@ set out $::env(HANDOFF_DIR)
 
 if {$view == "shift"} {
   load_design 6_final.odb handoff_shift.sdc
-  write_sdc -no_timestamp $out/vcat_sink_shift.sdc
+  write_sdc -no_timestamp $out/$::env(DESIGN_NAME)_shift.sdc
   exit
 }
 
@@ -19,16 +19,16 @@ load_design 6_final.odb handoff.sdc
 # The kit has one extraction model, so the three corners' parasitics are the
 # same extraction, written once for each corner's set of views.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/vcat_sink_$view.spef
-read_spef $out/vcat_sink_$view.spef
+write_spef $out/$::env(DESIGN_NAME)_$view.spef
+read_spef $out/$::env(DESIGN_NAME)_$view.spef
 set_propagated_clock [all_clocks]
 
 # The model adds the source latency to every arc, so it is set to zero.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model $out/vcat_sink_$view.lib
+write_timing_model $out/$::env(DESIGN_NAME)_$view.lib
 
 if {$view == "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/vcat_sink.lef
-  set ::env(PIN_ORDER_FILE) $out/vcat_sink_pins.txt
+  write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
+  set ::env(PIN_ORDER_FILE) $out/$::env(DESIGN_NAME)_pins.txt
   source $::env(HANDOFF_PIN_SCRIPT)
 }

@@ -1,3 +1,14 @@
+proc bus_width { base } {
+  set width 0
+  while { [[ord::get_db_block] findBTerm "$base\[$width\]"] != "NULL" } {
+    incr width
+  }
+  if { $width == 0 } {
+    error "pin order: $base\[*\] names no bus"
+  }
+  return $width
+}
+
 proc read_pin_order { file } {
   set sections {}
   set channel [open $file r]
@@ -9,6 +20,9 @@ proc read_pin_order { file } {
     if { [llength $line] == 4 } {
       lappend sections [list {*}$line {}]
       continue
+    }
+    if { [regexp {^(\w+)\[\*\]$} $line -> base] } {
+      set line "$base\[[expr { [bus_width $base] - 1 }]:0\]"
     }
     if { ![regexp {^(\w+)(\[(\d+):(\d+)\])?$} $line -> base range msb lsb] } {
       error "pin order: cannot read '$line'"

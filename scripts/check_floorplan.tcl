@@ -72,11 +72,10 @@ if { $placed } {
 }
 
 # SRAMS
-set package [open "$root/rtl/vcat_pkg.sv" r]
-if { ![regexp {MEMBERS\s*=\s*(\d+)} [read $package] -> members] } {
-  error "floorplan check: no MEMBERS in vcat_pkg.sv"
+if { ![info exists ::env(CHECK_MEMBERS)] || ![string is integer -strict $::env(CHECK_MEMBERS)] } {
+  error "floorplan check: CHECK_MEMBERS gives no member count"
 }
-close $package
+set members $::env(CHECK_MEMBERS)
 set core_x1 [expr { [$core xMax] / $dbu }]
 set core_y1 [expr { [$core yMax] / $dbu }]
 set bad_orient 0
@@ -108,6 +107,35 @@ verdict [expr { [llength $srams] == $members && $bad_orient == 0 }] sram-orient 
 verdict [expr { $bad_pins == 0 }] sram-pins "$bad_pins SRAM signal pin shapes off the west edge"
 verdict [expr { $bad_north == 0 }] sram-north "$bad_north SRAMs not in a column flush with the north edge (stacked less than 2 um apart)"
 
+# Member m stands in column m / 2 from the west, high where m is odd, but
+# in the east column member 10 stands high and member 11 below it.
+set column_x {}
+set slot_faults {}
+foreach inst $srams {
+  if { ![regexp {^g_member\\?\[(\d+)\\?\]\.} [$inst getName] -> member] } {
+    lappend slot_faults "[$inst getName] belongs to no member"
+    continue
+  }
+  set box [$inst getBBox]
+  set column [expr { $member / 2 }]
+  dict lappend column_x $column [$box xMin]
+  set high [expr { $column == 5 ? $member == 10 : $member % 2 == 1 }]
+  set is_high [expr { abs([$box yMax] / $dbu - $core_y1) <= 0.001 }]
+  if { $high != $is_high } {
+    lappend slot_faults "member $member [expr { $is_high ? "high" : "low" }]"
+  }
+}
+set previous -1
+foreach column [lsort -integer [dict keys $column_x]] {
+  set xs [lsort -unique [dict get $column_x $column]]
+  if { [llength $xs] != 1 || [lindex $xs 0] <= $previous } {
+    lappend slot_faults "column $column out of place"
+  }
+  set previous [lindex $xs end]
+}
+verdict [expr { [llength $slot_faults] == 0 }] sram-slots \
+  "[llength $slot_faults] SRAMs off their member's slot[expr { [llength $slot_faults] ? ": [join [lrange $slot_faults 0 4] {, }]" : "" }]"
+
 # KEEP-OUTS
 # No row and no cell may come within the halo of an SRAM.
 set intrusions 0
@@ -125,6 +153,13 @@ verdict [expr { $intrusions == 0 }] keep-out "$intrusions rows inside an SRAM ha
 
 # PINS
 proc expand { line } {
+  if { [regexp {^(\w+)\[\*\]$} $line -> base] } {
+    set width 0
+    while { [[ord::get_db_block] findBTerm "$base\[$width\]"] != "NULL" } {
+      incr width
+    }
+    set line "$base\[[expr { $width - 1 }]:0\]"
+  }
   if { ![regexp {^(\w+)(\[(\d+):(\d+)\])?$} $line -> base range msb lsb] } {
     return [list "?$line"]
   }

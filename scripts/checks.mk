@@ -1,8 +1,8 @@
 include tools/checks.mk
 
-CHECKS_DIR = build/checks
+CHECKS_DIR = $(BUILD)/checks
 CHECKS_THREADS = 2
-CHECKS_RESULTS = build/flow/results
+CHECKS_RESULTS = $(BUILD)/flow/results
 CHECKS_TIMEOUT = timeout 1800
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -23,15 +23,17 @@ checks:
 	test $$failed -eq 0
 
 # DESIGN AND LAYOUT
-CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CHECK_MEMBERS := $(shell sed -nE 's/^ *localparam int MEMBERS *= *([0-9]+).*/\1/p' rtl/vcat_pkg.sv)
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+CHECK_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
+CHECK_MEMBERS := $(MEMBERS)
+CHECK_DEFINES = $(foreach name,$(LEVEL_DEFINES) MEMBERS=$(CHECK_MEMBERS) VCAT_TOP=$(CHECK_TOP),$(SIM_DEFINE) $(name))
 CHECK_SRAM_MODEL = tb/models/fakeram7_256x256.sv
 CHECK_DEF ?= $(lastword $(foreach stage,3_place 4_cts 5_route 6_final,$(wildcard $(CHECKS_RESULTS)/$(stage).def)))
 
 # LAYOUT NETLIST
 # Without a netlist from the flow, one is written from the latest DEF. The
 # DEF is copied first, because the flow may rewrite it meanwhile.
-CHECK_FLOW_NETLIST = $(firstword $(foreach name,vcat_sink_place.v 6_final.v,$(wildcard $(CHECKS_RESULTS)/$(name))))
+CHECK_FLOW_NETLIST = $(firstword $(foreach name,$(CHECK_TOP)_place.v 6_final.v,$(wildcard $(CHECKS_RESULTS)/$(name))))
 CHECK_DEF_NETLIST = $(CHECKS_DIR)/layout/$(basename $(notdir $(CHECK_DEF))).v
 CHECK_LAYOUT_NETLIST = $(or $(CHECK_FLOW_NETLIST),$(if $(CHECK_DEF),$(CHECK_DEF_NETLIST)))
 
@@ -83,11 +85,11 @@ checks-fail: check-reset4-bad check-scan-bad check-slvt-bad check-clock-bad
 # must be known once the synchronizers have released them.
 RESET4_DIR = $(CHECKS_DIR)/reset4
 RESET4_RTL ?= $(CHECK_RTL)
-RESET4_NETLIST ?= $(or $(CHECK_LAYOUT_NETLIST),$(wildcard build/synth/vcat_sink.v))
+RESET4_NETLIST ?= $(or $(CHECK_LAYOUT_NETLIST),$(wildcard $(BUILD)/synth/$(CHECK_TOP).v))
 
 define reset4_sim
 echo "check-reset4: $(1)"; \
-$(CHECKS_TIMEOUT) $(SIM_FOUR_STATE) $(SIM_DEFINE) MEMBERS=$(CHECK_MEMBERS) $(SIM_TOP) reset4_tb \
+$(CHECKS_TIMEOUT) $(SIM_FOUR_STATE) $(CHECK_DEFINES) $(SIM_TOP) reset4_tb \
   $(2) tests/reset4/reset4_tb.sv > $(RESET4_DIR)/$(1).log 2>&1; status=$$?; \
 grep -h '^RESET4' $(RESET4_DIR)/$(1).log; \
 if [ $$status -ne 0 ] || ! grep -q '^RESET4 PASS' $(RESET4_DIR)/$(1).log; then \
@@ -96,7 +98,6 @@ fi
 endef
 
 check-reset4: $(CHECK_MODELS) $(filter $(CHECK_DEF_NETLIST),$(RESET4_NETLIST))
-	@test -n "$(CHECK_MEMBERS)" || { echo "check-reset4: no MEMBERS in rtl/vcat_pkg.sv"; exit 1; }
 	@rm -rf $(RESET4_DIR)
 	@mkdir -p $(RESET4_DIR)
 	@$(call reset4_sim,rtl,$(CHECK_ICG_MODEL) $(CHECK_SRAM_MODEL) $(RESET4_RTL))
@@ -106,7 +107,6 @@ check-reset4: $(CHECK_MODELS) $(filter $(CHECK_DEF_NETLIST),$(RESET4_NETLIST))
 # an unknown start.
 RESET4_BAD_DIR = $(CHECKS_DIR)/reset4_bad
 check-reset4-bad: $(CHECK_MODELS)
-	@test -n "$(CHECK_MEMBERS)" || { echo "check-reset4-bad: no MEMBERS in rtl/vcat_pkg.sv"; exit 1; }
 	@rm -rf $(RESET4_BAD_DIR)
 	@mkdir -p $(RESET4_BAD_DIR)/rtl
 	@cp $(CHECK_RTL) $(RESET4_BAD_DIR)/rtl/
@@ -125,12 +125,11 @@ SCAN_CORE_LENGTH = 1000                     # planned flops in a core_clk chain
 SCAN_LENGTH_SPREAD = 0.5                    # a chain may be half as long or half again
 
 check-scan: $(CHECK_MODELS) $(filter $(CHECK_DEF_NETLIST),$(SCAN_NETLIST))
-	@test -n "$(CHECK_MEMBERS)" || { echo "check-scan: no MEMBERS in rtl/vcat_pkg.sv"; exit 1; }
 	@test -n "$(SCAN_NETLIST)" || { echo "check-scan: no netlist after scan stitching"; exit 1; }
 	@rm -rf $(SCAN_DIR)
 	@mkdir -p $(SCAN_DIR)
 	@echo "check-scan: $(SCAN_NETLIST)"
-	@FLOW_HOME=$(FLOW_HOME) SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAIN_FILE=$(SCAN_DIR)/chains.txt \
+	@FLOW_HOME=$(FLOW_HOME) SCAN_TOP=$(CHECK_TOP) SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAIN_FILE=$(SCAN_DIR)/chains.txt \
 	  SCAN_REPORT=$(SCAN_DIR)/trace.rpt SCAN_CORE_CHAINS=$(SCAN_CORE_CHAINS) \
 	  SCAN_CORE_LENGTH=$(SCAN_CORE_LENGTH) SCAN_LENGTH_SPREAD=$(SCAN_LENGTH_SPREAD) \
 	  $(CHECKS_TIMEOUT) $(CHECK_PNR) scripts/scan_chains.tcl > $(SCAN_DIR)/trace.log 2>&1; status=$$?; \
@@ -138,7 +137,7 @@ check-scan: $(CHECK_MODELS) $(filter $(CHECK_DEF_NETLIST),$(SCAN_NETLIST))
 	if [ $$status -ne 0 ] || ! grep -q '^SCAN TRACE PASS' $(SCAN_DIR)/trace.rpt; then \
 	  echo "check-scan: trace failed with exit $$status, see $(SCAN_DIR)/trace.log"; exit 1; \
 	fi
-	@$(CHECKS_TIMEOUT) $(SIM_FOUR_STATE) $(SIM_NO_SPECIFY) $(SIM_DEFINE) MEMBERS=$(CHECK_MEMBERS) $(SIM_TOP) scan_shift_tb \
+	@$(CHECKS_TIMEOUT) $(SIM_FOUR_STATE) $(SIM_NO_SPECIFY) $(CHECK_DEFINES) $(SIM_TOP) scan_shift_tb \
 	  $(CHECK_CELL_FILES) $(CHECK_SRAM_MODEL) $(SCAN_NETLIST) scripts/scan_shift_tb.sv +chains=$(SCAN_DIR)/chains.txt \
 	  > $(SCAN_DIR)/shift.log 2>&1; status=$$?; \
 	grep -h '^SCAN' $(SCAN_DIR)/shift.log; \
@@ -162,7 +161,7 @@ check-scan-bad:
 
 # SLVT SHARE
 SLVT_LIMIT_PCT = 32
-SLVT_INPUTS ?= $(wildcard build/synth/vcat_sink.v) $(CHECK_DEF)
+SLVT_INPUTS ?= $(wildcard $(BUILD)/synth/$(CHECK_TOP).v) $(CHECK_DEF)
 
 check-slvt:
 	@test -n "$(strip $(SLVT_INPUTS))" || { echo "check-slvt: no netlist or DEF to count"; exit 1; }
@@ -183,7 +182,7 @@ check-slvt-bad:
 # from it at each corner. make signoff names the folder of its own run.
 CLOCK_DIR = $(CHECKS_DIR)/clock
 CLOCK_DEF ?= $(CHECKS_RESULTS)/6_final.def
-CLOCK_PARASITICS ?= build/signoff/vcat_sink/parasitics
+CLOCK_PARASITICS ?= $(BUILD)/signoff/$(LEVEL)/parasitics
 CLOCK_SDC = constraints/vcat_sink_func.sdc
 CLOCK_LEAD_FF = 60 80
 CLOCK_LEAD_SS = 0 150

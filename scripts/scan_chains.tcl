@@ -24,7 +24,7 @@ if { ![file readable $netlist] } {
   exit 1
 }
 read_verilog $netlist
-link_design vcat_sink
+link_design $::env(SCAN_TOP)
 set block [ord::get_db_block]
 
 # CELL KINDS

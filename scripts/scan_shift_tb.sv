@@ -46,7 +46,7 @@ module scan_shift_tb;
   logic [15:0]         scan_in = '0;
   logic [15:0]         scan_out;
 
-  vcat_sink dut (.*);
+  `VCAT_TOP dut (.*);
 
   // PATTERN
   bit pattern [CHAINS][LONGEST + COMPARED];

@@ -61,6 +61,7 @@ reason = "read data and the error flag are held in core_clk from the acknowledge
 
 # Bumps at a 50 um pitch for each rail, VDD and VSS interleaved, on the centre
 # lines of the M9 straps (VDD at x = 10.44 + 25n um, VSS at x = 7.24 + 25n um).
+# The twelve-member outline takes a further VSS column and row.
 [power]
 sources.VDD = [
   ["M9", 10.44, 25.0], ["M9", 60.44, 25.0], ["M9", 110.44, 25.0], ["M9", 160.44, 25.0],
@@ -76,11 +77,13 @@ sources.VDD = [
 ]
 sources.VSS = [
   ["M9", 32.24, 50.0], ["M9", 82.24, 50.0], ["M9", 132.24, 50.0], ["M9", 182.24, 50.0],
-  ["M9", 232.24, 50.0], ["M9", 282.24, 50.0], ["M9", 332.24, 50.0], ["M9", 32.24, 100.0],
-  ["M9", 82.24, 100.0], ["M9", 132.24, 100.0], ["M9", 182.24, 100.0], ["M9", 232.24, 100.0],
-  ["M9", 282.24, 100.0], ["M9", 332.24, 100.0], ["M9", 32.24, 150.0], ["M9", 82.24, 150.0],
-  ["M9", 132.24, 150.0], ["M9", 182.24, 150.0], ["M9", 232.24, 150.0], ["M9", 282.24, 150.0],
-  ["M9", 332.24, 150.0], ["M9", 32.24, 200.0], ["M9", 82.24, 200.0], ["M9", 132.24, 200.0],
-  ["M9", 182.24, 200.0], ["M9", 232.24, 200.0], ["M9", 282.24, 200.0], ["M9", 332.24, 200.0]
+  ["M9", 232.24, 50.0], ["M9", 282.24, 50.0], ["M9", 332.24, 50.0], ["M9", 382.24, 50.0],
+  ["M9", 32.24, 100.0], ["M9", 82.24, 100.0], ["M9", 132.24, 100.0], ["M9", 182.24, 100.0],
+  ["M9", 232.24, 100.0], ["M9", 282.24, 100.0], ["M9", 332.24, 100.0], ["M9", 382.24, 100.0],
+  ["M9", 32.24, 150.0], ["M9", 82.24, 150.0], ["M9", 132.24, 150.0], ["M9", 182.24, 150.0],
+  ["M9", 232.24, 150.0], ["M9", 282.24, 150.0], ["M9", 332.24, 150.0], ["M9", 382.24, 150.0],
+  ["M9", 32.24, 200.0], ["M9", 82.24, 200.0], ["M9", 132.24, 200.0], ["M9", 182.24, 200.0],
+  ["M9", 232.24, 200.0], ["M9", 282.24, 200.0], ["M9", 332.24, 200.0], ["M9", 382.24, 200.0],
+  ["M9", 32.24, 250.0], ["M9", 82.24, 250.0], ["M9", 132.24, 250.0], ["M9", 182.24, 250.0],
+  ["M9", 232.24, 250.0], ["M9", 282.24, 250.0], ["M9", 332.24, 250.0], ["M9", 382.24, 250.0]
 ]
-

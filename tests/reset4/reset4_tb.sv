@@ -56,7 +56,7 @@ module reset4_tb;
   logic [15:0]         scan_in = '0;
   logic [15:0]         scan_out;
 
-  vcat_sink dut (.*);
+  `VCAT_TOP dut (.*);
 
   // CONTROL OUTPUTS
   string names [9] = '{"dout_valid", "dout_sof", "stat_valid", "stat_rs_ack", "stat_mst",
