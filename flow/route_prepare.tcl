@@ -22,6 +22,22 @@ trim_leads $references {
   global_route -start_incremental
   incr ::lead_rounds
 }
+
+# EARLIER TAPS ON GLOBAL ROUTES
+# A chain that the global routes leave short of the FF floor, with no move
+# left, is built again from an earlier net and trimmed once more. In the
+# twelve-member block the chain of member 7 came out 25 ps faster at FF on
+# the global routes than on its placement estimate, and the trim could
+# not win that back without passing the SS ceiling.
+if { [retap_short_chains $references] > 0 } {
+  trim_leads $references {
+    source $::region_hook
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  }
+}
 source [file join [file dirname [info script]] detail_place.tcl]
 detailed_placement
 global_route -end_incremental

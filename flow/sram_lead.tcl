@@ -384,3 +384,176 @@ proc trim_leads { references measure { rounds 12 } } {
     }
   }
 }
+
+# CHAIN BUILDING
+# Relays stand at most 150 um apart, and each stage is taken as 20 ps when a
+# tap is chosen.
+set ::relay_step 150.0
+set ::stage_delay 20.0
+
+proc from_root { net } {
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [expr { [$bterm getName] == "core_clk" }]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" || ![string match BUFx* [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# The places of the relays, from the driver back to the tap. They share the
+# way evenly, which gives the least wire delay for their number, so the last
+# one stands up to 150 um from the tap. That stub loads the tree net it
+# taps, and the load delays the registers below it by 20 to 30 ps at FF.
+# The eastern upper SRAM, fed from the root, gets its lead from that delay.
+# With the last relay beside the tap, the tree ran faster and that SRAM
+# reached no more than 59 ps at FF, even with every relay in SLVT.
+proc relay_places { tap_x tap_y x y } {
+  global relay_step
+  set distance [expr { abs($tap_x - $x) + abs($tap_y - $y) }]
+  set relays [expr { int($distance / $relay_step) }]
+  set shares {}
+  for { set relay 1 } { $relay <= $relays } { incr relay } {
+    lappend shares [expr { $relay / double($relays + 1) }]
+  }
+  set places {}
+  foreach share $shares {
+    lappend places [list [expr { $x + ($tap_x - $x) * $share }] [expr { $y + ($tap_y - $y) * $share }]]
+  }
+  return $places
+}
+
+proc choose_tap { taps x y target } {
+  global stage_delay
+  set ranked {}
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y arrival
+    set stages [expr { 1 + [llength [relay_places $tap_x $tap_y $x $y]] }]
+    lappend ranked [list $tap [expr { $arrival + $stage_delay * $stages }]]
+  }
+  set ranked [lsort -real -decreasing -index 1 $ranked]
+  foreach entry $ranked {
+    if { [lindex $entry 1] <= $target } {
+      return $entry
+    }
+  }
+  return [lindex $ranked end]
+}
+
+# The latest tap whose estimate is at least 10 ps earlier than the given
+# one, or nothing.
+proc earlier_tap { taps x y tap } {
+  global stage_delay
+  set ranked {}
+  set current ""
+  foreach candidate $taps {
+    lassign $candidate net tap_x tap_y arrival
+    set stages [expr { 1 + [llength [relay_places $tap_x $tap_y $x $y]] }]
+    set estimate [expr { $arrival + $stage_delay * $stages }]
+    lappend ranked [list $candidate $estimate]
+    if { $net == [lindex $tap 0] } {
+      set current $estimate
+    }
+  }
+  foreach entry [lsort -real -decreasing -index 1 $ranked] {
+    if { $current != "" && [lindex $entry 1] < $current - 10.0 } {
+      return $entry
+    }
+  }
+  return ""
+}
+
+proc build_chain { macro tap x y { vt L } } {
+  lassign $tap net tap_x tap_y
+  set clock [[sta::sta_to_db_inst [get_cells $macro]] findITerm clk]
+  $clock connect $net
+  set head [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $macro/clk] \
+    -location [list $x $y] -buffer_name sram_clock_driver -net_name sram_clock]
+  set chain [list [get_full_name $head]]
+  foreach location [relay_places $tap_x $tap_y $x $y] {
+    set head [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_$vt -load_pins [get_pins [get_full_name $head]/A] \
+      -location $location -buffer_name sram_clock_relay -net_name sram_clock]
+    lappend chain [get_full_name $head]
+  }
+  return $chain
+}
+
+proc drop_chain { macro chain } {
+  [[sta::sta_to_db_inst [get_cells $macro]] findITerm clk] disconnect
+  foreach name $chain {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set net [[$inst findITerm Y] getNet]
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    if { $net != "NULL" } {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# Clock tree buffers whose output nets reach the root through buffers only,
+# with their places and early arrivals.
+proc clock_taps { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf_* [$inst getName]] } {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if { $net != "NULL" && [from_root $net] } {
+      lassign [$inst getLocation] x y
+      lappend taps [list $net [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] \
+        [get_property [sta::db_to_sta_pin $output] arrival_min_rise]]
+    }
+  }
+  return $taps
+}
+
+# Each SRAM still short of the FF floor is built again from the next earlier
+# net of the tree than the one its chain taps now. Returns the count.
+proc retap_short_chains { references } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set taps [clock_taps]
+  set retapped 0
+  dict for {macro pins} $references {
+    lassign [sram_lead $macro $pins] fast
+    if { $fast >= $::lead_low } {
+      continue
+    }
+    set cells [chain_cells $macro]
+    set tap_net [[[lindex $cells end] findITerm A] getNet]
+    set tap ""
+    foreach candidate $taps {
+      if { [lindex $candidate 0] == $tap_net } {
+        set tap $candidate
+      }
+    }
+    set box [[[sta::sta_to_db_inst [get_cells $macro]] findITerm clk] getBBox]
+    set x [expr { [$box xMin] / double($dbu) - 3.0 }]
+    set y [expr { [$box yMin] / double($dbu) }]
+    set earlier [earlier_tap $taps $x $y $tap]
+    if { $tap == "" || $earlier == "" } {
+      puts [format "lead: %s at %.1f ps at FF has no earlier tap" $macro $fast]
+      continue
+    }
+    set names [lmap cell $cells {$cell getName}]
+    drop_chain $macro $names
+    set chain [build_chain $macro [lindex $earlier 0] $x $y]
+    puts [format "lead: %s at %.1f ps at FF taps %s through %d buffers" $macro $fast \
+      [[lindex $earlier 0 0] getName] [llength $chain]]
+    incr retapped
+  }
+  return $retapped
+}
