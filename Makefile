@@ -52,11 +52,25 @@ clean:
 	rm -rf $(BUILD)/*
 
 # CONTINUOUS INTEGRATION
-# The function checks of both revisions, the flow through placement with its
-# own checks, the equivalence of the placed netlist, the early sign-off run on
-# the placed DEF and the floorplan check. Every step runs, and the last line
-# counts them.
-CI_STEPS = ci-function ci-revb synth ci-place equiv-place early check-floorplan check-floorplan-bad checks-fail
+# The eleven-member block gets the function checks of both revisions, the
+# flow through placement with its own checks, the equivalence of the placed
+# netlist, the early sign-off run on the placed DEF and the floorplan check.
+# The twelve-member derivative gets the lock and design checks of both
+# revisions, the flow through placement, the early sign-off run and the
+# floorplan check. Every step runs, and the last line counts them.
+CI_STEPS = ci-function ci-revb synth ci-place equiv-place early check-floorplan check-floorplan-bad checks-fail \
+  ci-twelve-design ci-twelve-early ci-twelve-floorplan
+
+ci-twelve-design:
+	$(MAKE) --no-print-directory revb-src LEVEL=vcat_sink_twelve
+	signoff run signoff/vcat_sink_twelve.toml --only lock,design --out build/twelve/signoff/ci
+	signoff run signoff/vcat_sink_twelve_revb.toml --only lock,design --out build/twelve/signoff/ci-revb
+
+ci-twelve-early:
+	$(MAKE) --no-print-directory early LEVEL=vcat_sink_twelve
+
+ci-twelve-floorplan:
+	$(MAKE) --no-print-directory check-floorplan LEVEL=vcat_sink_twelve
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
