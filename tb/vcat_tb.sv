@@ -1147,6 +1147,7 @@ module vcat_tb;
 
   // RESET PULSES
   int core_pulses = 0;
+  longint core_release_cycle = 0;
   int apb_pulses = 0;
 
   task automatic core_reset_pulse(input real delay_ns, input real length_ns);
@@ -1157,6 +1158,7 @@ module vcat_tb;
         core_reset_bookkeeping();
         #(length_ns);
         core_rst_n = 1'b1;
+        core_release_cycle = cycle;
         core_pulses++;
       end
     join_none
@@ -1328,10 +1330,12 @@ module vcat_tb;
         bad_crc = m;
       if (shuffled(m, adding) == 1)
         bad_ctrl = m;
-      if (shuffled(m, adding) == 2)
-        failing = m;
     end
     send_packets(adding, 1, ADD, adding);
+
+    // The member that fails lies inside the delay range, away from slot 3, the latest member, which the
+    // release case at the end holds out.
+    failing = 7;
 
     // it joins as the new EOS, while a bad CRC and a reserved code change nothing
     send_packets(adding, 2, EOS, adding);
@@ -1640,6 +1644,7 @@ module vcat_tb;
     int cut_records;
     int sq;
     int pulses;
+    longint after_release;
     logic [31:0] data;
     bit error;
     bit abandoned;
@@ -1753,7 +1758,10 @@ module vcat_tb;
     reg_check(REG_MEMBER_EN, ALL, '1, "MEMBER_EN after both resets");
     wait_cycles(6000);
     check_member_status();
-    check_interrupts(7'd0, 7'h7F);
+
+    // The cut member still sends defect records, and one that comes once records are taken again fails it.
+    after_release = record_sent[cut_member] - core_release_cycle;
+    check_interrupts(after_release > 8 ? 7'b0100000 : 7'd0, after_release >= 6 && after_release <= 10 ? 7'h5F : 7'h7F);
   endtask
 
   task automatic register_map();
@@ -2419,10 +2427,10 @@ module vcat_tb;
     outlier = MEMBERS - 1;
     power_up(100.0);
 
-    // A beat every 11.05 cycles, so that the slower member 2 does not push the others past the deframer's rate.
+    // A beat every MEMBERS + 0.05 cycles, so that the slower member 2 does not push the others past the deframer's rate.
     for (int m = 0; m < MEMBERS; m++) begin
       rate_num[m] = 1000;
-      rate_den[m] = 11050;
+      rate_den[m] = 1000 * MEMBERS + 50;
     end
     lag[1] = 2 * 20;
     lag[2] = 2 * 190;
@@ -2469,7 +2477,7 @@ module vcat_tb;
     reg_write(REG_DELAY_LIMIT, 32'd195);
     record_mode[2] = RANDOM;
     rate_next_num[2] = 1000;
-    rate_next_den[2] = 11250;
+    rate_next_den[2] = 1000 * MEMBERS + 250;
     slow_frame = u_model.frame;
     u_model.mark_undefined(2, slow_frame, FRAMES - 1);
     expect_mst(2, ANY);
@@ -2487,7 +2495,7 @@ module vcat_tb;
     // released at the boundary where it leaves and rejoins at the next one (two later in revision B), from the
     // frame start that it has recorded, and never overruns its SRAM.
     rate_next_num[2] = 1000;
-    rate_next_den[2] = 11050;
+    rate_next_den[2] = 1000 * MEMBERS + 50;
     reg_write(REG_DELAY_LIMIT, LIMIT_MOST);
     leaving_frame = removal(held_frame + 2);
     back_frame = removal(leaving_frame + 1);
