@@ -594,6 +594,7 @@ module vcat_tb;
   int         toggles_excess = -1;          // model count at the last excess toggle reported
   bit         toggles_reported = 1'b0;
   longint     last_word_cycle = -1;
+  longint     first_word_cycle = -1;       // first word of the read frame in progress
   int         latency_members = 0;         // the latest active member is among these
   int         latency_limit = 13;          // 12 at X of 8 or more, 14 at X = 3, 13 otherwise
   int         latency_worst = -1;
@@ -713,6 +714,8 @@ module vcat_tb;
         else if (words_after_hold > 1)
           fail("the stream went on after a loss of alignment");
       end
+      if (dout_sof)
+        first_word_cycle = cycle;
       last_word_cycle = cycle;
     end
 
@@ -1265,6 +1268,7 @@ module vcat_tb;
     ready_level = 1'b1;
     wait_done(34);
     check_frame_registers();
+    sustained_ready(2);
 
     // back-pressure past the margin
     wait_inside(35, 30);
@@ -2344,6 +2348,7 @@ module vcat_tb;
     wait_done(leaving_frame);
     member_enabled[1] = 1'b0;
     lower_limit(0, 5, 32'd60);
+    fork watch_release(0); join_none
     expect_mst(1, 2'd1);
     held_frame = u_model.frame;
     u_model.leave_map(0, held_frame + 1, removal(held_frame + 2));
@@ -2496,6 +2501,7 @@ module vcat_tb;
     // frame start that it has recorded, and never overruns its SRAM.
     rate_next_num[2] = 1000;
     rate_next_den[2] = 1000 * MEMBERS + 50;
+    fork watch_release(2); join_none
     reg_write(REG_DELAY_LIMIT, LIMIT_MOST);
     leaving_frame = removal(held_frame + 2);
     back_frame = removal(leaving_frame + 1);
@@ -3094,6 +3100,7 @@ module vcat_tb;
     deadline_ns = $realtime + 7.0 * BEATS * 13.0 * period_ns;
     lower_limit(m, latest, limit);
     r = u_model.frame;
+    fork watch_release(m); join_none
     reg_write(REG_DELAY_LIMIT, 32'd195);
     leave = removal(r + 2);
     back = removal(leave + 1);
@@ -3205,6 +3212,63 @@ module vcat_tb;
     $display("member %0d left at read frame %0d (r = %0d), member %0d at %0d", second, left, r, first,
              (u_model.active_mask(removal(r)) >> first) & 1 ? -1 : removal(r));
     check_interrupts(7'b0100000, 7'b0100011);
+  endtask
+
+  // RELEASE TIMING
+  // A held-out member is released in the first scan pair of a read frame, and stat_mst must show it within
+  // the first 32 cycles of that frame. With dout_ready high the frame begins at the ports with its first word,
+  // which leaves about 6 cycles after the boundary, so a release can show a few cycles before that word.
+  task automatic watch_release(input int m);
+    longint released_at;
+    longint first_word;
+    int offset;
+    while (stat_mst[m] !== 1'b1)
+      @(posedge core_clk);
+    while (stat_mst[m] !== 1'b0)
+      @(posedge core_clk);
+    released_at = cycle;
+    first_word = first_word_cycle;
+    repeat (16) begin
+      if (first_word_cycle != first_word)
+        break;
+      @(posedge core_clk);
+    end
+    if (first_word_cycle != first_word && first_word_cycle >= released_at)
+      first_word = first_word_cycle;
+    offset = int'(released_at - first_word);
+    $display("%0t member %0d released %0d cycles after the first word of read frame %0d (X = %0d, scan of %0d cycles)",
+             $realtime, m, offset, u_model.frame, u_model.count_of(u_model.frame), MEMBERS + 1);
+    if (offset > 32)
+      fail($sformatf("member %0d was released %0d cycles into a read frame", m, offset));
+  endtask
+
+  // SUSTAINED BACK-PRESSURE
+  // At line rate the stream carries X x 9.995 Gb/s of the 128 Gb/s that the output takes, so dout_ready must
+  // be high in at least X x 9.995 / 128 of the cycles over the long run. It is held low for the first cycles of
+  // every 1,000, so that its share lies just above that bound, for the given number of read frames.
+  task automatic sustained_ready(input int frames);
+    int x;
+    int first;
+    int high_per_mille;
+    longint cycles;
+    longint high;
+    x = u_model.count_of(u_model.frame);
+    high_per_mille = (x * 9995 + 127) / 128;
+    first = u_model.frame + 1;
+    cycles = 0;
+    high = 0;
+    while (u_model.last_done < first + frames - 1) begin
+      ready_level = (cycle % 1000) >= 1000 - high_per_mille;
+      @(posedge core_clk);
+      cycles++;
+      high += dout_ready;
+    end
+    ready_level = 1'b1;
+    $display("%0t dout_ready high in %0d of %0d cycles (%0.2f%%) to the end of read frame %0d at X = %0d, bound %0.2f%%",
+             $realtime, high, cycles, 100.0 * real'(high) / real'(cycles), first + frames - 1, x, real'(x) * 999.5 / 128.0);
+    if (real'(high) * 128.0 < real'(cycles * x) * 9.995)
+      fail("stimulus: dout_ready was high in fewer cycles than the stream needs");
+    expect_interrupts(7'd0, 7'b0000010, "after sustained back-pressure");
   endtask
 
   // RUN
