@@ -1,15 +1,20 @@
 Cromarty-VCAT interface
 =======================
 
-``vcat_sink`` takes up to eleven ODU2 members of one OPU2-Xv group from the
-deframer bank, removes their differential delay, follows LCAS membership
+``vcat_sink`` takes up to ``MEMBERS`` ODU2 members of one OPU2-Xv group from
+the deframer bank, removes their differential delay, follows LCAS membership
 changes and delivers the reassembled payload to the GFP demapper. This note
 gives everything that can be seen at its ports and registers. A testbench
 written from it alone must be able to check the block, so every rule that
 verification needs is stated here once.
 
-The block has one parameter, ``MEMBERS`` (11, the least that carries 100GbE, chosen because the first synthesis was nearer the planned 50,000 cells with it). Member slots are numbered 0 to
-``MEMBERS``-1 and are the values of ``din_member`` and ``sb_member``.
+The block has one parameter, ``MEMBERS``. It is 11 in ``vcat_sink``, the least
+that carries 100GbE, chosen because the first synthesis was nearer the planned
+50,000 cells with it. The derivative ``vcat_sink_twelve`` is built from the
+same RTL with ``MEMBERS`` = 12. Member slots are numbered 0 to ``MEMBERS``-1
+and are the values of ``din_member`` and ``sb_member``. Where a width, reset
+value or range depends on ``MEMBERS``, it is given in terms of ``MEMBERS``,
+followed by its values at 11 and 12.
 
 Ports
 -----
@@ -465,10 +470,35 @@ which carries ``dout_sof``. With X = 0 a read frame has no words, and the read
 side still steps from frame to frame, so that members can join at any frame.
 
 ``dout_valid`` and ``dout_data`` hold until the word is taken in a cycle with
-``dout_ready`` high. ``dout_ready`` may be low for any number of cycles; the
-delay margin of the SRAMs (about 1.5 us) then sets how long before a loss of
-alignment. With ``dout_ready`` high and all eleven members at full bus
-occupancy the block delivers a word in every cycle once aligned.
+``dout_ready`` high. With ``dout_ready`` high and all ``MEMBERS`` members at
+full bus occupancy the block delivers a word in every cycle once aligned.
+
+``dout_ready`` may be low for any number of cycles, and the delay margin of
+the SRAMs then sets how long before a loss of alignment. With the members
+spread over the default limit, the margin absorbs an episode of about 1.5 us with ``dout_ready``
+low. Beyond that episode, ``dout_ready`` must be high in at least
+X x 9.995 / 128 of the cycles over a frame, because X members at line rate
+deliver X x 9.995 Gb/s and the stream drains a backlog only at the rest of
+the 128 Gb/s that it can carry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - X
+     - dout_ready high, at least
+     - drain rate of a backlog
+     - recovery after a 1.5 us episode, dout_ready high
+   * - 11
+     - 85.9% of the cycles
+     - 18.06 Gb/s
+     - 9.1 us
+   * - 12
+     - 93.7% of the cycles
+     - 8.06 Gb/s
+     - 22.3 us
+
+A second episode that comes before the backlog of the first has drained
+meets a smaller margin.
 
 Which frame the stream starts with after alignment is free. From there on the
 read frames follow in MFI order with no frame missed, until a loss of
@@ -637,8 +667,8 @@ core reset only.
    * - 0x004
      - MEMBER_EN
      - RW
-     - 0x0000_07FF
-     - [10:0] member enable, bit m for slot m
+     - 2^MEMBERS - 1 (0x0000_07FF, 0x0000_0FFF)
+     - [MEMBERS-1:0] member enable, bit m for slot m ([10:0], [11:0])
    * - 0x008
      - DELAY_LIMIT
      - RW
@@ -663,12 +693,13 @@ core reset only.
      - STATUS
      - RO
      - 0
-     - [0] aligned, [7:4] X, [15:8] MFI of the read frame, [26:16] members in the lane map
+     - [0] aligned, [7:4] X, [15:8] MFI of the read frame, [MEMBERS+15:16]
+       members in the lane map ([26:16], [27:16])
    * - 0x01C
      - MEMBER_STATUS
      - RO
-     - 0x0000_07FF
-     - [10:0] stat_mst, [16] stat_rs_ack
+     - 2^MEMBERS - 1 (0x0000_07FF, 0x0000_0FFF)
+     - [MEMBERS-1:0] stat_mst ([10:0], [11:0]), [16] stat_rs_ack
    * - 0x020
      - CRC_ERRORS
      - RW
@@ -688,9 +719,9 @@ core reset only.
      - MAP_HIGH
      - RO
      - 0
-     - slot of sequence index 8 + i in bits 4i+3:4i, i = 0 to 2
+     - slot of sequence index 8 + i in bits 4i+3:4i, i = 0 to MEMBERS-9 (2, 3)
    * - 0x040 + 4m
-     - MEMBER_m (m = 0 to 10)
+     - MEMBER_m (m = 0 to MEMBERS-1, so up to 0x068 or 0x06C)
      - RO
      - 0x0000_0005
      - [3:0] accepted CTRL, [15:8] accepted SQ, [16] failed, [17] held out,
@@ -714,7 +745,9 @@ APB accesses
 The block is an APB3 slave with wait states. An access completes within 8
 ``pclk`` cycles of its access phase. An access to an offset that the table
 does not list completes with ``apb_pslverr`` high and read data 0, and has no
-effect. A write to a read-only register is ignored without an error.
+effect. The first of these after the last MEMBER_m is 0x040 + 4 x MEMBERS
+(0x06C, 0x070). A write to a read-only register is ignored without an
+error.
 
 Where requests meet
 -------------------

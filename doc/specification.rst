@@ -14,7 +14,11 @@ The member count ``MEMBERS`` is the one sizing parameter. It was planned at
 12, the most that the output word carries. Synthesis gave 55,845 cells at
 twelve members and 51,528 at eleven (*Synthesis of the full RTL*, section
 Cell count), so we set it to 11, the least that carries 100GbE, which comes
-nearer the planned 50,000 cells.
+nearer the planned 50,000 cells. The derivative ``vcat_sink_twelve`` is built
+from the same RTL with ``MEMBERS`` = 12. Where a figure below depends on the
+member count it is given in terms of ``MEMBERS``, with its values at eleven
+and twelve. The figures of synthesis and layout are those of the eleven-member
+block.
 
 What is seen at the ports and registers is given in *Cromarty-VCAT
 interface*. This note gives the design behind it. The OTN and LCAS facts come
@@ -38,15 +42,17 @@ member. We derive the main sizes from that.
 - 5 us of differential delay is 5,000 x 1.249 / 32 = 195 words. That leaves
   61 words (1.5 us) for the read latency, the deframer's bursts and output
   back-pressure.
-- The output carries 16 bytes a cycle (128 Gb/s) against 11 x 9.995 =
-  109.95 Gb/s arriving at line rate.
+- The output carries 16 bytes a cycle (128 Gb/s) against MEMBERS x 9.995
+  Gb/s arriving at line rate, 109.95 Gb/s at eleven and 119.94 Gb/s at
+  twelve.
 - The MFAS of a frame is known at its start, but the VCOH3 byte follows two
   rows (238 words) of payload. The sideband record of a frame therefore
   arrives late in that frame.
 
 With X active members an output word takes 16/X bytes from each. A member
 gives at most two bytes a cycle when X is 3 or more, so its SRAM is read at
-most once every 22 cycles at X = 11 and once every 16 cycles at X = 3 to 8.
+most once every 2X cycles at X of 8 or more (22 cycles at X = 11, 24 at X =
+12) and once every 16 cycles at X = 3 to 8.
 At X = 1 and 2 a member gives eight and four bytes a decision (see
 `Crossbar`_), which is one read every 4 and every 8 cycles. Words are written
 at most every second cycle, because a word is two beats.
@@ -69,7 +75,7 @@ Units
        member, registered broadcast of each beat to the slices
      - south-west
      - 2,000
-   * - member slice (x11)
+   * - member slice (x MEMBERS)
      - ``vcat_member_slice``
      - packing of two beats into a word, one-word write buffer, SRAM wrapper,
        read request, two-word read buffer, 8-byte head window, 9-bit fill
@@ -144,7 +150,7 @@ its lane 15 is written. The number of bytes a decision takes is:
    * - 3 to 7
      - 2X
      - 2
-   * - 8 to 11
+   * - 8 to MEMBERS
      - 16
      - 1 or 2
 
@@ -152,7 +158,8 @@ For X of 3 and more this is min(2X, 16), so no member gives more than the two
 bytes that a normal lane can choose from. Lane j then takes the member at
 sequence index (b + j) mod X, where b is the index at lane 0, through the
 active lane map (sequence index to slot). The members feeding a lane rotate
-every word. Each lane is a 22:1 choice of 11 members by 2 head bytes.
+every word. Each lane is a 2 x MEMBERS:1 choice of the members by 2 head
+bytes, 22:1 at eleven and 24:1 at twelve.
 
 At X = 1 and 2 the 2X rule gives only 2 and 4 bytes a decision, and the first
 word would take 8 and 4 decisions. We widen these two cases instead. The head
@@ -161,14 +168,16 @@ an 8-byte wide window is selected from the head windows of sequence indices 0
 and 1. It holds the eight bytes of the single member at X = 1, and four bytes
 of each member, interleaved, at X = 2. A decision then fills lanes 0 to 7 or 8
 to 15, so lane j takes byte j mod 8 of the wide window and its choice grows to
-23 inputs. The wide window's form (X = 1 or 2) is registered with each
-decision and travels with it like the lane selects. Its two slots are looked
+2 x MEMBERS + 1 inputs (23 at eleven, 25 at twelve). The wide window's form
+(X = 1 or 2) is registered with each decision and travels with it like the
+lane selects. Its two slots are looked
 up in the active map at the crossbar inputs, in the same cycle as the lane
 selects, so the choice stays off the decision path. That cycle still holds
 the decision's map, as the next section shows.
 
 At every X a decision moves more than the 1.25X bytes that arrive in a cycle
-(16 against 13.7 at X = 11), and with X of 8 or more a word leaves every cycle.
+(16 against 13.7 at X = 11 and 15.0 at X = 12), and with X of 8 or more a word
+leaves every cycle.
 A frame of 15,232X bytes is a whole number of decisions at every X, so a frame
 boundary is always both a decision and a word boundary.
 
@@ -275,7 +284,7 @@ cycle.
    * - 4 to 7
      - 2
      - 7
-   * - 8 to 11
+   * - 8 to MEMBERS
      - 1
      - 6
 
@@ -352,24 +361,26 @@ where it joins. A rule that asked every member for the record would never
 release a member that lags the group, since the read frames start without
 waiting for a held-out member.
 
-The positions are compared by one scan that takes a member a cycle, 12 cycles
-for the eleven members and the read frame. Scans come in pairs under one
-reference. The reference is the first candidate of the scan before while the
-block searches, and the start of the read frame once it is aligned. The read
+The positions are compared by one scan that takes a member a cycle,
+MEMBERS + 1 cycles for the members and the read frame (12 at eleven, 13 at
+twelve). Scans come in pairs under one reference, 24 or 26 cycles. The
+reference is the first candidate of the scan before while the block
+searches, and the start of the read frame once it is aligned. The read
 frame's start takes over only after rd_mfi holds the common frame, so the pair
 that straddles alignment keeps the search's reference. Of the two scans, the
 first measures and the second judges. With no active member each slot in turn
 is the anchor of a window that reaches back by the limit from its lead, one
 anchor per pair. The judging scan counts the members in the window, and after
-a round over every slot (264 cycles) the largest window is chosen. Alignment
-waits for a round on an unchanged set of members, and nobody is held out or
-released while a new round is running. A change of the counted set, such as a
+a round over every slot (MEMBERS pairs, 264 cycles at eleven and 312 at
+twelve) the largest window is chosen. Alignment waits for a round on an
+unchanged set of members, and nobody is held out or released while a new
+round is running. A change of the counted set, such as a
 packet that gives a member a payload CTRL, starts a new round. The packets of
 a group are accepted one by one, and windows anchored at members without
 payload keep the first payload member's window as wide as it was, so members
 level with it are not held out meanwhile. Because the leads are sampled up to
-11 cycles apart, a member up to 6 words ahead of the anchor counts as level
-with it.
+MEMBERS cycles apart, a member up to 6 words ahead of the anchor counts as
+level with it.
 
 Leads more than 2,047 words (about 4.3 frames) from the reference are
 clamped, and a clamped lead tells only on which side of the reference the
@@ -445,7 +456,7 @@ over the member that the stream waits for, plus what the read side still
 owes that member. We bound the terms one by one:
 
 - The delay check lets a lead reach ``DELAY_LIMIT`` plus 6 words, because
-  the positions are sampled up to 11 cycles apart.
+  the positions are sampled up to MEMBERS cycles apart.
 - A read frame starts once the latest member's first word is in its SRAM,
   so the count starts one word above the lead.
 - The crossbar takes each member's bytes at least as fast as the bus can
@@ -482,9 +493,10 @@ enabled, it has not failed and it is not held out. A reserved code rejects
 the packet as a sequence error.
 
 The active members, ranked by SQ with ties broken by slot number, form the
-next lane map. The rank is computed from the 55 pairwise SQ comparisons of
-eleven members. The pending map must be in the swap control before the
-decision that starts the target frame. The read side waits 24 cycles after
+next lane map. The rank is computed from the MEMBERS x (MEMBERS - 1) / 2
+pairwise SQ comparisons, 55 at eleven members and 66 at twelve. The pending
+map must be in the swap control before the decision that starts the target
+frame. The read side waits 24 cycles after
 the last record of the previous frame from every tracked member (see
 `Read frame start`_), so the CRC check, state update and rank must deliver
 the map within 22 cycles. They take 8.
@@ -510,8 +522,10 @@ hold-out. A member that fails, loses its MFI or is disabled loses its place
 and rejoins only through a new accepted packet. A hold-out alone keeps the
 place. When the member is released its MST turns OK, and if its accepted
 CTRL is FIXED, NORM or EOS it rejoins through swap control, in the way a
-failed member leaves. A release comes within the first 32 cycles of a read
-frame, so this change is named for the next frame rather than the second,
+failed member leaves. A release comes in the first judging scan after the
+boundary, within a pair of scans (24 or 26 cycles) and the few cycles to
+``stat_mst``, which keeps it within the first 32 cycles of a read frame. This
+change is therefore named for the next frame rather than the second,
 unless it joins a change already pending for a later one. With one OK flag
 per member a hold-out looked like a failure, and a released member waited
 for its next accepted packet, up to 16 frames (row TR7 of *Cromarty-VCAT
@@ -1119,7 +1133,7 @@ Targets
    * - port budgets
      - *Cromarty-VCAT integration notes*, section Port budgets
    * - throughput (bench_payload_gbps)
-     - at least 119.9 Gb/s with eleven members
+     - at least 119.9 Gb/s with ``MEMBERS`` members, eleven or twelve
    * - release to first word
      - at most 8 cycles
    * - lane map swap
@@ -1139,7 +1153,8 @@ The sustained workload drives the deframer bus at full occupancy, a beat every
 cycle with every member in turn and differential delays up to 5 us. This is
 the deframer's worst burst and measures the block's capacity rather than the
 stimulus rate. At line rate eleven members carry only 109.95 Gb/s and could
-never reach the limit. The figure counts the payload bits delivered from the
+never reach the limit, and twelve carry 119.94 Gb/s, which leaves 0.036% for
+the alignment wait. The figure counts the payload bits delivered from the
 first output word to the end of the window, divided by that time at the run's
 period.
 
