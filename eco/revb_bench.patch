@@ -175,8 +175,8 @@
 +  // Failed members that report OK again before read frame f starts stay in the map, with their bytes correct from f.
 +  // One that reports OK within 32 cycles of the first word of f may go either way, and the rest are out until back.
 +  task automatic keep_recovered(input int skip, input int f, input int back);
-+    longint ok_at [12];
-+    bit seen_fail [12];
++    longint ok_at [MEMBERS];
++    bit seen_fail [MEMBERS];
 +    for (int m = 0; m < MEMBERS; m++) begin
 +      ok_at[m] = -1;
 +      seen_fail[m] = 1'b0;
