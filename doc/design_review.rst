@@ -34,6 +34,14 @@ documents. Their directed cases are in the base testbench and take the
 expected frames from the revision, so each revision's bench checks its own
 rule.
 
+Rows TW1 and TW2 come from the first runs of the testbench on the
+twelve-member derivative ``vcat_sink_twelve``. Both are races in the
+alignment unit that depend on where a scan stands when a change arrives.
+The scan timing of twelve members hit them in committed runs, and the same
+runs at eleven members, with every member's frames shifted by 0 to 25
+beats, failed in the same way for some shifts (a scratch probe, not a
+committed run). Both are open, and no RTL change was made for them.
+
 The cases were worked for the twelve members of the plan. Where a figure
 depends on the member count it is given here for the eleven members that the
 block now has. The LCAS and swap rules were settled later by model checking,
@@ -498,3 +506,27 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        window at the ports as 32 cycles before the last word of the frame.
      - test=workload, a failure a few cycles before the boundary that ends a
        held frame (directed case, both revisions)
+   * - TW1
+     - Member 7 is held out because it and member 6, let in first, span
+       235 words. Member 6 joins the map at read frame 80 in the cycle in
+       which a measuring scan ends. The range of the group was measured
+       without member 6, and the judging scan does not widen the range by
+       member 6 because it is now active, so member 7 is judged against a
+       range without member 6 and released. ``stat_mst[7]`` showed OK for
+       26 cycles, and DELAY was raised again a pair later.
+     - moderate
+     - open
+     - test=lcas_fixed at twelve members, which fails; at eleven members it
+       passes, and it failed in 12 of 26 shifted probes
+   * - TW2
+     - With no active member, member 6 recovers after the 6 us stall in the
+       cycle before its own slot is judged. The flag that stops judging
+       while a new window round runs is registered a cycle after the
+       candidate set changes, so member 6 is judged against the window
+       chosen without it and held out with DELAY for 338 cycles, although it
+       lies within 100 words of every other member.
+     - moderate
+     - open
+     - test=outages at twelve members, which fails on the DELAY bit after
+       read frame 48; at eleven members it passes, and it failed in 4 of 26
+       shifted probes
