@@ -1648,7 +1648,6 @@ module vcat_tb;
     int cut_records;
     int sq;
     int pulses;
-    longint after_release;
     logic [31:0] data;
     bit error;
     bit abandoned;
@@ -1746,7 +1745,8 @@ module vcat_tb;
     repeat (6) @(posedge pclk);
     reg_check(REG_SCRATCH, 32'd0, '1, "SCRATCH after a core reset in traffic");
     reg_check(REG_IRQ_ENABLE, 32'd0, '1, "IRQ_ENABLE after a core reset in traffic");
-    reg_check(REG_IRQ_STATUS, 32'd0, '1, "IRQ_STATUS after a core reset in traffic");
+    reg_check(REG_IRQ_STATUS, cut_fail_expected(cut_member), cut_fail_mask(cut_member),
+              "IRQ_STATUS after a core reset in traffic");
     reg_check(REG_STATUS, 32'd0, '1, "STATUS after a core reset in traffic");
     reg_check(REG_MAP_LOW, 32'd0, '1, "MAP_LOW after a core reset in traffic");
     check_member_status();
@@ -1762,11 +1762,20 @@ module vcat_tb;
     reg_check(REG_MEMBER_EN, ALL, '1, "MEMBER_EN after both resets");
     wait_cycles(6000);
     check_member_status();
-
-    // The cut member still sends defect records, and one that comes once records are taken again fails it.
-    after_release = record_sent[cut_member] - core_release_cycle;
-    check_interrupts(after_release > 8 ? 7'b0100000 : 7'd0, after_release >= 6 && after_release <= 10 ? 7'h5F : 7'h7F);
+    check_interrupts(7'(cut_fail_expected(cut_member)), 7'(cut_fail_mask(cut_member)));
   endtask
+
+  // The cut member keeps sending defect records after a core reset, and one that comes once records are
+  // taken again fails it. FAIL is left open for a record within 2 cycles of that point.
+  function automatic logic [31:0] cut_fail_expected(input int m);
+    return record_sent[m] - core_release_cycle > 8 ? 32'd1 << IRQ_FAIL : 32'd0;
+  endfunction
+
+  function automatic logic [31:0] cut_fail_mask(input int m);
+    longint after;
+    after = record_sent[m] - core_release_cycle;
+    return after >= 6 && after <= 10 ? ~(32'd1 << IRQ_FAIL) : '1;
+  endfunction
 
   task automatic register_map();
     logic [31:0] data;
@@ -2237,7 +2246,7 @@ module vcat_tb;
     int joined_frame;
     int disabled_frame;
     int leaving_frame;
-    deadline_ns = 760000.0;
+    deadline_ns = 73.0 * BEATS * MEMBERS * period_ns;
     power_up(100.0);
     for (int m = 0; m < MEMBERS; m++)
       full_rate(m);
