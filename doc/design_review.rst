@@ -516,8 +516,10 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        26 cycles, and DELAY was raised again a pair later.
      - moderate
      - open
-     - test=lcas_fixed at twelve members, which fails; at eleven members it
-       passes, and it failed in 12 of 26 shifted probes
+     - test=lcas_fixed at twelve members, which fails in both revisions
+       (when member 6 joins, at read frame 80 in revision A and 85 in
+       revision B); at eleven members it passes, and it failed in 12 of 26
+       shifted probes
    * - TW2
      - With no active member, member 6 recovers after the 6 us stall in the
        cycle before its own slot is judged. The flag that stops judging
