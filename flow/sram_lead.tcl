@@ -521,6 +521,22 @@ proc clock_taps { } {
   return $taps
 }
 
+# A chain on the root's output net can move one stage earlier only onto the
+# root's input, the clock port's net, tapped beside the root buffer so that
+# the chain keeps its way.
+proc root_input_tap { tap } {
+  lassign $tap net tap_x tap_y
+  set root [net_driver_inst $net]
+  if { $root == "NULL" } {
+    return ""
+  }
+  set input [[$root findITerm A] getNet]
+  if { [llength [$input getBTerms]] == 0 } {
+    return ""
+  }
+  return [list [list $input $tap_x $tap_y 0.0] 0.0]
+}
+
 # Each SRAM still short of the FF floor is built again from the next earlier
 # net of the tree than the one its chain taps now. Returns the count.
 proc retap_short_chains { references } {
@@ -544,6 +560,9 @@ proc retap_short_chains { references } {
     set x [expr { [$box xMin] / double($dbu) - 3.0 }]
     set y [expr { [$box yMin] / double($dbu) }]
     set earlier [earlier_tap $taps $x $y $tap]
+    if { $tap != "" && $earlier == "" } {
+      set earlier [root_input_tap $tap]
+    }
     if { $tap == "" || $earlier == "" } {
       puts [format "lead: %s at %.1f ps at FF has no earlier tap" $macro $fast]
       continue
