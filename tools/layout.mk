@@ -137,8 +137,8 @@ cp $(1)/6_final.v $(2)/$(SYNTH_TOP).v
 cp $(1)/6_final.sdc $(2)/$(SYNTH_TOP)_func.sdc
 endef
 
-.PHONY: handoff handoff-revision-a handoff-revision-b
-handoff: handoff-revision-a handoff-revision-b
+.PHONY: handoff-level handoff-revision-a handoff-revision-b
+handoff-level: handoff-revision-a handoff-revision-b
 	cmp $(HANDOFF_DIR)/revision_a/$(SYNTH_TOP).lef $(HANDOFF_DIR)/revision_b/$(SYNTH_TOP).lef
 	cmp $(HANDOFF_DIR)/revision_a/$(SYNTH_TOP)_pins.txt $(HANDOFF_DIR)/revision_b/$(SYNTH_TOP)_pins.txt
 	ls -l $(HANDOFF_DIR)/*
