@@ -113,6 +113,13 @@ signoff-level: final eco
 	$(MAKE) --no-print-directory checks-revb || status=1; \
 	exit $$status
 
+# The hand-off views of both revisions of both levels, each level in its own
+# build folder.
+handoff:
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory handoff-level LEVEL=$$level || exit 1; \
+	done
+
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
