@@ -2,7 +2,10 @@ Cromarty-VCAT integration notes
 ===============================
 
 ``vcat_sink`` is a hard block with a die of 369.36 x 246.24 um, derived from
-the eleven-member netlist. RTL freeze fixes the outline. Its data buses are on
+the eleven-member netlist. RTL freeze fixes the outline. Its twelve-member
+derivative ``vcat_sink_twelve`` has the same ports and pin order, with
+``stat_mst`` one bit wider, in a die of 385.56 x 257.04 um derived the same
+way. What follows holds for both sizes unless a size is named. Its data buses are on
 the long south edge and its control on the west edge. It abuts the deframer
 bank and the GFP demapper along the south edge, and both neighbours' pins line
 up with ours. Every port is registered inside the block, so no combinational
@@ -12,14 +15,14 @@ interface*, section Ports.
 Pin order
 ---------
 
-South pins are on M5 and west pins on M4. The south edge holds 316 pins in
-three groups, from west to east:
+South pins are on M5 and west pins on M4. The south edge holds 316 pins
+(317 in the derivative) in three groups, from west to east:
 
 - deframer bus and sideband, in the deframer's order: ``din_valid``,
   ``din_sof``, ``din_member[3:0]``, ``din_data[127:0]``, ``sb_valid``,
   ``sb_member[3:0]``, ``sb_mfas[7:0]``, ``sb_vcoh[23:0]``, ``sb_defect``
 - member status in the middle: ``stat_valid``, ``stat_rs_ack``,
-  ``stat_mst[10:0]``
+  ``stat_mst[10:0]`` (``stat_mst[11:0]`` in the derivative)
 - the stream to the demapper: ``dout_valid``, ``dout_sof``,
   ``dout_data[127:0]``, ``dout_ready``.
 
@@ -30,8 +33,12 @@ band, where the clock tree's root buffer sits.
 The pin order file (``flow/pin_order.txt``) is kept by hand and read by the
 pin placement. Each group has a line that gives its edge, layer and stretch
 of the edge, and its pins are spread evenly over that stretch in the order
-written, with every bus MSB first. The bit order within each bus follows the
-neighbours' specifications. Any change of a neighbour's order must go into
+written, with every bus MSB first. ``stat_mst[*]`` stands for every bit of
+that bus, so the one file serves both sizes. The stretches are fractions of
+the edge, so the derivative's pins stand at the same fractions of its longer
+edge, not at the same positions in um: its neighbours must follow its own
+pin order view, and it does not drop into the eleven-member block's slot.
+The bit order within each bus follows the neighbours' specifications. Any change of a neighbour's order must go into
 this file before the floorplan is run again.
 
 Clocks and resets
@@ -96,7 +103,8 @@ Power
 
 The block has an M8 and M9 mesh and no pads of its own. We assume that the
 chip's bumps land on it at a 50 um pitch for each rail, VDD and VSS
-interleaved, about 35 per rail over the block, and feed the IR analysis only
+interleaved, 40 for VDD and 28 for VSS over the block (40 for each rail over
+the derivative), and feed the IR analysis only
 at those points. The block's IR figure is therefore the drop from ideal
 sources at those bumps to the cells, within the 3% per rail of the block's
 budget. It leaves out the drop in the package, the bumps and any chip grid
@@ -109,9 +117,13 @@ typical only, so the SRAM power and timing figures are estimates.
 Hand-off views
 --------------
 
-Both revisions ship. ``make handoff`` writes each revision's views from its
-routed layout into a folder of its own, build/handoff/revision_a/ and
-build/handoff/revision_b/:
+Both revisions of both sizes ship. ``make handoff`` writes each revision's
+views from its routed layout into a folder of its own, build/handoff/revision_a/
+and build/handoff/revision_b/ for ``vcat_sink``, and
+build/twelve/handoff/revision_a/ and build/twelve/handoff/revision_b/ for
+``vcat_sink_twelve``. Each file carries the level's name, shown here for
+``vcat_sink``, and so does every cell, macro and design name inside them, so
+that both sizes can stand in one library:
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +180,26 @@ differ and must be taken together from one folder. The chip picks a
 revision by the line cards that it serves: revision A for sources that
 change members at the frame after the packet period, revision B for the
 installed cards that change one frame later.
+
+Choosing a size
+---------------
+
+``vcat_sink`` carries up to eleven members, the least that give 100GbE its
+bandwidth, so a group of eleven loses its client when one member fails.
+``vcat_sink_twelve`` carries twelve, the most that the 128-bit output word
+takes, and LCAS can then remove a failed member and keep 100GbE. The
+derivative costs 8,150 um2 more die (99,104 against 90,951 um2), 4,230 more
+cells and one SRAM more. Its registers differ only in their member count
+(MEMBER_EN, MEMBER_STATUS, STATUS and MAP widths and MEMBER_11), as
+*Cromarty-VCAT interface*, section Registers, gives for each size.
+
+The chip takes ``vcat_sink_twelve`` where the service must survive the loss
+of one member, and ``vcat_sink`` where the group of eleven is enough. The two
+do not share a slot: the derivative has its own outline and pin positions.
+Within either size the revision is chosen as above.
+
+The derivative's function runs show two races of the alignment unit (rows
+TW1 and TW2 of the design review), which the same RTL holds at eleven
+members too. Until their functional ECO lands, its sign-off ends open on the
+runs that they fail.
+

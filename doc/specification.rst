@@ -782,36 +782,54 @@ netlist of *Synthesis of the full RTL* (51,528 cells) it printed::
    :header-rows: 1
 
    * - quantity
-     - value
+     - vcat_sink
+     - vcat_sink_twelve
      - derivation
    * - standard cells
      - 9,407 um2
+     - 10,287 um2
      - netlist area, with every flop counted as its SDFH scan twin
    * - taps
      - about 261 um2
+     - about 273 um2
      - one every 50 um in each row plus two end caps
    * - SRAMs
      - 30,723 um2
-     - 11 x 33.25 x 84 um
+     - 33,516 um2
+     - 11 or 12 x 33.25 x 84 um
    * - core
      - 362.88 x 241.92 um
-     - 40,392 um2 / 0.46, height rounded to 896 rows of 0.27 um, width 1.5 times
-       the height
+     - 379.08 x 252.72 um
+     - area / 0.46, height rounded to an even number of 0.27 um rows (896
+       and 936), width 1.5 times the height
    * - die
      - 369.36 x 246.24 um
+     - 385.56 x 257.04 um
      - core plus 3.24 um at the west and east and 2.16 um at the south and north
    * - SRAM columns
      - 168.96 um high, y 75.12 to 244.08 um
+     - 168.96 um high, y 85.92 to 254.88 um
      - two SRAMs of 84 um, 0.96 um apart, flush with the north edge
    * - channel width
      - 26.90 um, 22.90 um between halos
+     - 29.60 um, 25.60 um between halos
      - (W - 201.5) / 6, six SRAM widths and a 2 um halo at the east edge
    * - slices
      - about 12 um of channel
+     - about 12 um of channel
      - about 500 um2 with scan flops, at 50% density over the 84 um of its SRAM
    * - south band
-     - 72.96 um high
+     - 72.96 um high, and the room below member 10
+     - 83.76 um high
      - H less the column height
+
+For the twelve-member netlist of the derivative (57,369 cells) the script
+printed::
+
+   outline: cells 10287 + taps about 273 + SRAMs 33516 = 44076 um2
+   outline: at 46% the core needs 95818 um2, so 936 rows, 379.08 x 252.72 um at 1.5:1
+   outline: this core is 379.08 x 252.72 um (1.500:1), utilization 46.0%
+   outline: six channels of 29.60 um
 
 *Floorplan of the first synthesis* records the same derivation for the first
 netlist, at twelve members, which gave a core of 378.27 x 252.18 um and
@@ -821,8 +839,10 @@ again. RTL freeze fixes it.
 
 All SRAMs are placed in R0, so every pin edge faces west, with a channel west
 of each column. Member 2k sits low and member 2k+1 high in column k, counted
-from the west. Member 10 stands alone in the east column, flush with the north
-edge, and the room below it joins the south band. The two SRAMs of a column
+from the west, except in the east column, where member 10 stands high, flush
+with the north edge, in both sizes. In ``vcat_sink`` it stands alone and the
+room below it joins the south band. In ``vcat_sink_twelve`` member 11 takes
+the slot below it. The floorplan check tests this rule for every SRAM. The two SRAMs of a column
 are placed 0.96 um (20 M4 tracks) apart, because the lowest read data pin lies
 48 nm above the SRAM's bottom edge and the router broke M4 spacing to the
 SRAM below when the two abutted. The floorplan script finds the SRAMs by
@@ -845,8 +865,9 @@ order file's sequence.
 Every cell lies within 30 um of a tap along both wells, with the kit's taps
 every 25 um in every row, the channels included. The channel rows must stay
 wider than 14 um beside the SRAMs, because tap insertion skips narrower rows
-beside a macro. They are 22.90 um wide between the halos, and 24.90 um in the
-west channel, which has no column to its west.
+beside a macro. They are 22.90 um wide between the halos (25.60 um in the
+derivative), and 2 um more in the west channel, which has no column to its
+west.
 
 Power
 -----
@@ -855,8 +876,8 @@ Power
   supply pins are M4 rails, and a mesh on M8 and M9.
 - Signals stay on M2 to M7.
 - The block is fed from the chip's bumps, which we assume at a 50 um pitch
-  for each rail, about 35 per rail over the block. The IR analysis feeds only
-  those points.
+  for each rail, 40 VDD and 28 VSS points over the block and 40 of each over
+  the derivative. The IR analysis feeds only those points.
 - Each SRAM counts at its Liberty power plus 3 mW (estimate). Cell activity
   comes from the sustained workload.
 - The limit is 3% drop per rail.
@@ -973,6 +994,14 @@ lowering the FF lead as much. Note that the even spacing hangs each chain
 on its tree net by a stub of up to 150 um. The stubs delay the registers
 below the upper tree nets by 20 to 30 ps at FF, and the far SRAMs fed from
 the root need that delay for their lead.
+
+A chain that the trim on the global routes leaves short of the FF floor,
+with no move left, is built again from the next earlier net and trimmed
+once more. A chain already on the root's output net moves onto the clock
+port's net beside the root buffer, one stage earlier. The eleven-member
+block never takes this step. The derivative takes it for members 3, 5 and
+10 (runs/twelve_layout.rst), and members 5 and 10 then hang on the port's
+net.
 
 The lead is trimmed three times: after the tree and after global routing on
 estimates, and on the routed layout on the parasitics of the same extractor,
