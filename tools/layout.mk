@@ -190,10 +190,10 @@ placement-figure: place
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_RESULTS)/3_place.def IMAGE_FILE=$(LAYOUT_DIR)/placement_full.png \
 	  openroad -exit flow/save_image.tcl
 	mkdir -p doc/figures
-	convert $(LAYOUT_DIR)/placement_full.png -resize 800x doc/figures/placement.png
+	convert $(LAYOUT_DIR)/placement_full.png -resize 800x doc/figures/placement$(FIGURE_SUFFIX).png
 
 routed-figure: final
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_RESULTS)/6_final.def IMAGE_FILE=$(LAYOUT_DIR)/routed_full.png \
 	  IMAGE_ROUTED=1 openroad -exit flow/save_image.tcl
 	mkdir -p doc/figures
-	convert $(LAYOUT_DIR)/routed_full.png -resize 800x doc/figures/routed.png
+	convert $(LAYOUT_DIR)/routed_full.png -resize 800x doc/figures/routed$(FIGURE_SUFFIX).png
