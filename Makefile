@@ -15,10 +15,12 @@ ifeq ($(LEVEL),vcat_sink)
 BUILD := build
 DESIGN := design.json
 MEMBERS := 11
+FIGURE_SUFFIX :=
 else ifeq ($(LEVEL),vcat_sink_twelve)
 BUILD := build/twelve
 DESIGN := design_twelve.json
 MEMBERS := 12
+FIGURE_SUFFIX := _twelve
 else
 $(error LEVEL must be vcat_sink or vcat_sink_twelve)
 endif
