@@ -42,6 +42,12 @@ runs at eleven members, with every member's frames shifted by 0 to 25
 beats, failed in the same way for some shifts (a scratch probe, not a
 committed run). Both are open, and no RTL change was made for them.
 
+Rows TD1 to TD5 come from a fresh review of the changes that twelve members
+bring, made from the requirements and the documents alone, before the
+derivative was laid out. It found one serious fault and four moderate ones.
+Each became a document fix, a floorplan rule with its check, or a case in
+the bench at twelve members.
+
 The cases were worked for the twelve members of the plan. Where a figure
 depends on the member count it is given here for the eleven members that the
 block now has. The LCAS and swap rules were settled later by model checking,
@@ -506,6 +512,66 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        window at the ports as 32 cycles before the last word of the frame.
      - test=workload, a failure a few cycles before the boundary that ends a
        held frame (directed case, both revisions)
+   * - TD1
+     - At X = 12 the output word has 8.06 Gb/s above the line rate, against
+       18.05 at eleven, so a backlog drains more than twice as slowly.
+       ``dout_ready`` low in 1 cycle of 12 gives 117.3 Gb/s, which at
+       eleven members costs nothing and at twelve fills the SRAMs to LOA in
+       about 300 us. The interface said ``dout_ready`` may be low for any
+       number of cycles.
+     - serious
+     - None in the RTL. *Cromarty-VCAT interface*, section Reassembled
+       stream, now bounds ``dout_ready`` to high in at least X x 9.995 / 128
+       of the cycles over a frame, beyond the 1.5 us episode that the SRAM
+       margin absorbs, and gives the recovery after that episode (9.1 us at
+       X = 11, 22.3 us at X = 12).
+     - test=late_sideband, ``dout_ready`` high 93.89% of cycles at X = 12
+       (bound 93.70%) and 86.16% at X = 11 (85.89%) for about 2.6 read
+       frames, with no LOA
+   * - TD2
+     - The specification put member 2k low and 2k+1 high in column k and
+       member 10 alone and high in the east column. At twelve members the
+       first rule puts member 10 low, the plan puts the twelfth SRAM below
+       member 10, and slice regions taken from one rule and SRAMs from the
+       other would hang each of the two slices on the other's pin edge.
+     - moderate
+     - One rule in the floorplan script and the specification: member 10
+       high in the east column at both sizes, member 11 below it. SRAMs and
+       slice regions come from the same placement.
+     - check-floorplan, sram-slots on every SRAM and slices on every slice
+       cell (seen to fail with member 10 moved to the low slot,
+       check-floorplan-bad)
+   * - TD3
+     - The pin order file listed ``stat_mst[10:0]``, so the derivative's
+       ``stat_mst[11]`` had no place, and its wider die moves every south
+       pin, since the stretches are fractions of the edge.
+     - moderate
+     - The pin order writes ``stat_mst[*]``, which takes the level's width.
+       The integration notes say that the derivative has its own pin
+       positions and does not drop into the eleven-member block's slot.
+     - check-floorplan, pins (436 ports of the derivative in order and in
+       their stretches)
+   * - TD4
+     - The interface gave MEMBER_EN and MEMBER_STATUS as [10:0] with reset
+       0x7FF, STATUS bits 26:16, MAP_HIGH for i = 0 to 2 and MEMBER_m for
+       m = 0 to 10, so software written from it leaves member 11 disabled
+       and takes 0x06C for an unlisted offset.
+     - moderate
+     - None in the RTL, whose widths follow MEMBERS. The interface and the
+       specification now give every width, reset value and range in terms
+       of MEMBERS, with the values at eleven and at twelve.
+     - test=resets at both sizes: MEMBER_EN and MEMBER_STATUS read all ones
+       over MEMBERS bits, every MEMBER_m reads without PSLVERR, and
+       0x040 + 4 x MEMBERS answers PSLVERR
+   * - TD5
+     - At twelve members a scan takes 13 cycles and a pair 26, so the
+       release of a held-out member might pass the 32 cycles of a read frame
+       that the interface promises. No run measured it.
+     - moderate
+     - None in the RTL. The bound holds at both sizes.
+     - test=delay_join, test=lcas and test=lcas_fixed measure the release
+       from the frame's first word at the ports and fail above 32 cycles:
+       3, 10 and 20 cycles at eleven members, 16, 20 and 22 at twelve
    * - TW1
      - Member 7 is held out because it and member 6, let in first, span
        235 words. Member 6 joins the map at read frame 80 in the cycle in
