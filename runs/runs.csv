@@ -37,3 +37,6 @@ eco-revb,final-3 +35 -17 cells,route,113.39 (sign-off),0.00,7.38 (sign-off),0,0,
 lead-7,52265 cells,route,42.02 (sign-off),0.00,6.28 (sign-off),0,0,41734,48,sram_lead_signoff.rst
 final-4,53139 cells,route,99.05 (sign-off),0.00,4.92 (sign-off),0,0,41813,48,final4.rst
 eco-revb-2,final-4 +87 -27 cells,route,98.29 (sign-off),0.00,4.75 (sign-off),0,0,41819,48,eco_revb.rst
+twelve-1,57369 cells,grt,92.23,0.00,3.47,0,not routed,not measured,not measured,twelve_layout.rst
+twelve-2,57369 cells,route,58.98 (sign-off),0.00,5.89 (sign-off),0,0,45269,48,twelve_layout.rst
+twelve-3,57369 cells,route,49.40 (sign-off),0.00,5.73 (sign-off),0,0,45310,48,twelve_layout.rst

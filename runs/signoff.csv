@@ -28,3 +28,18 @@ vcat_sink_revb,setup_slack_ns,0.098294
 vcat_sink_revb,synth_cells,52916
 vcat_sink_revb,timed_endpoints,74033
 vcat_sink_revb,wire_length_um,795291
+vcat_sink_twelve_revb,bench_payload_gbps,127.97
+vcat_sink_twelve_revb,cell_area_um2,11800
+vcat_sink_twelve_revb,cells_moved_pct,0
+vcat_sink_twelve_revb,core_area_um2,95801.1
+vcat_sink_twelve_revb,die_area_um2,99104.3
+vcat_sink_twelve_revb,excepted_endpoints,340
+vcat_sink_twelve_revb,exceptions,18
+vcat_sink_twelve_revb,hold_slack_ns,0.005727
+vcat_sink_twelve_revb,max_delays_ns,1
+vcat_sink_twelve_revb,period_ns,1
+vcat_sink_twelve_revb,power_mw,92.1623
+vcat_sink_twelve_revb,setup_slack_ns,0.049404
+vcat_sink_twelve_revb,synth_cells,57405
+vcat_sink_twelve_revb,timed_endpoints,79606
+vcat_sink_twelve_revb,wire_length_um,895192

@@ -110,3 +110,123 @@ delay buffers, which lower the SS lead more than the FF lead.
 The eleven-member block takes neither step: every SRAM of it ends the trim
 on the global routes inside the window, and its layout rebuilds to the same
 DEF as release 1.0.1.
+
+Sign-off of revision A
+----------------------
+
+The whole sign-off run on twelve-3, with the locked limits beside the
+tree, ended in ``SIGNOFF FAIL vcat_sink_twelve (not signed off): 24
+passed; failed: record; open: bench, coverage, mutants, gatesim``. Every
+layout, timing, power, equivalence and structure check passed. The open
+checks are the rows of signoff/pending for TW1 and TW2. The record check
+failed because runs/signoff.csv had no row for the derivative yet; it
+needs a run with ``--record``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 98 s
+   PASS  lvs          7 of 7 items passed, 261 s
+   PASS  slack        42 of 42 items passed, 500 s
+   PASS  power        4 of 4 items passed, 1420 s
+   OPEN  bench        14 of 16 items passed, 1437 s
+   PASS  clocks       16 of 16 items passed, 1504 s
+   PASS  rtl          6 of 6 items passed, 1504 s
+   OPEN  coverage     1 of 2 items passed, 1669 s
+   PASS  ir           2 of 2 items passed, 1983 s
+   OPEN  mutants      0 of 1 items passed, 2058 s
+   PASS  routing      5 of 5 items passed, 2158 s
+   OPEN  gatesim      20 of 24 items passed, 2547 s
+   PASS  drc          3 of 3 items passed, 2729 s
+   PASS  goals        1 of 1 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - twelve-3
+   * - setup, func, at SS / TT / FF
+     - +49.4 / +189.3 / +264.5 ps
+   * - hold, func, at SS / TT / FF
+     - +8.3 / +12.1 / +5.7 ps
+   * - setup in shift at SS
+     - +752 ps
+   * - port skew, clock slew
+     - 13.9 ps, 31.2 ps
+   * - IR drop, power
+     - 2.58%, 92.3 mW
+   * - cells (synthesis, placed)
+     - 57,357 and 74,944 with taps, fill and the tree
+   * - utilization, final
+     - 47.7%
+   * - payload
+     - 127.97 Gb/s with X = 12
+   * - DRC
+     - 0 markers beyond the 16 rules that stock blocks break
+
+The project's own checks on the same layout, with check-clock on this
+run's parasitics: 4 passed, 0 failed. SLVT is 1.5% after synthesis and
+2.0% final. Scan has 16 chains and 18,183 flops. The SRAM leads are 66.1 to
+72.5 ps at FF (least margin 6.1 ps, member 9) and 98.4 to 143.3 ps at SS
+(least margin 6.7 ps, member 7). check-floorplan passes on the floorplan
+and the placement, with 70.5% of the sites free within 20 um of u_swap.
+
+Revision B
+----------
+
+``make eco LEVEL=vcat_sink_twelve`` runs the same ECO script with the same
+patches on twelve-3's routed database::
+
+   eco: cells added 75 (2 scan flops, 73 gates), at most 150
+   eco: base cells moved 0 of 74944 (0.000%), at most 1%; resized 11
+   eco: nets rerouted 291
+   eco: after, worst setup 47.3 ps, worst hold 1.9 ps, setup TNS 0.0 ps
+
+The eleven-member ECO added 87 cells. Thirty base cells were left without
+loads and removed.
+
+``make eco-equiv LEVEL=vcat_sink_twelve`` ended INCONCLUSIVE after 16
+minutes on the ECO of twelve-2 (tools/logs/equivalence.txt), as the
+eleven-member one now does. The sign-off command's equiv and rtl checks
+prove the routed netlist against revision B's synthesized netlist and that
+against revision B's RTL at twelve members.
+
+Sign-off of revision B
+----------------------
+
+The whole sign-off run on the ECO of twelve-3, with ``--record``, ended in
+``SIGNOFF OPEN vcat_sink_twelve_revb (not signed off): 25 passed; open:
+bench, coverage, mutants, gatesim``. The frozen check passed (6 of 6: ports,
+pins, pin order, outline and clock tree kept beyond the two new flops) and
+the goals passed (3 of 3: cells_added 75, cells_moved_pct 0.0 and the
+payload of 127.97 Gb/s)::
+
+   PASS  frozen       6 of 6 items passed, 151 s
+   PASS  equiv        6 of 6 items passed, 548 s
+   PASS  rtl          6 of 6 items passed, 962 s
+   OPEN  coverage     1 of 2 items passed, 968 s
+   OPEN  bench        15 of 16 items passed, 1122 s
+   PASS  slack        42 of 42 items passed, 1281 s
+   PASS  ir           2 of 2 items passed, 2034 s
+   OPEN  mutants      0 of 1 items passed, 2204 s
+   PASS  routing      5 of 5 items passed, 2321 s
+   OPEN  gatesim      22 of 24 items passed, 2472 s
+   PASS  drc          3 of 3 items passed, 2730 s
+   PASS  goals        3 of 3 items passed, 0 s
+
+Setup is +49.4 ps at SS and hold +5.7 ps at FF and +8.3 ps at SS, IR drop
+2.58% at 92.2 mW, port skew 13.3 ps. ``make checks-revb
+LEVEL=vcat_sink_twelve`` on the same layout, with check-clock on this run's
+parasitics: 4 passed, 0 failed, with 16 chains and 18,185 scan flops and
+the same SRAM leads as revision A (66.1 to 72.5 ps at FF, 98.4 to 143.3 ps
+at SS). A second ECO built from scratch in another folder gave the same
+DEF (md5 5fbd3d6a). Revision A's routed DEF is md5 4cf8e437.
+
+What was not done
+-----------------
+
+- The bench fails on the RTL at twelve members (TW1, TW2), so gate
+  simulation, coverage and mutants of the derivative are open, and neither
+  revision ends in SIGNOFF PASS. Release 1.1 was not made.
+- ``make eco-equiv`` is inconclusive at both sizes, as above.
+- No clean-clone ``make signoff`` of all four configurations was run; the
+  derivative's runs above ran in the working tree.
