@@ -6,7 +6,8 @@ bench patch, the four-state late-join runs, the pending list and the
 documents. rtl/, constraints/, flow/ and the layout are those of release 1.0.
 
 We cloned it into an empty folder, with build/ a plain folder and the
-locked files beside the clone as ../shared/lock, and ran::
+locked files beside the clone where the lock check looks for them, and
+ran::
 
    make release
 
