@@ -28,6 +28,20 @@ vcat_sink_revb,setup_slack_ns,0.098294
 vcat_sink_revb,synth_cells,52916
 vcat_sink_revb,timed_endpoints,74033
 vcat_sink_revb,wire_length_um,795291
+vcat_sink_twelve,bench_payload_gbps,127.97
+vcat_sink_twelve,cell_area_um2,11794.3
+vcat_sink_twelve,core_area_um2,95801.1
+vcat_sink_twelve,die_area_um2,99104.3
+vcat_sink_twelve,excepted_endpoints,340
+vcat_sink_twelve,exceptions,18
+vcat_sink_twelve,hold_slack_ns,0.005727
+vcat_sink_twelve,max_delays_ns,1
+vcat_sink_twelve,period_ns,1
+vcat_sink_twelve,power_mw,92.3084
+vcat_sink_twelve,setup_slack_ns,0.049398
+vcat_sink_twelve,synth_cells,57357
+vcat_sink_twelve,timed_endpoints,79598
+vcat_sink_twelve,wire_length_um,893524
 vcat_sink_twelve_revb,bench_payload_gbps,127.97
 vcat_sink_twelve_revb,cell_area_um2,11800
 vcat_sink_twelve_revb,cells_moved_pct,0

@@ -120,7 +120,10 @@ passed; failed: record; open: bench, coverage, mutants, gatesim``. Every
 layout, timing, power, equivalence and structure check passed. The open
 checks are the rows of signoff/pending for TW1 and TW2. The record check
 failed because runs/signoff.csv had no row for the derivative yet; it
-needs a run with ``--record``::
+needs a run with ``--record``. A second whole run with ``--record`` on the
+same layout recorded the figures and ended in ``SIGNOFF OPEN
+vcat_sink_twelve (not signed off): 24 passed; open: bench, coverage,
+mutants, gatesim``, with the same checks passing. The first run's lines::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  equiv        6 of 6 items passed, 98 s
