@@ -364,9 +364,13 @@ module vcat_tb;
     rate_den[m] = MEMBERS;
   endfunction
 
+  // Every member's frames can start later by frame_shift beats, which moves each event against the scan.
+  int     frame_shift = 0;
+
   function automatic void start_traffic(input int start = 15);
+    void'($value$plusargs("frame_shift=%d", frame_shift));
     for (int m = 0; m < MEMBERS; m++) begin
-      next_token[m] = start * BEATS - lag[m];
+      next_token[m] = start * BEATS - lag[m] - frame_shift;
       next_send[m] = next_token[m];
       accumulator[m] = rate_num[m] == 1 && rate_den[m] == MEMBERS ? MEMBERS - 1 - m : (longint'(rate_den[m]) * m) / MEMBERS;
     end
