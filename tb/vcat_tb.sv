@@ -3284,6 +3284,322 @@ module vcat_tb;
     expect_interrupts(7'd0, 7'b0000010, "after sustained back-pressure");
   endtask
 
+  // EVENTS AGAINST THE SCAN
+  // The alignment unit scans one member slot a cycle, in pairs of 2 x (MEMBERS + 1) cycles. The cases below count
+  // offsets in the pair from the end of the core reset and meet every one of them, so that their events meet every
+  // slot of a scan that runs freely from the reset, whatever shift of the member frames would have placed them.
+  localparam int PAIR      = 2 * (MEMBERS + 1);
+  localparam int NEWCOMERS = MEMBERS - 2;      // slots 0 to MEMBERS - 3
+  localparam int STEADY    = MEMBERS - 2;      // the group, FIXED from the first packet
+  localparam int OUTSIDER  = MEMBERS - 1;      // stays IDLE
+  localparam int SPACING   = 500;              // cycles between rises, over a window round of MEMBERS pairs
+  localparam logic [31:0] NEWCOMER_SLOTS = (32'd1 << NEWCOMERS) - 1;
+
+  longint      scan_origin = 0;                // cycle in which the core reset ended
+  bit          watch_outsider = 1'b0;
+  longint      outsider_released = -1;         // first cycle with the outsider OK while it was watched
+  logic [31:0] shift_enabled = '0;             // MEMBER_EN as the case wants it
+  logic [31:0] shift_leaving = '0;             // disabled, but still in the map
+
+  function automatic int pair_offset(input longint at);
+    return int'((at - scan_origin) % PAIR);
+  endfunction
+
+  always @(posedge core_clk)
+    if (watch_outsider && stat_mst[OUTSIDER] === 1'b0 && outsider_released < 0)
+      outsider_released = cycle;
+
+  // lead over the group in words
+  function automatic int shift_lead(input int m);
+    return m == STEADY ? 0 : m == OUTSIDER ? -160 : 60 + 12 * m;
+  endfunction
+
+  // The model reads MEMBER_EN as presence in the map, so members on their way out stay enabled for it.
+  task automatic write_members(input logic [31:0] mask);
+    shift_enabled = mask;
+    reg_write(REG_MEMBER_EN, mask);
+    member_enabled |= shift_leaving[MEMBERS-1:0];
+  endtask
+
+  // cycle of the first word of read frame f, which must be the next frame to begin
+  task automatic frame_begun(input int f, output longint at);
+    while (u_model.frame < f)
+      @(posedge core_clk);
+    @(posedge core_clk);
+    at = first_word_cycle;
+    if (u_model.frame != f)
+      fail($sformatf("stimulus: read frame %0d began while the case waited for frame %0d", u_model.frame, f));
+  endtask
+
+  // Holds the record of the frame after f, once the record of f is out.
+  task automatic hold_next_record(input int m, input int f);
+    while (!record_out(m, f))
+      @(posedge core_clk);
+    record_mode[m] = HELD;
+  endtask
+
+  // Sends the held record of member m in the first cycle from 'from' on that lies 'offset' cycles after the
+  // member's own slot in the pair, and returns the offset at which it went out. The record waits for a few beats
+  // of its frame, because a position sampled in the first cycles after din_sof is not yet valid and the member
+  // would not be judged in that pair.
+  task automatic record_at_offset(input int m, input longint from, input int offset, output int sent);
+    longint at;
+    while (!record_due[m] || next_send[m] < record_frame[m] * BEATS + 4 || cycle + 2 < from)
+      @(posedge core_clk);
+    at = cycle + 2;
+    at += (offset + m - pair_offset(at) + 2 * PAIR) % PAIR;
+    record_time[m] = at;
+    while (record_due[m])
+      @(posedge core_clk);
+    record_mode[m] = AT_BEAT;
+    sent = (pair_offset(record_sent[m]) - m + PAIR) % PAIR;
+  endtask
+
+  // CANDIDATES RISING AGAINST THE SCAN
+  // With no active member the newcomers are confirmed one at a time in slot order, each 12 words ahead of the one
+  // before and all within the limit of the group. Each confirming record is placed so that the newcomer becomes a
+  // candidate at a chosen offset from its own slot, until every offset of the pair was met. A newcomer that the
+  // judging scan meets in the cycle in which it rises must still wait for the window round on the new set of
+  // candidates, so nobody may be held out, and DELAY stays clear.
+  task automatic rises_against_scan();
+    bit     met [PAIR];
+    int     left;
+    int     sent;
+    int     first;                             // frame of the first records of a wave
+    longint earliest;
+    foreach (met[d])
+      met[d] = 1'b0;
+    left = PAIR;
+
+    // the group is confirmed first, early in frame 1
+    first = 0;
+    for (int m = 0; m < NEWCOMERS; m++)
+      hold_next_record(m, first);
+    while (!record_out(STEADY, 1))
+      @(posedge core_clk);
+    record_mode[STEADY] = RANDOM;
+    earliest = record_sent[STEADY] + SPACING;
+    wait_cycles(40);
+    expect_mst(STEADY, 2'd0);
+
+    for (int wave = 0; wave < 4 && left > 0; wave++) begin
+      if (wave > 0)
+        for (int m = 0; m < NEWCOMERS; m++)
+          hold_next_record(m, first);
+
+      // rises
+      for (int m = 0; m < NEWCOMERS; m++) begin
+        int d;
+        d = 0;
+        while (d < PAIR - 1 && met[d])
+          d++;
+        expect_mst(m, ANY);
+        record_at_offset(m, earliest, d, sent);
+        if (!met[sent])
+          left--;
+        met[sent] = 1'b1;
+        earliest = record_sent[m] + SPACING;
+        wait_cycles(40);
+        if (stat_mst[m] !== 1'b0)
+          fail($sformatf("newcomer %0d, confirmed %0d cycles after its slot in the pair, is held out", m, sent));
+        expect_mst(m, 2'd0);
+      end
+      while (cycle < earliest)
+        @(posedge core_clk);
+      $display("%0t wave %0d of rises done, %0d of %0d offsets met", $realtime, wave, PAIR - left, PAIR);
+      expect_interrupts(7'd0, 7'b0000001, $sformatf("after wave %0d of rises", wave));
+
+      // all newcomers out, and back for the next wave
+      for (int m = 0; m < NEWCOMERS; m++)
+        expect_mst(m, ANY);
+      write_members(shift_enabled & ~NEWCOMER_SLOTS);
+      if (left > 0 && wave < 3) begin
+        write_members(shift_enabled | NEWCOMER_SLOTS);
+        first += 2;
+        for (int m = 0; m < NEWCOMERS; m++)
+          if (record_out(m, first))
+            fail($sformatf("stimulus: newcomer %0d sent its record of frame %0d before it was enabled", m, first));
+      end
+      wait_cycles(10);
+      for (int m = 0; m < NEWCOMERS; m++)
+        expect_mst(m, 2'd1);
+    end
+    if (left > 0)
+      fail($sformatf("stimulus: the rises met %0d of %0d offsets", PAIR - left, PAIR));
+  endtask
+
+  // NEWCOMERS JOINING AGAINST THE SCAN
+  // The group is one member. The outsider trails it by 160 words and the newcomers lead it by 60 words or more, so
+  // each newcomer fits the group but holds the outsider out. The newcomers are confirmed one at a time, each in the
+  // read frame in which the one before joins, and each is disabled once its join frame has begun. The outsider
+  // thus has exactly one newcomer against it at every boundary, and is tried again at each join. The bank stops
+  // for up to a pair before each join, which moves the boundary to a chosen offset from the newcomer's slot, until
+  // every offset was met. The outsider must stay held out throughout, and DELAY is not raised again.
+  task automatic joins_against_scan();
+    bit     met [PAIR];
+    int     left;
+    int     events;
+    int     newcomer;
+    int     next;
+    int     previous;
+    int     entry;                             // read frame that the newcomer joins
+    int     leaving;
+    bit     later;                             // the next newcomer is confirmed a frame after the join
+    int     target;
+    int     hold;
+    int     offset;
+    longint word;
+    longint start;
+    foreach (met[d])
+      met[d] = 1'b0;
+    left = PAIR;
+    events = 0;
+    previous = -1;
+
+    // the group reads, and the first newcomer is enabled
+    while (!((u_model.active_mask(u_model.frame) >> STEADY) & 1))
+      @(posedge core_clk);
+    wait_cycles(60);
+    newcomer = 0;
+    expect_mst(newcomer, ANY);
+    write_members(shift_enabled | 32'd1 << newcomer);
+    hold_next_record(newcomer, record_due[newcomer] ? record_frame[newcomer] : record_frame[newcomer] + 1);
+
+    while (left > 0 && events < PAIR + 4) begin
+      next = (newcomer + 1) % NEWCOMERS;
+
+      // The newcomer is confirmed after the outsider's first judging scan of the frame.
+      while (!record_due[newcomer])
+        @(posedge core_clk);
+      if (events == 0) begin
+        frame_begun(u_model.frame + 1, word);
+        while (cycle < word + 60)
+          @(posedge core_clk);
+      end
+      if (record_frame[newcomer] % 16 == 15)
+        fail($sformatf("stimulus: the record of frame %0d confirms newcomer %0d and closes its packet", record_frame[newcomer],
+                       newcomer));
+      record_time[newcomer] = cycle + 2;
+      while (record_due[newcomer])
+        @(posedge core_clk);
+      record_mode[newcomer] = AT_BEAT;
+      wait_cycles(40);
+      expect_mst(newcomer, 2'd0);
+      entry = removal((u_model.in_frame ? u_model.frame : u_model.frame + 1) + 2);
+      later = entry % 16 == 15;
+      u_model.join_map(newcomer, entry, entry);
+      if (events == 0) begin
+        wait_cycles(100);
+        expect_mst(OUTSIDER, 2'd1);
+        outsider_released = -1;
+        watch_outsider = 1'b1;
+        clear_interrupts();
+      end
+
+      // The next newcomer is confirmed by its record of frame entry. A record that closes a packet would name the
+      // packet's frame for the join instead, so in that case both newcomers keep their state for a frame longer.
+      frame_begun(entry - 2 + later, word);
+      while (cycle < word + 60)
+        @(posedge core_clk);
+      expect_mst(next, ANY);
+      write_members(shift_enabled | 32'd1 << next);
+      if (record_due[next] || record_frame[next] != entry - 2 + later)
+        fail($sformatf("stimulus: newcomer %0d was enabled away from its record of frame %0d", next, entry - 2 + later));
+      hold_next_record(next, entry - 1 + later);
+
+      // the bank stops so that the boundary falls at the offset chosen
+      frame_begun(entry - 1, word);
+      target = 0;
+      while (target < PAIR - 1 && met[target])
+        target++;
+      hold = (target + newcomer - pair_offset(word + BEATS * MEMBERS) + 2 * PAIR) % PAIR;
+      if (hold > 0) begin
+        @(negedge core_clk);
+        bus_hold = 1'b1;
+        repeat (hold) @(negedge core_clk);
+        bus_hold = 1'b0;
+      end
+      frame_begun(entry, start);
+      offset = (pair_offset(start) - newcomer + PAIR) % PAIR;
+      if (!met[offset])
+        left--;
+      met[offset] = 1'b1;
+      $display("%0t newcomer %0d joins read frame %0d %0d cycles after its slot in the pair, %0d of %0d offsets met",
+               $realtime, newcomer, entry, offset, PAIR - left, PAIR);
+      if (!((u_model.active_mask(entry) >> newcomer) & 1))
+        fail($sformatf("newcomer %0d is not in read frame %0d", newcomer, entry));
+      if (previous >= 0)
+        shift_leaving[previous] = 1'b0;
+
+      // the newcomer leaves again
+      while (cycle < start + 60)
+        @(posedge core_clk);
+      if (outsider_released >= 0)
+        fail($sformatf("the outsider was released %0d cycles from the first word of read frame %0d, which newcomer %0d joined %0d cycles after its slot",
+                       outsider_released - start, entry, newcomer, offset));
+      outsider_released = -1;
+      if (later) begin
+        frame_begun(entry + 1, word);
+        while (cycle < word + 60)
+          @(posedge core_clk);
+      end
+      leaving = removal(entry + later + 2);
+      u_model.mark_undefined(newcomer, entry, leaving - 1);
+      u_model.leave_map(newcomer, leaving, leaving);
+      shift_leaving[newcomer] = 1'b1;
+      expect_mst(newcomer, ANY);
+      write_members(shift_enabled & ~(32'd1 << newcomer));
+      wait_cycles(10);
+      expect_mst(newcomer, 2'd1);
+      previous = newcomer;
+      newcomer = next;
+      events++;
+    end
+    if (left > 0)
+      fail($sformatf("stimulus: the joins met %0d of %0d offsets", PAIR - left, PAIR));
+    watch_outsider = 1'b0;
+
+    // the newcomer enabled last never confirms
+    write_members(shift_enabled & ~(32'd1 << newcomer));
+    wait_cycles(10);
+    expect_mst(newcomer, 2'd1);
+    wait_cycles(300);
+    reg_check(REG_MEMBER_0 + 12'(4 * OUTSIDER), 32'h0002_0000, 32'h0002_0000, "MEMBER of the outsider after the joins");
+    check_member_status();
+    check_interrupts(7'd0, 7'h7F);
+  endtask
+
+  task automatic test_frame_shifts();
+    int widest;
+    deadline_ns = real'(32 + (PAIR + 4) * (SWAP_DELAY - 13)) * BEATS * MEMBERS * period_ns;
+    power_up(100.0);
+    scan_origin = cycle;
+
+    // Every member starts with frame 0, so that the first packet period ends at frame 15.
+    widest = shift_lead(NEWCOMERS - 1);
+    for (int m = 0; m < MEMBERS; m++) begin
+      full_rate(m);
+      first_frame[m] = 0;
+      lag[m] = 2 * (widest - shift_lead(m));
+      record_mode[m] = AT_BEAT;
+      record_beat[m] = 20;
+      if (m < NEWCOMERS) begin
+        send_packets(m, 0, FIXED, m + 1);
+        u_model.hold_out(m, 0, FRAMES - 1);
+      end
+    end
+    send_packets(STEADY, 0, FIXED, 0);
+    record_mode[OUTSIDER] = RANDOM;
+    write_members(NEWCOMER_SLOTS | 32'd1 << STEADY);
+    start_group(0);
+    rises_against_scan();
+
+    // the outsider joins the candidates before the first packet
+    expect_mst(OUTSIDER, ANY);
+    write_members(shift_enabled | 32'd1 << OUTSIDER);
+    joins_against_scan();
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3301,6 +3617,7 @@ module vcat_tb;
       "lcas_fixed":     test_lcas_fixed();
       "delay_join":     test_delay_join();
       "counters":       test_counters();
+      "frame_shifts":   test_frame_shifts();
       default:          fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
