@@ -30,7 +30,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=late_sideband", "+test=lcas", "+test=narrow", "+test=latency", "+test=outages", "+test=resets", "+test=lcas_ack", "+test=lcas_fail", "+test=lcas_fixed", "+test=delay_join", "+test=counters"]
+    "plusargs": ["+test=workload", "+test=late_sideband", "+test=lcas", "+test=narrow", "+test=latency", "+test=outages", "+test=resets", "+test=lcas_ack", "+test=lcas_fail", "+test=lcas_fixed", "+test=delay_join", "+test=frame_shifts"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/vcat_ref_model.sv",

@@ -315,7 +315,17 @@ module vcat_tb;
   int     mfi_event_count = 0;
   longint mfi_event_cycle = -100000;
 
-  initial begin
+  function automatic void deframer_defaults();
+    traffic_on = 1'b0;
+    burst_member = 0;
+    burst_left = 0;
+    last_member = MEMBERS - 1;
+    stray_beats = 1'b0;
+    bus_hold = 1'b0;
+    hold_end = 0;
+    mfi_errors_expected = 0;
+    mfi_event_count = 0;
+    mfi_event_cycle = -100000;
     for (int m = 0; m < MEMBERS; m++) begin
       lag[m] = 0;
       first_frame[m] = 15;
@@ -352,7 +362,10 @@ module vcat_tb;
         beat_cycles[m][b] = 0;
       send_packets(m, 0, IDLE, m);
     end
-  end
+  endfunction
+
+  initial
+    deframer_defaults();
 
   function automatic void line_rate(input int m);
     rate_num[m] = 500;
@@ -2531,6 +2544,52 @@ module vcat_tb;
     newcomers_check();
   endtask
 
+  // SECOND TEST IN A RUN
+  // Both resets are asserted and held for the power-up of the test that follows in the same run, the deframer
+  // stops, and the bench and the model go back to their state at time 0.
+  task automatic quiet_bench();
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    deframer_defaults();
+    raw_packets = 0;
+    raw_record = 0;
+    raw_ctrl = IDLE;
+    raw_sq = 8'd0;
+    raw_bad = 1'b1;
+    core_reset_bookkeeping();
+    for (int m = 0; m < MEMBERS; m++) begin
+      mst_expect[m] = 2'd1;
+      expect_failed[m] = 2'd0;
+      expect_held[m] = 2'd0;
+      expect_confirmed[m] = 2'd1;
+      u_model.join_map(m, 0, 0);
+      u_model.mark_defined(m, 0, FRAMES - 1);
+    end
+    u_model.allow_restart(1'b0);
+    check_delay = 1'b0;
+    latency_members = 0;
+    latency_limit = 13;
+    latency_worst = -1;
+    latency_checked = 0;
+    figure_open = 1'b0;
+    figure_first = -1;
+    figure_last = -1;
+    figure_words = 0;
+    words_after_hold = 0;
+    count_after_hold = 1'b0;
+    ready_random = 1'b0;
+    ready_percent = 100;
+    ready_level = 1'b1;
+    mst_reported = 0;
+    toggles_model = 0;
+    toggles_reported = 1'b0;
+    toggles_mark = 0;
+    last_word_cycle = -1;
+    first_word_cycle = -1;
+    pclk_paused = 1'b0;
+    @(posedge core_clk);
+  endtask
+
   // COUNTER TESTS
   task automatic send_raw_packets(input int count, input logic [3:0] ctrl, input bit bad);
     raw_ctrl = ctrl;
@@ -2544,7 +2603,7 @@ module vcat_tb;
   // The records come one a cycle instead of one a frame, so that 65,535 packets take a millisecond. No shorter
   // stimulus reaches saturation, because every count needs a packet of 16 records and the sideband carries one a cycle.
   task automatic test_counters();
-    deadline_ns = 1200000.0;
+    deadline_ns = $realtime + 1200000.0;
     power_up(100.0);
     wait_cycles(20);
     use_members(32'h11);
@@ -3611,7 +3670,7 @@ module vcat_tb;
       "narrow":         test_narrow();
       "latency":        test_latency();
       "outages":        test_outages();
-      "resets":         test_resets();
+      "resets":         begin test_resets(); quiet_bench(); test_counters(); end
       "lcas_ack":       test_lcas_ack();
       "lcas_fail":      test_lcas_fail();
       "lcas_fixed":     test_lcas_fixed();
