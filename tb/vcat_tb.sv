@@ -3487,141 +3487,158 @@ module vcat_tb;
       fail($sformatf("stimulus: the rises met %0d of %0d offsets", PAIR - left, PAIR));
   endtask
 
+  // Sends the held record that confirms newcomer m and returns the read frame that the newcomer joins.
+  task automatic confirm_newcomer(input int m, output int entry);
+    while (!record_due[m])
+      @(posedge core_clk);
+    if (record_frame[m] % 16 == 15)
+      fail($sformatf("stimulus: the record of frame %0d confirms newcomer %0d and closes its packet", record_frame[m], m));
+    record_time[m] = cycle + 2;
+    while (record_due[m])
+      @(posedge core_clk);
+    record_mode[m] = AT_BEAT;
+    wait_cycles(40);
+    expect_mst(m, 2'd0);
+    entry = removal((u_model.in_frame ? u_model.frame : u_model.frame + 1) + 2);
+    u_model.join_map(m, entry, entry);
+  endtask
+
   // NEWCOMERS JOINING AGAINST THE SCAN
   // The group is one member. The outsider trails it by 160 words and the newcomers lead it by 60 words or more, so
   // each newcomer fits the group but holds the outsider out. The newcomers are confirmed one at a time, each in the
-  // read frame in which the one before joins, and each is disabled once its join frame has begun. The outsider
-  // thus has exactly one newcomer against it at every boundary, and is tried again at each join. The bank stops
-  // for up to a pair before each join, which moves the boundary to a chosen offset from the newcomer's slot, until
-  // every offset was met. The outsider must stay held out throughout, and DELAY is not raised again.
+  // read frame in which the one before joins, and each is disabled early in the frame after its join frame, whose
+  // bytes it carries. Its removal then goes with the next newcomer's join. The outsider thus has exactly one
+  // candidate newcomer against it at every boundary, and is tried again at each join. The bank stops for up to a
+  // pair before each join, which moves the boundary to a chosen offset from the newcomer's slot, until every offset
+  // was met. The outsider must stay held out throughout, and DELAY is not raised again.
   task automatic joins_against_scan();
     bit     met [PAIR];
     int     left;
     int     events;
-    int     newcomer;
-    int     next;
-    int     previous;
-    int     entry;                             // read frame that the newcomer joins
+    int     f;                                 // read frame in which the steps below are taken
+    int     previous;                          // the newcomer that joined last
+    int     newcomer;                          // confirmed in frame confirm_in, joins frame entry
+    int     next;                              // enabled in frame next_in - 2, confirmed in next_in
+    int     previous_entry;
+    int     confirm_in;
+    int     entry;
+    int     next_in;
     int     leaving;
-    bit     later;                             // the next newcomer is confirmed a frame after the join
     int     target;
     int     hold;
     int     offset;
+    bit     last;
     longint word;
-    longint start;
     foreach (met[d])
       met[d] = 1'b0;
     left = PAIR;
     events = 0;
+    last = 1'b0;
     previous = -1;
+    previous_entry = -1;
+    entry = -1;
+    next_in = -1;
 
     // the group reads, and the first newcomer is enabled
     while (!((u_model.active_mask(u_model.frame) >> STEADY) & 1))
       @(posedge core_clk);
+    f = u_model.frame;
     wait_cycles(60);
     newcomer = 0;
+    next = 1;
+    confirm_in = f + 2;
     expect_mst(newcomer, ANY);
     write_members(shift_enabled | 32'd1 << newcomer);
-    hold_next_record(newcomer, record_due[newcomer] ? record_frame[newcomer] : record_frame[newcomer] + 1);
+    hold_next_record(newcomer, f + 1);
 
-    while (left > 0 && events < PAIR + 4) begin
-      next = (newcomer + 1) % NEWCOMERS;
-
-      // The newcomer is confirmed after the outsider's first judging scan of the frame.
-      while (!record_due[newcomer])
-        @(posedge core_clk);
-      if (events == 0) begin
-        frame_begun(u_model.frame + 1, word);
-        while (cycle < word + 60)
-          @(posedge core_clk);
-      end
-      if (record_frame[newcomer] % 16 == 15)
-        fail($sformatf("stimulus: the record of frame %0d confirms newcomer %0d and closes its packet", record_frame[newcomer],
-                       newcomer));
-      record_time[newcomer] = cycle + 2;
-      while (record_due[newcomer])
-        @(posedge core_clk);
-      record_mode[newcomer] = AT_BEAT;
-      wait_cycles(40);
-      expect_mst(newcomer, 2'd0);
-      entry = removal((u_model.in_frame ? u_model.frame : u_model.frame + 1) + 2);
-      later = entry % 16 == 15;
-      u_model.join_map(newcomer, entry, entry);
-      if (events == 0) begin
-        wait_cycles(100);
-        expect_mst(OUTSIDER, 2'd1);
-        outsider_released = -1;
-        watch_outsider = 1'b1;
-        clear_interrupts();
-      end
-
-      // The next newcomer is confirmed by its record of frame entry. A record that closes a packet would name the
-      // packet's frame for the join instead, so in that case both newcomers keep their state for a frame longer.
-      frame_begun(entry - 2 + later, word);
+    // Each frame takes its steps in this order. A record that closes a packet would name the packet's frame for
+    // the join, so a newcomer whose confirming record would do so is confirmed a frame later.
+    f = confirm_in;
+    while (1) begin
+      frame_begun(f, word);
       while (cycle < word + 60)
         @(posedge core_clk);
-      expect_mst(next, ANY);
-      write_members(shift_enabled | 32'd1 << next);
-      if (record_due[next] || record_frame[next] != entry - 2 + later)
-        fail($sformatf("stimulus: newcomer %0d was enabled away from its record of frame %0d", next, entry - 2 + later));
-      hold_next_record(next, entry - 1 + later);
 
-      // the bank stops so that the boundary falls at the offset chosen
-      frame_begun(entry - 1, word);
-      target = 0;
-      while (target < PAIR - 1 && met[target])
-        target++;
-      hold = (target + newcomer - pair_offset(word + BEATS * MEMBERS) + 2 * PAIR) % PAIR;
-      if (hold > 0) begin
-        @(negedge core_clk);
-        bus_hold = 1'b1;
-        repeat (hold) @(negedge core_clk);
-        bus_hold = 1'b0;
+      // the join
+      if (f == entry) begin
+        offset = (pair_offset(word) - newcomer + PAIR) % PAIR;
+        if (!met[offset])
+          left--;
+        met[offset] = 1'b1;
+        $display("%0t newcomer %0d joins read frame %0d %0d cycles after its slot in the pair, %0d of %0d offsets met",
+                 $realtime, newcomer, entry, offset, PAIR - left, PAIR);
+        if (outsider_released >= 0)
+          fail($sformatf("the outsider was released %0d cycles from the first word of read frame %0d, which newcomer %0d joined %0d cycles after its slot",
+                         outsider_released - word, entry, newcomer, offset));
+        outsider_released = -1;
+        events++;
+        last = left == 0 || events == PAIR + 4;
+        previous = newcomer;
+        previous_entry = entry;
+        newcomer = next;
+        confirm_in = next_in;
+        next = (next + 1) % NEWCOMERS;
+        next_in = -1;
+        entry = -1;
       end
-      frame_begun(entry, start);
-      offset = (pair_offset(start) - newcomer + PAIR) % PAIR;
-      if (!met[offset])
-        left--;
-      met[offset] = 1'b1;
-      $display("%0t newcomer %0d joins read frame %0d %0d cycles after its slot in the pair, %0d of %0d offsets met",
-               $realtime, newcomer, entry, offset, PAIR - left, PAIR);
-      if (!((u_model.active_mask(entry) >> newcomer) & 1))
-        fail($sformatf("newcomer %0d is not in read frame %0d", newcomer, entry));
-      if (previous >= 0)
-        shift_leaving[previous] = 1'b0;
 
-      // the newcomer leaves again
-      while (cycle < start + 60)
-        @(posedge core_clk);
-      if (outsider_released >= 0)
-        fail($sformatf("the outsider was released %0d cycles from the first word of read frame %0d, which newcomer %0d joined %0d cycles after its slot",
-                       outsider_released - start, entry, newcomer, offset));
-      outsider_released = -1;
-      if (later) begin
-        frame_begun(entry + 1, word);
-        while (cycle < word + 60)
-          @(posedge core_clk);
+      // the newcomer that joined in the frame before leaves
+      if (previous >= 0 && f == previous_entry + 1) begin
+        leaving = last ? removal(f + 2) : removal(confirm_in + 2);
+        u_model.mark_undefined(previous, f, leaving - 1);
+        u_model.leave_map(previous, leaving, leaving);
+        shift_leaving = 32'd1 << previous;
+        expect_mst(previous, ANY);
+        if (last)
+          expect_mst(newcomer, ANY);
+        write_members(shift_enabled & ~(32'd1 << previous) & ~(last ? 32'd1 << newcomer : 32'd0));
+        wait_cycles(10);
+        expect_mst(previous, 2'd1);
+        if (last) begin
+          expect_mst(newcomer, 2'd1);
+          break;
+        end
       end
-      leaving = removal(entry + later + 2);
-      u_model.mark_undefined(newcomer, entry, leaving - 1);
-      u_model.leave_map(newcomer, leaving, leaving);
-      shift_leaving[newcomer] = 1'b1;
-      expect_mst(newcomer, ANY);
-      write_members(shift_enabled & ~(32'd1 << newcomer));
-      wait_cycles(10);
-      expect_mst(newcomer, 2'd1);
-      previous = newcomer;
-      newcomer = next;
-      events++;
+
+      if (f == confirm_in) begin
+        confirm_newcomer(newcomer, entry);
+        next_in = entry % 16 == 15 ? entry + 1 : entry;
+        if (events == 0) begin
+          wait_cycles(100);
+          expect_mst(OUTSIDER, 2'd1);
+          outsider_released = -1;
+          watch_outsider = 1'b1;
+          clear_interrupts();
+        end
+      end
+
+      // the next newcomer is enabled two frames before its confirming record
+      if (next_in >= 0 && f == next_in - 2) begin
+        expect_mst(next, ANY);
+        write_members(shift_enabled | 32'd1 << next);
+        if (record_due[next] || record_frame[next] != f)
+          fail($sformatf("stimulus: newcomer %0d was enabled away from its record of frame %0d", next, f));
+        hold_next_record(next, f + 1);
+      end
+
+      // the bank stops so that the boundary of the join falls at the offset chosen
+      if (f == entry - 1) begin
+        target = 0;
+        while (target < PAIR - 1 && met[target])
+          target++;
+        hold = (target + newcomer - pair_offset(word + BEATS * MEMBERS) + 2 * PAIR) % PAIR;
+        if (hold > 0) begin
+          @(negedge core_clk);
+          bus_hold = 1'b1;
+          repeat (hold) @(negedge core_clk);
+          bus_hold = 1'b0;
+        end
+      end
+      f++;
     end
     if (left > 0)
       fail($sformatf("stimulus: the joins met %0d of %0d offsets", PAIR - left, PAIR));
     watch_outsider = 1'b0;
-
-    // the newcomer enabled last never confirms
-    write_members(shift_enabled & ~(32'd1 << newcomer));
-    wait_cycles(10);
-    expect_mst(newcomer, 2'd1);
     wait_cycles(300);
     reg_check(REG_MEMBER_0 + 12'(4 * OUTSIDER), 32'h0002_0000, 32'h0002_0000, "MEMBER of the outsider after the joins");
     check_member_status();
