@@ -3380,7 +3380,7 @@ module vcat_tb;
     member_enabled |= shift_leaving[MEMBERS-1:0];
   endtask
 
-  // cycle of the first word of read frame f, which must be the next frame to begin
+  // cycle of the first word of read frame f, once f has begun and no later frame has
   task automatic frame_begun(input int f, output longint at);
     while (u_model.frame < f)
       @(posedge core_clk);
