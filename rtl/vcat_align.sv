@@ -107,8 +107,13 @@ module vcat_align #(
   always_ff @(posedge clk) begin
     if (rst) begin
       has_mfi <= '0;
+      expected_mfi <= '0;
       newest_valid <= '0;
+      newest_mfi <= '0;
+      newest_address <= '0;
       older_valid <= '0;
+      older_mfi <= '0;
+      older_address <= '0;
       confirmations <= '0;
       strict <= '0;
       good_records <= '0;
@@ -324,9 +329,17 @@ module vcat_align #(
   logic               read_sampled_2;
   logic               read_sampled_3;
   logic signed [17:0] folded;
+  logic               scan_restart;
+
+  // A read frame changes the map only at its start. The scan pair starts again with a measuring scan
+  // there, and after a loss of alignment, so that no pair measures one map and judges another. Slots
+  // already in the pipeline are dropped by an index that names no slot.
+  localparam logic [3:0] NO_SLOT = 4'hF;
+
+  assign scan_restart = frame_starting || stream_abort;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || scan_restart) begin
       scan_index <= '0;
       scan_phase <= 1'b0;
       valid_1 <= 1'b0;
@@ -350,7 +363,7 @@ module vcat_align #(
   end
 
   always_ff @(posedge clk) begin
-    index_1 <= scan_index;
+    index_1 <= scan_restart ? NO_SLOT : scan_index;
     phase_1 <= scan_phase;
     phase_2 <= phase_1;
     phase_3 <= phase_2;
@@ -367,17 +380,17 @@ module vcat_align #(
       words_1 <= pointer_view[scan_index] - address_view[scan_index];
     end
 
-    index_2 <= index_1;
+    index_2 <= scan_restart ? NO_SLOT : index_1;
     partial_2 <= {mfi_1, 9'd0} - {4'd0, mfi_1, 5'd0};
     offset_2 <= $signed({3'b000, words_1}) - $signed({2'b00, mfi_1, 2'b00});
 
-    index_3 <= index_2;
+    index_3 <= scan_restart ? NO_SLOT : index_2;
     position_3 <= partial_2 + 17'(offset_2);
 
-    index_4 <= index_3;
+    index_4 <= scan_restart ? NO_SLOT : index_3;
     difference_4 <= $signed({1'b0, position_3}) - $signed({1'b0, reference});
 
-    index_5 <= index_4;
+    index_5 <= scan_restart ? NO_SLOT : index_4;
     clamped_5 <= (folded > 18'(LEAD_MAX)) || (folded < -18'(LEAD_MAX));
     if (folded > 18'(LEAD_MAX)) begin
       lead_5 <= 12'sd2047;
@@ -549,8 +562,37 @@ module vcat_align #(
           any_tracked <= 1'b1;
         end
       end
+      if (scan_restart) begin
+        group_count <= '0;
+        any_candidate <= 1'b0;
+        any_tracked <= 1'b0;
+      end
     end
   end
+
+  // MEASURED MEMBERS
+  // The judging scan treats a member as part of the measured range only if its measuring slot of the
+  // same pair counted it. One that entered the group between its two slots, by a recovery, is judged
+  // and let in like a newcomer. One that left the candidates after it was measured still widens the
+  // range, so nobody is judged for the rest of that pair and the retries wait for the next one.
+  logic [MEMBERS-1:0] measured;
+  logic [15:0]        measured_view;
+  logic               measured_lost;
+
+  always_ff @(posedge clk) begin
+    if (rst || scan_restart) begin
+      measured <= '0;
+    end else begin
+      for (int m = 0; m < MEMBERS; m++) begin
+        if (member_slot && !phase_5 && (index_5 == 4'(m))) begin
+          measured[m] <= group[m];
+        end
+      end
+    end
+  end
+
+  assign measured_view = 16'(measured);
+  assign measured_lost = (measured & ~candidate) != '0;
 
   // WINDOW SEARCH
   // With no group, each slot in turn anchors a window that reaches back by the limit from its
@@ -670,6 +712,11 @@ module vcat_align #(
         round_dirty <= 1'b1;
         window_ready <= 1'b0;
       end
+      if (scan_restart) begin
+        anchor_seen <= 1'b0;
+        chosen_seen <= 1'b0;
+        window_count <= '0;
+      end
     end
   end
 
@@ -684,7 +731,7 @@ module vcat_align #(
   always_ff @(posedge clk) begin
     if (rst) begin
       far_balance <= '0;
-    end else if (index_5 == 4'(MEMBERS)) begin
+    end else if ((index_5 == 4'(MEMBERS)) || scan_restart) begin
       far_balance <= '0;
     end else if (is_tracked && !phase_5) begin
       far_balance <= clamped_5 ? (far_balance + 5'sd1) : (far_balance - 5'sd1);
@@ -725,7 +772,7 @@ module vcat_align #(
   assign stretched_high = (!carried_any || lead_5 > carried_high) ? lead_5 : carried_high;
   assign stretched_low = (!carried_any || lead_5 < carried_low) ? lead_5 : carried_low;
   assign behind = 13'(range_earliest) - 13'(lead_5);
-  assign member_in_group = group_view[index_5];
+  assign member_in_group = group_view[index_5] && measured_view[index_5];
 
   always_comb begin
     hold_eval = 1'b0;
@@ -749,8 +796,12 @@ module vcat_align #(
   logic                    judging;
 
   // Without a group nobody is judged while the window is searched again for a new set of
-  // candidates, so that the last chosen window does not hold out a newcomer for one round.
-  assign judging = member_slot && phase_5 && ((range_count != 2'd0) || window_ready);
+  // candidates, so that the last chosen window does not hold out a newcomer for one round. The sets
+  // are compared in the cycle of the judgement, since window_ready falls a cycle after they change.
+  logic window_current;
+
+  assign window_current = window_ready && ({window_set, candidate} == round_candidates);
+  assign judging = member_slot && phase_5 && !measured_lost && ((range_count != 2'd0) || window_current);
   assign hold_set = judging && in_candidates && hold_eval && !held_view[index_5];
 
   // RANGE OF THE CARRYING MEMBERS
