@@ -521,9 +521,12 @@ proc clock_taps { } {
   return $taps
 }
 
-# A chain on the root's output net can move one stage earlier only onto the
-# root's input, the clock port's net, tapped beside the root buffer so that
-# the chain keeps its way.
+# A chain on the root's output net can move one stage earlier only to the
+# root's input, the clock port's net. The SRAM branch then gets a start of
+# its own there: a copy of the root buffer beside it, which every such chain
+# shares. Both branches then see the same driver and input slew at the same
+# point, so the lead does not follow the chip's clock driver, and the port's
+# net keeps a single short stub.
 proc root_input_tap { tap } {
   lassign $tap net tap_x tap_y
   set root [net_driver_inst $net]
@@ -534,7 +537,20 @@ proc root_input_tap { tap } {
   if { [llength [$input getBTerms]] == 0 } {
     return ""
   }
-  return [list [list $input $tap_x $tap_y 0.0] 0.0]
+  set block [ord::get_db_block]
+  set start [$block findInst sram_clock_root]
+  if { $start == "NULL" } {
+    set start [odb::dbInst_create $block [$root getMaster] sram_clock_root]
+    [$start findITerm A] connect $input
+    [$start findITerm Y] connect [odb::dbNet_create $block sram_clock_root]
+    lassign [$root getLocation] x y
+    $start setLocation $x $y
+    $start setPlacementStatus PLACED
+    global_connect
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$start getLocation] x y
+  return [list [list [[$start findITerm Y] getNet] [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] 0.0] 0.0]
 }
 
 # Each SRAM still short of the FF floor is built again from the next earlier
