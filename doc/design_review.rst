@@ -39,8 +39,17 @@ twelve-member derivative ``vcat_sink_twelve``. Both are races in the
 alignment unit that depend on where a scan stands when a change arrives.
 The scan timing of twelve members hit them in committed runs, and the same
 runs at eleven members, with every member's frames shifted by 0 to 25
-beats, failed in the same way for some shifts (a scratch probe, not a
-committed run). Both are open, and no RTL change was made for them.
+beats (the bench's frame_shift plusarg), failed in the same way: 11 shifts
+for TW1 and 4 for TW2. Row FJ1 is the unknown that four-state runs of a late
+join showed. All three are fixed in the RTL of both sizes, and the shift
+cases became the run test=frame_shifts.
+
+Rows AF1 to AF4 come from a fresh review of the planned fix of TW1, TW2 and
+FJ1, made from the requirements and the documents alone before the fix
+landed. Its commonest case, a member that joins the map between its two
+slots, changed the fix. The plan judged such a member like a member that is
+not active, which still let a lower slot be judged against a range without
+it. The scan pair now starts again at each read frame start instead.
 
 Rows TD1 to TD5 come from a fresh review of the changes that twelve members
 bring, made from the requirements and the documents alone, before the
@@ -581,11 +590,14 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        range without member 6 and released. ``stat_mst[7]`` showed OK for
        26 cycles, and DELAY was raised again a pair later.
      - moderate
-     - open
-     - test=lcas_fixed at twelve members, which fails in both revisions
-       (when member 6 joins, at read frame 80 in revision A and 85 in
-       revision B); at eleven members it passes, and it failed in 12 of 26
-       shifted probes
+     - Fixed in the RTL. The scan pair starts again with a measuring scan
+       in the cycle of the decision that starts a read frame, dropping the
+       slots in flight, so the map cannot change between the two scans of
+       a pair. A member that enters the group between its slots by a
+       recovery is judged like a member that is not active.
+     - test=frame_shifts at both sizes and in both revisions, which fails
+       on the RTL before the fix at every TW1 shift; test=lcas_fixed at
+       twelve members, and at eleven members with frame_shift 0 to 25
    * - TW2
      - With no active member, member 6 recovers after the 6 us stall in the
        cycle before its own slot is judged. The flag that stops judging
@@ -594,7 +606,77 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        chosen without it and held out with DELAY for 338 cycles, although it
        lies within 100 words of every other member.
      - moderate
-     - open
-     - test=outages at twelve members, which fails on the DELAY bit after
-       read frame 48; at eleven members it passes, and it failed in 4 of 26
-       shifted probes
+     - Fixed in the RTL. A window judges only while the present candidate
+       and counted sets equal those of its round, compared in the cycle of
+       the judgement.
+     - test=frame_shifts at both sizes and in both revisions, which fails
+       on the RTL before the fix at every TW2 shift; test=outages at twelve
+       members, and at eleven members with frame_shift 0 to 25
+   * - FJ1
+     - The frame-start records of the alignment unit (newest_mfi,
+       newest_address, older_mfi, older_address) and the expected MFI had no
+       reset. Every slice is reloaded from them at each read frame boundary,
+       so the slice of a member without a record took an unknown start
+       address. In four states its read pointer and fill count, and then the
+       SRAM port choice, were unknown, and test=lcas_fixed lost alignment
+       when member 6 joined.
+     - serious
+     - Fixed in the RTL. The records reset to zero with their valid flags.
+     - make fourstate-join at both sizes, each with the three late-join runs
+       on both revisions: 6 of 6 failed at eleven members and 5 of 6 at
+       twelve before the fix, all pass after it
+   * - AF1
+     - The plan judged a member that joined the map between its two slots
+       like a member that is not active. Members are let in in slot order,
+       so a newcomer in a lower slot was judged before it, against a range
+       without it, and let in. With an active member 6 joining 100 words
+       ahead and member 3 retried 150 words behind, member 3 was let in and
+       member 6, although active, was then held out. The interface keeps
+       member 6 and holds out member 3.
+     - serious
+     - The scan pair starts again at each read frame start, where the map
+       changes, so the joining member is measured with the group before
+       any retry is judged.
+     - test=frame_shifts (the TW1 cases join member 6 at every offset of
+       the pair)
+   * - AF2
+     - A member measured in the group that fails, is disabled or loses its
+       MFI before its judging slot keeps its lead in the range. A retried
+       member 100 words behind the group, judged against a range that still
+       holds a member 150 words ahead that has just failed, stays held out
+       for a frame with DELAY, although the specification says that a failed
+       member no longer holds out others.
+     - moderate
+     - Removals from the map are covered by the restart at the read frame
+       start. For a failure in any other cycle, nobody is judged for the
+       rest of that pair once a measured member stops being a candidate,
+       and the retries are judged in the next pair.
+     - not covered by a directed case: the failure would have to fall
+       between a measuring slot and the retry's judging slot (listed in
+       the open items)
+   * - AF3
+     - A loss of alignment or a core reset in the middle of a pair or a
+       window round could leave partial counts of the interrupted scan, and
+       the new per-member flags must be reset for four-state runs.
+     - serious
+     - The pair starts again after a loss of alignment as at a read frame
+       start, the partial counts of the window and the range are cleared,
+       and the new flags reset with the core reset. Window rounds were
+       already started again by a core reset. The reset length is
+       unchanged: the records need one edge of the synchronized reset,
+       which lasts at least 40 core cycles.
+     - test=outages and test=resets (core resets in traffic) and
+       test=late_sideband (a loss of alignment), at one offset of the pair
+       each; make fourstate-join and check-reset4 for the reset values
+   * - AF4
+     - A slice reloaded from the reset address 0 before its member's first
+       record still counts fill from a wrong address, as an arbitrary
+       power-up value would.
+     - moderate
+     - None in the RTL. The fill count of a member that is not tracked
+       raises no LOA and holds up no read frame, and a member is tracked
+       only once its records confirm it, after which every reload uses its
+       own frame start.
+     - make fourstate-join (no unknown and no miscount at the ports or the
+       decisions), and the two-state late-join runs test=lcas_fixed,
+       test=delay_join and test=lcas_ack

@@ -567,7 +567,14 @@ The limit is ``DELAY_LIMIT`` (195 words, 5.0 us, by default, and at most
   lane map).
 
 Positions are sampled one member a cycle, so a delay within 6 words of the
-limit may be judged either way.
+limit may be judged either way. The sampling starts again at each read frame
+boundary, and a member that joins the lane map there is measured with the
+members already active before any held-out member is tried against them. A
+member that becomes a candidate, and a member that fails or is disabled,
+stops the decisions in progress, which are then made again within 26 cycles
+against the changed set. No member is held out or released against a window
+or range that was measured without a member that is a candidate at the time
+of the decision.
 
 Read frame f starts only when every enabled member that has not failed, has a
 confirmed MFI and is not held out has delivered its sideband record of frame

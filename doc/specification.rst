@@ -368,13 +368,35 @@ reference is the first candidate of the scan before while the block
 searches, and the start of the read frame once it is aligned. The read
 frame's start takes over only after rd_mfi holds the common frame, so the pair
 that straddles alignment keeps the search's reference. Of the two scans, the
-first measures and the second judges. With no active member each slot in turn
+first measures and the second judges.
+
+The map changes only when a read frame starts, so the pair starts again with
+a measuring scan in the cycle of the decision that starts a read frame, and
+after a loss of alignment. The slots already in the scan pipeline are
+dropped, and no judgement is made until the new pair's judging scan. Without
+this a member that joined the map after its measuring slot was judged as
+part of a range measured without it, and a held-out member that did not fit
+it was released (row TW1). The first pair of a new read frame therefore
+measures the new map, and the retries of held-out members are judged
+against it.
+
+A member counts as measured in the judging scan only if its own measuring
+slot of the same pair counted it in the group. A member that entered the
+group between its two slots, by a recovery while in the map, is judged like
+a member that is not active, and if it is let in the range widens by it. A
+measured member that stops being a candidate before the judging scan ends
+(a failure, a disable, a lost MFI) still widens the measured range, so
+nobody is judged for the rest of that pair. Retries then wait for the next
+pair, about 24 or 26 cycles later. With no active member each slot in turn
 is the anchor of a window that reaches back by the limit from its lead, one
 anchor per pair. The judging scan counts the members in the window, and after
 a round over every slot (MEMBERS pairs, 264 cycles at eleven and 312 at
 twelve) the largest window is chosen. Alignment waits for a round on an
 unchanged set of members, and nobody is held out or released while a new
-round is running. A change of the counted set, such as a
+round is running. The sets are compared in the cycle of each judgement, so a
+member that becomes a candidate in the cycle of its own judging slot is not
+judged against a window chosen without it (row TW2 of *Cromarty-VCAT design
+review*). A change of the counted set, such as a
 packet that gives a member a payload CTRL, starts a new round. The packets of
 a group are accepted one by one, and windows anchored at members without
 payload keep the first payload member's window as wide as it was, so members
@@ -692,14 +714,19 @@ The core side holds its handshake registers until the synchronized
   states until both ends of the handshake have left reset.
 - Both together start the block as after power-up.
 
-Not every register is reset. The frame-start records of the alignment unit
-(``newest_mfi``, ``newest_address`` and ``older_address``) have none, and
-every slice is reloaded from them at each read frame boundary, so a slice
-whose member has no record yet takes an unknown start address. In the
-four-state runs of a late join (``make fourstate-join``) that unknown
-reaches the read frame start and LOA decisions, and one run loses alignment
-when its member joins. This is an open functional fault of both revisions,
-whose fix is a reset of those records.
+The frame-start records of the alignment unit (MFI and address of the newest
+and the older frame start, and the expected MFI) are reset to zero with
+their valid flags. Every slice is reloaded from them at each read frame
+boundary, also while its member has no record yet. Without the reset such a
+slice took an unknown start address, and in four-state runs of a late join
+the unknown reached the read frame start and LOA decisions (row FJ1 of
+*Cromarty-VCAT design review*). The address that a reset gives is never
+used as data, because a member is tracked only after its records confirm it,
+and the fill count of an untracked member raises no LOA. The registers of the
+scan pipeline have no reset. Every use of them is qualified by a slot index
+or valid flag that is reset, and they are flushed within six cycles.
+``make fourstate-join`` runs the late-join cases in four states at both
+sizes and in both revisions.
 
 The cycle counts that these give at the ports are in *Cromarty-VCAT
 interface*, section Resets.
