@@ -200,8 +200,18 @@ proc chain_moves { macro } {
         lappend moves [list swap $inst ${stem}_$other $inst]
       }
     }
+
+    # A delay buffer of another size moves the lead by a few ps, a finer
+    # step than a swap of its Vt where a chain sits at both edges.
+    if { [delay_buffer $inst] && [regexp {^BUFx([0-9]+)_ASAP7_75t$} $stem -> size] } {
+      foreach other {2 3 4} {
+        if { $other != $size } {
+          lappend moves [list swap $inst BUFx${other}_ASAP7_75t_$vt $inst]
+        }
+      }
+    }
   }
-  foreach vt {R L} {
+  foreach vt {R L SL} {
     lappend moves [list add new BUFx2_ASAP7_75t_$vt $driver]
   }
   set upstream [lindex $cells 1]
