@@ -326,7 +326,11 @@ proc apply_moves { moves } {
     set input [$target findITerm A]
     switch $kind {
       swap {
+        set width [[$target getMaster] getWidth]
         swap_cell $target $master
+        if { [[$target getMaster] getWidth] != $width } {
+          lappend ::lead_new_cells [$target getName]
+        }
       }
       add {
         lappend ::lead_changed_nets [[$input getNet] getName]
