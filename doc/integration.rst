@@ -45,7 +45,16 @@ Clocks and resets
 -----------------
 
 ``core_clk`` (1.0 GHz) and ``pclk`` (100 MHz) have no phase or frequency
-relation, and the chip must not time paths between them. In scan shift both
+relation, and the chip must not time paths between them.
+
+Inside the block, the port ``core_clk`` drives only the clock tree's root
+buffer and, where there is one, its copy described here. Every SRAM
+clock chain starts at a buffer of the tree, or, where a chain needs the
+root's input, at a copy of the root buffer beside it that all such chains
+share. The SRAM clock lead therefore follows the chip's clock driver and
+input slew in the same way as the registers' clock, and needs no bound on
+them beyond the port budgets below. Neither size of release 1.1 needs the
+copy. In scan shift both
 run at 100 MHz with ``scan_en`` high, and ``scan_en`` must be held low in the
 functional mode.
 
