@@ -122,8 +122,10 @@ handoff:
 	  $(MAKE) --no-print-directory handoff-level LEVEL=$$level || exit 1; \
 	done
 
+# A release records its figures in runs/signoff.csv, which the next run's
+# record check compares against.
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
 
 # Revision B's checks read its own RTL, netlist and layout.
 checks-revb: eco

@@ -40,3 +40,5 @@ eco-revb-2,final-4 +87 -27 cells,route,98.29 (sign-off),0.00,4.75 (sign-off),0,0
 twelve-1,57369 cells,grt,92.23,0.00,3.47,0,not routed,not measured,not measured,twelve_layout.rst
 twelve-2,57369 cells,route,58.98 (sign-off),0.00,5.89 (sign-off),0,0,45269,48,twelve_layout.rst
 twelve-3,57369 cells,route,49.40 (sign-off),0.00,5.73 (sign-off),0,0,45310,48,twelve_layout.rst
+final-5,52793 cells,route,41.70 (sign-off),0.00,6.32 (sign-off),0,0,41855,48,layout_1_1.rst
+twelve-4,57498 cells,route,108.83 (sign-off),0.00,6.17 (sign-off),0,0,45636,48,layout_1_1.rst
