@@ -1,59 +1,59 @@
 name,figure,value
 vcat_sink,bench_payload_gbps,127.97
-vcat_sink,cell_area_um2,10789.4
+vcat_sink,cell_area_um2,10831.8
 vcat_sink,core_area_um2,87787.9
 vcat_sink,die_area_um2,90951.2
 vcat_sink,excepted_endpoints,340
 vcat_sink,exceptions,18
-vcat_sink,hold_slack_ns,0.004917
+vcat_sink,hold_slack_ns,0.006322
 vcat_sink,max_delays_ns,1
 vcat_sink,period_ns,1
-vcat_sink,power_mw,84.3576
-vcat_sink,setup_slack_ns,0.099053
-vcat_sink,synth_cells,53128
-vcat_sink,timed_endpoints,74025
-vcat_sink,wire_length_um,793653
+vcat_sink,power_mw,84.9337
+vcat_sink,setup_slack_ns,0.0417
+vcat_sink,synth_cells,52782
+vcat_sink,timed_endpoints,74069
+vcat_sink,wire_length_um,806203
 vcat_sink_revb,bench_payload_gbps,127.97
-vcat_sink_revb,cell_area_um2,10795.8
+vcat_sink_revb,cell_area_um2,10838.1
 vcat_sink_revb,cells_moved_pct,0
 vcat_sink_revb,core_area_um2,87787.9
 vcat_sink_revb,die_area_um2,90951.2
 vcat_sink_revb,excepted_endpoints,340
 vcat_sink_revb,exceptions,18
-vcat_sink_revb,hold_slack_ns,0.004751
+vcat_sink_revb,hold_slack_ns,0.006322
 vcat_sink_revb,max_delays_ns,1
 vcat_sink_revb,period_ns,1
-vcat_sink_revb,power_mw,84.2022
-vcat_sink_revb,setup_slack_ns,0.098294
-vcat_sink_revb,synth_cells,52916
-vcat_sink_revb,timed_endpoints,74033
-vcat_sink_revb,wire_length_um,795291
+vcat_sink_revb,power_mw,84.7727
+vcat_sink_revb,setup_slack_ns,0.041707
+vcat_sink_revb,synth_cells,52980
+vcat_sink_revb,timed_endpoints,74077
+vcat_sink_revb,wire_length_um,807277
 vcat_sink_twelve,bench_payload_gbps,127.97
-vcat_sink_twelve,cell_area_um2,11794.3
+vcat_sink_twelve,cell_area_um2,11758.4
 vcat_sink_twelve,core_area_um2,95801.1
 vcat_sink_twelve,die_area_um2,99104.3
 vcat_sink_twelve,excepted_endpoints,340
 vcat_sink_twelve,exceptions,18
-vcat_sink_twelve,hold_slack_ns,0.005727
+vcat_sink_twelve,hold_slack_ns,0.006168
 vcat_sink_twelve,max_delays_ns,1
 vcat_sink_twelve,period_ns,1
-vcat_sink_twelve,power_mw,92.3084
-vcat_sink_twelve,setup_slack_ns,0.049398
-vcat_sink_twelve,synth_cells,57357
-vcat_sink_twelve,timed_endpoints,79598
-vcat_sink_twelve,wire_length_um,893524
+vcat_sink_twelve,power_mw,91.3745
+vcat_sink_twelve,setup_slack_ns,0.108831
+vcat_sink_twelve,synth_cells,57486
+vcat_sink_twelve,timed_endpoints,79646
+vcat_sink_twelve,wire_length_um,900272
 vcat_sink_twelve_revb,bench_payload_gbps,127.97
-vcat_sink_twelve_revb,cell_area_um2,11800
+vcat_sink_twelve_revb,cell_area_um2,11764.8
 vcat_sink_twelve_revb,cells_moved_pct,0
 vcat_sink_twelve_revb,core_area_um2,95801.1
 vcat_sink_twelve_revb,die_area_um2,99104.3
 vcat_sink_twelve_revb,excepted_endpoints,340
 vcat_sink_twelve_revb,exceptions,18
-vcat_sink_twelve_revb,hold_slack_ns,0.005727
+vcat_sink_twelve_revb,hold_slack_ns,0.006112
 vcat_sink_twelve_revb,max_delays_ns,1
 vcat_sink_twelve_revb,period_ns,1
-vcat_sink_twelve_revb,power_mw,92.1623
-vcat_sink_twelve_revb,setup_slack_ns,0.049404
-vcat_sink_twelve_revb,synth_cells,57405
-vcat_sink_twelve_revb,timed_endpoints,79606
-vcat_sink_twelve_revb,wire_length_um,895192
+vcat_sink_twelve_revb,power_mw,91.2332
+vcat_sink_twelve_revb,setup_slack_ns,0.037604
+vcat_sink_twelve_revb,synth_cells,57462
+vcat_sink_twelve_revb,timed_endpoints,79654
+vcat_sink_twelve_revb,wire_length_um,901699
