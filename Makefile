@@ -122,10 +122,10 @@ handoff:
 	  $(MAKE) --no-print-directory handoff-level LEVEL=$$level || exit 1; \
 	done
 
-# A release records its figures in runs/signoff.csv, which the next run's
-# record check compares against.
+# A release compares its figures with runs/signoff.csv, which runs of our own
+# write beforehand (the sign-off command refuses --record with --release).
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # Revision B's checks read its own RTL, netlist and layout.
 checks-revb: eco
