@@ -598,6 +598,8 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
      - test=frame_shifts at both sizes and in both revisions, which fails
        on the RTL before the fix at every TW1 shift; test=lcas_fixed at
        twelve members, and at eleven members with frame_shift 0 to 25
+       (shifts 3, 6, 11 and 16 fail there on a bench expectation of member
+       1's failure, before and after the fix)
    * - TW2
      - With no active member, member 6 recovers after the 6 us stall in the
        cycle before its own slot is judged. The flag that stops judging
@@ -610,7 +612,7 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        and counted sets equal those of its round, compared in the cycle of
        the judgement.
      - test=frame_shifts at both sizes and in both revisions, which fails
-       on the RTL before the fix at every TW2 shift; test=outages at twelve
+       on the RTL before the fix at the TW2 offset; test=outages at twelve
        members, and at eleven members with frame_shift 0 to 25
    * - FJ1
      - The frame-start records of the alignment unit (newest_mfi,
@@ -637,8 +639,10 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
      - The scan pair starts again at each read frame start, where the map
        changes, so the joining member is measured with the group before
        any retry is judged.
-     - test=frame_shifts (the TW1 cases join member 6 at every offset of
-       the pair)
+     - test=frame_shifts, whose joins against a held-out member failed on
+       the RTL before the fix at 12 of 24 offsets at eleven members and 13
+       of 26 at twelve; the order of this row's case, a newcomer in a lower
+       slot than the joining member, has no directed run of its own
    * - AF2
      - A member measured in the group that fails, is disabled or loses its
        MFI before its judging slot keeps its lead in the range. A retried

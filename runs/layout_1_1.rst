@@ -117,7 +117,10 @@ Revision B
 ----------
 
 ``make eco`` on each new base: 85 cells added at eleven members (2 scan
-flops, 83 gates) and 80 at twelve (2 and 78), 0 of 68,460 and 0 of 75,265
-base cells moved, none resized, 226 and 246 nets routed again. The new
+flops, 83 gates) and 80 at twelve (2 and 78), 28 and 29 base cells left
+without loads removed, 0 of 68,460 and 0 of 75,265 base cells moved, none
+resized, 226 and 246 nets routed again. Setup at SS on the sign-off
+parasitics is +41.7 ps at eleven members and +37.6 ps at twelve, where the
+worst path runs from member 0's filler flag to its head register. The new
 flops sit on existing clock leaves and are chained into existing scan
 chains, as before. DEF md5: c7b7b8de (eleven) and 5eb7b038 (twelve).

@@ -42,3 +42,5 @@ twelve-2,57369 cells,route,58.98 (sign-off),0.00,5.89 (sign-off),0,0,45269,48,tw
 twelve-3,57369 cells,route,49.40 (sign-off),0.00,5.73 (sign-off),0,0,45310,48,twelve_layout.rst
 final-5,52793 cells,route,41.70 (sign-off),0.00,6.32 (sign-off),0,0,41855,48,layout_1_1.rst
 twelve-4,57498 cells,route,108.83 (sign-off),0.00,6.17 (sign-off),0,0,45636,48,layout_1_1.rst
+eco-revb-3,final-5 +85 -28 cells,route,41.71 (sign-off),0.00,6.32 (sign-off),0,0,41861,48,layout_1_1.rst
+eco-twelve-4,twelve-4 +80 -29 cells,route,37.60 (sign-off),0.00,6.11 (sign-off),0,0,45642,48,layout_1_1.rst
