@@ -4,9 +4,10 @@
 # netlist is the one that the rules below make.
 #
 # Revision B's RTL is the copy that revb-src patches under build/revb. It
-# is synthesized by the same script, compared with the base
-# netlist, and patched into the routed base database. ECO_BASE names the
-# folder of that database, the base layout's results by default.
+# is synthesized by the same script, compared with the base netlist, and
+# patched onto the spare cells of the routed base database as a metal-only
+# change. ECO_BASE names the folder of that database, the base layout's
+# results by default.
 ECO_DIR = $(BUILD)/eco
 ifndef ECO_SYNTH_CALL
 ECO_RTL = $(addprefix $(REVB_DIR)/,$(SYNTH_RTL))
@@ -15,8 +16,6 @@ ECO_NETLIST = $(ECO_SYNTH_DIR)/$(SYNTH_TOP).v
 ECO_BASE ?= $(LAYOUT_RESULTS)
 ECO_LAYOUT_DIR = $(CURDIR)/$(ECO_DIR)
 ECO_RESULTS = $(ECO_LAYOUT_DIR)/results
-ECO_CELLS_ADDED_MAX ?= 150
-ECO_CELLS_MOVED_PCT_MAX ?= 1
 
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) \
@@ -52,14 +51,13 @@ $(ECO_DIR)/base.v: $(ECO_BASE)/5_route.odb flow/eco_netlist.tcl
 	  ECO_BASE_NETLIST=$(CURDIR)/$@ > /dev/null
 
 # PATCH AND LAYOUT
-$(ECO_DIR)/patch.tcl: $(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_DIR)/base.v flow/eco_cones.py
-	python3 flow/eco_cones.py $(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_DIR)/base.v $@.new $(SYNTH_LIBS) \
+$(ECO_DIR)/patch.tcl: $(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_DIR)/base.v flow/eco_cones.py flow/spares.tcl
+	python3 flow/eco_cones.py $(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_DIR)/base.v $@.new flow/spares.tcl $(SYNTH_LIBS) \
 	  | tee $(ECO_DIR)/patch.log
 	mv $@.new $@
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_DIR)/patch.tcl flow/eco.tcl
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_PATCH=$(CURDIR)/$(ECO_DIR)/patch.tcl \
-	  ECO_CELLS_ADDED_MAX=$(ECO_CELLS_ADDED_MAX) ECO_CELLS_MOVED_PCT_MAX=$(ECO_CELLS_MOVED_PCT_MAX)
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_PATCH=$(CURDIR)/$(ECO_DIR)/patch.tcl
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(LAYOUT_FINAL_FILES)
 	$(ECO_FLOW) do-finish

@@ -46,7 +46,7 @@ layout_checksum = @mkdir -p $(@D); { $(1); md5sum $(2); } | md5sum > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: $(notdir $(basename $@)) inputs changed"; fi
 
 LAYOUT_FLOORPLAN_FILES = $(addprefix flow/,floorplan.tcl scan_replace.tcl pins.tcl pin_order.txt tapcell.tcl pdn.tcl)
-LAYOUT_PLACE_FILES = $(addprefix flow/,scan_stitch.tcl resize.tcl place_repair.tcl detail_place.tcl place_finish.tcl)
+LAYOUT_PLACE_FILES = $(addprefix flow/,scan_stitch.tcl spares.tcl resize.tcl place_repair.tcl detail_place.tcl place_finish.tcl)
 LAYOUT_CTS_FILES = $(addprefix flow/,cts_prepare.tcl cts_finish.tcl sram_lead.tcl detail_place.tcl)
 LAYOUT_ROUTE_FILES = $(addprefix flow/,route_prepare.tcl route_finish.tcl route_trim.tcl extract.tcl sram_lead.tcl detail_place.tcl)
 LAYOUT_FINAL_FILES = $(addprefix flow/,final_layers.tcl)
@@ -150,7 +150,7 @@ handoff-revision-a: $(LAYOUT_RESULTS)/6_final.gds
 # ci-place fails where the flow's own checks or the constraint reader found
 # a fault. A constraint that matches nothing is only a warning while the SDC
 # is read, so the logs are searched for it.
-.PHONY: ci-place check-floorplan check-floorplan-bad early sram-lead
+.PHONY: ci-place check-floorplan check-floorplan-bad check-spares check-spares-bad early sram-lead
 ci-place: place
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
 	! grep -H '\[WARNING STA-03[0-9][0-9]\].* not found' $(LAYOUT_DIR)/logs/*.log
@@ -171,6 +171,19 @@ check-floorplan-bad: place
 	! CHECK_MEMBERS=$(MEMBERS) CHECK_DB=$(LAYOUT_DIR)/bad/slot.odb \
 	  $(LAYOUT_PNR) -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/bad/slot.log
 	grep 'FAIL sram-slots.*member 10 low' $(LAYOUT_DIR)/bad/slot.log
+
+# The spare flops of the placed block must hang on a clock port's net and
+# sit in a chain on scan_en. The check must fail on a copy with one spare
+# flop taken off its chain.
+check-spares: place
+	CHECK_DB=$(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_PNR) -exit scripts/check_spares.tcl
+
+check-spares-bad: place
+	mkdir -p $(LAYOUT_DIR)/bad
+	CHECK_DB=$(LAYOUT_RESULTS)/3_place.odb CHECK_BAD_DB=$(LAYOUT_DIR)/bad/spare.odb \
+	  $(LAYOUT_PNR) -exit tests/cases/spare_unchained.tcl > $(LAYOUT_DIR)/bad/spare_edit.log
+	! CHECK_DB=$(LAYOUT_DIR)/bad/spare.odb $(LAYOUT_PNR) -exit scripts/check_spares.tcl > $(LAYOUT_DIR)/bad/spare.log
+	grep 'FAIL spare-chains' $(LAYOUT_DIR)/bad/spare.log
 
 early: place
 	signoff run $(CONFIG) --early $(LAYOUT_RESULTS)/3_place.def --out $(LAYOUT_DIR)/early
