@@ -53,15 +53,40 @@ coverage:
 clean:
 	rm -rf $(BUILD)/*
 
+# SPARES AND MASKS
+# The reach of the spares and the types left free on revision A's and
+# revision B's routed DEF, and the layers in which revision B's GDS differs
+# from revision A's. The comparison must fail on a copy of revision A with
+# one cell moved.
+LAYER_PROPERTIES = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: spares-report eco-layers eco-layers-bad
+spares-report: eco
+	python3 scripts/spares_report.py $(LAYOUT_RESULTS)/6_final.def "$(LEVEL) revision A" > $(ECO_DIR)/spares.txt
+	python3 scripts/spares_report.py $(ECO_RESULTS)/6_final.def "$(LEVEL) revision B" >> $(ECO_DIR)/spares.txt
+	cat $(ECO_DIR)/spares.txt
+
+eco-layers: eco
+	$(KLAYOUT_PYTHON) scripts/compare_layers.py $(LAYOUT_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
+	  $(LAYER_PROPERTIES) | tee $(ECO_DIR)/layers.txt
+
+eco-layers-bad: final
+	$(KLAYOUT_PYTHON) tests/cases/gds_cell_moved.py $(LAYOUT_RESULTS)/6_final.gds $(ECO_DIR)/moved.gds
+	! $(KLAYOUT_PYTHON) scripts/compare_layers.py $(LAYOUT_RESULTS)/6_final.gds $(ECO_DIR)/moved.gds \
+	  $(LAYER_PROPERTIES) > $(ECO_DIR)/layers_bad.txt
+	grep 'FAIL, the files differ below the metal stack' $(ECO_DIR)/layers_bad.txt
+
 # CONTINUOUS INTEGRATION
 # The eleven-member block gets the function checks of both revisions, the
 # flow through placement with its own checks, the equivalence of the placed
-# netlist, the early sign-off run on the placed DEF and the floorplan check.
-# The twelve-member derivative gets the lock and design checks of both
-# revisions, the flow through placement, the early sign-off run and the
-# floorplan check. Every step runs, and the last line counts them.
-CI_STEPS = ci-function ci-revb synth ci-place equiv-place early check-floorplan check-floorplan-bad checks-fail \
-  ci-twelve-design ci-twelve-early ci-twelve-floorplan
+# netlist, the early sign-off run on the placed DEF, the floorplan check and
+# the spare check. The twelve-member derivative gets the lock and design
+# checks of both revisions, the flow through placement, the early sign-off
+# run, the floorplan check and the spare check. Every step runs, and the
+# last line counts them.
+CI_STEPS = ci-function ci-revb synth ci-place equiv-place early check-floorplan check-floorplan-bad check-spares check-spares-bad \
+  checks-fail ci-twelve-design ci-twelve-early ci-twelve-floorplan ci-twelve-spares
 
 ci-twelve-design:
 	$(MAKE) --no-print-directory revb-src LEVEL=vcat_sink_twelve
@@ -73,6 +98,9 @@ ci-twelve-early:
 
 ci-twelve-floorplan:
 	$(MAKE) --no-print-directory check-floorplan LEVEL=vcat_sink_twelve
+
+ci-twelve-spares:
+	$(MAKE) --no-print-directory check-spares LEVEL=vcat_sink_twelve
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci

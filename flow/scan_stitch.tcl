@@ -5,6 +5,10 @@ set block [ord::get_db_block]
 # placement first. The main placement runs again after stitching.
 global_placement -density $::env(PLACE_DENSITY) -overflow 0.2
 
+# SPARE CELLS
+# The spares go in before stitching, so that their flops join the chains.
+source [file join [file dirname [info script]] spares.tcl]
+
 # CLOCK DOMAINS
 proc signal_inputs { inst } {
   set inputs {}
