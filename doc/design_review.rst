@@ -57,6 +57,12 @@ derivative was laid out. It found one serious fault and four moderate ones.
 Each became a document fix, a floorplan rule with its check, or a case in
 the bench at twelve members.
 
+Rows SC1 to SC5 come from a fresh review of the spare-cell plan and of
+revision B as a metal-only change on the spares, made from the requirements
+and the documents alone before the base was laid out again. Each fix is in
+the spare sets, the ECO scripts or the documents, and each row names the
+run that covers it or says that none does.
+
 The cases were worked for the twelve members of the plan. Where a figure
 depends on the member count it is given here for the eleven members that the
 block now has. The LCAS and swap rules were settled later by model checking,
@@ -684,3 +690,69 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
      - make fourstate-join (no unknown and no miscount at the ports or the
        decisions), and the two-state late-join runs test=lcas_fixed,
        test=delay_join and test=lcas_ack
+   * - SC1
+     - A cone gate whose function no spare type has, or a type that runs
+       short near its cone, stops the metal-only change after the base
+       layers are fixed. Synthesis of revision B varies between netlists,
+       and a slice gate that maps to AND2 would need one in each slice.
+     - serious
+     - Every spread group holds the simple gates (INV, NAND2, NOR2, AOI21,
+       OAI21, AOI22, AO22, AND2, AND3, XOR2, XNOR2), and the swap group
+       twice revision B's use at either size plus AND and OR gates. A cone
+       gate of any other function is rebuilt from its Liberty function with
+       spare AND, OR, XOR and inverter cells. The ECO stops with the type
+       named when a type runs out, and prints each gate's spare and its
+       distance.
+     - make eco at both sizes (the log lists every assignment); the rebuild
+       was run once with AO32 taken out of the spare sets, and turned each
+       AO32 into AND3, AND2 and OR2 (runs/layout_1_2.rst); no run forces a
+       type to run out
+   * - SC2
+     - New pins join the driving net of a signal and not a leaf of its
+       buffer tree, gates left without loads keep loading their inputs, and
+       one x1 spare may drive a select that many spares read, so slew,
+       capacitance or hold can fail where no new cell may mend them.
+     - serious
+     - A signal that the base carries on several equal nets is taken from
+       the copy whose driver lies nearest the spare. The swap group holds 8
+       BUFx2, 4 BUFx4 and 8 HB1 delay cells for slew and hold. Gates left
+       without loads stay connected, since no cell may be removed, and the
+       ECO counts them.
+     - the sign-off run of revision B at both sizes (slack and electrical
+       on the routed ECO); disconnecting the unloaded gates' inputs is not
+       done
+   * - SC3
+     - A setup miss on a changed path cannot be mended by sizing, because
+       every spare is an RVT cell of fixed size, and the frame-start terms
+       of the hold decision reach the swap enable late.
+     - serious
+     - No RTL change. The ECO reports setup and hold of the changed paths
+       on its own extraction, and the sign-off run judges them at every
+       corner. A miss would be mended by a nearer spare or a spare buffer,
+       or stays open.
+     - runs/layout_1_2.rst (the changed paths at each corner) and the
+       sign-off run of revision B at both sizes
+   * - SC4
+     - A gate whose inputs and loads are all new has no base pins to place
+       it by, and a greedy assignment lets a slice gate take a swap-group
+       spare that the swap cone needs.
+     - moderate
+     - A gate is placed at the median of the base registers that its
+       output reaches through the patch, counted twice, and of the drivers
+       of the base nets that it reads, so every gate has a place. Registers
+       are assigned first. Slice gates take their nearest spread group.
+     - make eco at both sizes (each gate's spare and distance in the log)
+   * - SC5
+     - A second change of like size in the APB registers or the output
+       stage finds too few spares of its types near it, and a new register
+       behind a clock gate cannot take a spare flop that sits on an ungated
+       leaf without losing its enable.
+     - serious
+     - Every 45 um tile has a spread group with two core_clk spare flops,
+       the register region and the output stage included, and the APB
+       group holds four pclk flops. A new register behind a clock gate must
+       take its enable into D through a spare AO22. The cone script stops
+       on a register whose clock is not a port, so that rule is applied by
+       hand.
+     - make spares-report (the greatest register distance to a group, by
+       unit); no trial of a second change was run

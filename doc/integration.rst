@@ -181,14 +181,19 @@ A, to match sources that change their members one ODU2 frame later. The
 timing at the ports is in *Cromarty-VCAT interface*, section Revision B
 timing. Everything else at the ports and in the registers is the same.
 
-Revision B is an ECO on revision A's routed database that keeps the
-macros, pins, power grid and clock tree. ``make handoff`` compares the two
-revisions' LEF and pin order and stops if they differ, so the chip can take
-either revision into the same floorplan. The GDS, netlist, SPEF and Liberty
-differ and must be taken together from one folder. The chip picks a
-revision by the line cards that it serves: revision A for sources that
-change members at the frame after the packet period, revision B for the
-installed cards that change one frame later.
+Revision B is a metal-only ECO on revision A's routed database. It uses
+spare cells that the base layout of both sizes carries, and adds, removes,
+moves or resizes no cell, so the two revisions share every base layer and
+revision B costs a set of metal and via masks on revision A's base: M1 to M7
+and V1 to V6, 13 masks, in both sizes (runs/layout_1_2.rst). A change
+approved after the base layers are ordered therefore costs those masks only.
+``make eco-layers`` compares the two GDS files layer by layer. ``make
+handoff`` compares the two revisions' LEF and pin order and stops if they
+differ, so the chip can take either revision into the same floorplan. The
+GDS, netlist, SPEF and Liberty differ and must be taken together from one
+folder. The chip picks a revision by the line cards that it serves: revision
+A for sources that change members at the frame after the packet period,
+revision B for the installed cards that change one frame later.
 
 Choosing a size
 ---------------

@@ -896,6 +896,125 @@ beside a macro. They are 22.90 um wide between the halos (25.60 um in the
 derivative), and 2 um more in the west channel, which has no column to its
 west.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layout of both sizes carries spare cells, so that a change found or
+approved after the base layers are ordered costs metal masks only. Revision
+B is made that way. The spares are placed in three kinds of group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - spread group
+     - swap group
+     - APB group
+   * - SDFHx1 scan flop
+     - 2
+     - 4
+     - 4 (on ``pclk``)
+   * - INVx1
+     - 2
+     - 42
+     - 4
+   * - BUFx2
+     - 1
+     - 8
+     - 1
+   * - BUFx4
+     - none
+     - 4
+     - none
+   * - HB1xp67 (delay)
+     - 1
+     - 8
+     - 1
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - 2 each
+     - 2 each
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - 2 each
+     - none
+   * - AOI22x1, AO22x1 (the kit has no MUX2)
+     - 1 each
+     - 2 each
+     - 2 each
+   * - OAI22x1
+     - 1
+     - 24
+     - none
+   * - XOR2x1
+     - 1
+     - 2
+     - 1
+   * - XNOR2x1
+     - 1
+     - 8
+     - none
+   * - AND2x2
+     - 1
+     - 6
+     - 1
+   * - OR2x2
+     - none
+     - 4
+     - 1
+   * - AND3x1
+     - 1
+     - 28
+     - none
+   * - AO32x1
+     - none
+     - 36
+     - none
+   * - AO221x1, OA332x1
+     - none
+     - 6 each
+     - none
+   * - OR3x1, AND4x1, AND5x1
+     - none
+     - 4 each
+     - none
+   * - AO21x1, OR5x1, OA331x1, OA222x2
+     - none
+     - 2 each
+     - none
+   * - cells
+     - 18
+     - 218
+     - 21
+
+- The swap group holds at least twice what revision B's mapped cones use of
+  each type at either size, every simple gate, the AND and OR gates that a
+  gate of another function is rebuilt from, and buffers for slew and hold
+  repair. It stands at the centroid of the swap control's registers, which
+  sit beside the crossbar enable. Its gates are SLVT, because revision B's
+  cones there end on the frame-distance paths into the upcoming map, which
+  a metal-only change cannot size. Every other spare is RVT.
+- The core is cut into 45 um tiles, and each tile gets one spread group. It
+  stands at the middle of the widest stretch of the tile's centre line that
+  is clear of the SRAMs and their halos, so a channel tile puts its group in
+  the channel. A register then lies about 32 um at most from a group.
+- The APB group stands at the centroid of the ``pclk`` registers.
+
+The spares are inserted by flow/spares.tcl after the first global placement
+and stay FIRM through the main one. Their names begin with ``spare_``. Every
+input is tied low through a TIELOx1 cell of the group, one for each 8 spares,
+and every output is left open. Gates and tie nets are dont_touch, so repair
+leaves them alone. The spare flops are connected to their clock port before
+the tree is built, so they are sinks of the tree, and to ``scan_en``, so
+that the stitching puts them in the chains by location like every other
+flop. A spare flop has no reset of its own, like every scan flop of the
+design, whose resets are synchronous and lie in the D logic. Unused, it
+loads a 0 at every edge and passes the chain in shift.
+
+The floorplan's utilization is taken before the spares go in. The spare
+count, share and area of both sizes, and the greatest distance from any
+register to the nearest group, are given in the layout record of release 1.2.
+
 Power
 -----
 
@@ -1156,17 +1275,42 @@ only picks the result, because next_valid comes late from the LCAS unit. The
 slice gates lie beside the SRAMs, away from the swap control, so the ECO
 script places them inside their slices' regions.
 
-The base layout leaves about 20% free sites within 20 um of the swap control,
-with a clock leaf and a scan chain passing through. The change is a patch in
-eco/ and a script on the routed base database:
+Revision B is a metal-only change of revision A. It uses the spare cells of
+the base layout (see Spare cells), so it shares every base layer with
+revision A and costs metal and via masks only. The change is a patch in eco/
+and a script on the routed base database:
 
-- macros, pins, power grid and clock tree stay fixed
-- at most 150 cells are added and at most 1% of cells move
-- new flops go on existing clock leaves and scan chains
-- the result is proved equivalent to revision B's RTL.
+- Revision B's RTL is synthesized by the base script. The registers whose
+  next state differs from the base netlist, and their fan-in cones, are
+  copied from that netlist. Register names match between the two netlists,
+  while gate and net names do not.
+- Each gate of a cone is mapped onto the spare type of its function, the
+  cell name less drive and threshold (an SLVT AND2x2 becomes the spare
+  AND2x2 in RVT). A gate whose function no spare type has is rebuilt from
+  its Liberty function with spare AND, OR, XOR and inverter cells. A new
+  register becomes a spare SDFHx1 on its clock.
+- Each new instance takes the nearest free spare of its type, measured from
+  the median of the base pins that it connects to. Registers are assigned
+  first.
+- The spare's inputs leave their tie net and its output drives the new net.
+  Base gates that are left without loads stay placed and connected, since
+  no cell may be removed. Tie cells that no longer drive anything stay too.
+- Only the nets whose pins changed lose their wires. They are routed again
+  by the global and detailed routers, and every other wire is kept.
+- A setup or hold miss on a changed path is mended with spare cells only:
+  a spare buffer or HB1 delay cell spliced ahead of the capturing pin, or a
+  swap onto a spare of the same function that lies nearer.
 
-Revision B has its own sign-off configuration with a [frozen] table, goals on
-cells_added and cells moved, and the same targets as the base. The
+No cell is added, removed, moved or resized. Macros, pins, outline, power
+grid, clock tree and placement stay fixed, and the new flops sit on the
+clock leaves and scan chains that their spares were built with. The result
+is proved equivalent to revision B's RTL.
+
+Revision B has its own sign-off configuration. Its [frozen] table holds
+ports, pins, pin order, outline, clock tree, placement and base layers to
+revision A's routed DEF with no exception, and its goals hold cells added
+and cells moved at 0, inside the mission's 150 cells and 1%. The targets are
+the base's. The
 testbench of revision B is the base testbench with a patch in eco/ that sets
 its expectations to revision B's timing.
 

@@ -314,6 +314,43 @@ class Design:
         return points
 
 
+# SPARE TYPES
+# The patch is built on the spare cells of the base, so each gate's function
+# must be a spare type. A gate of another function is rebuilt from the
+# spare AND, OR, XOR and inverter types, out of its Liberty function.
+
+
+def cell_function(master):
+    match = re.match(r"^([A-Z0-9]+)x(p?[0-9][0-9p]*)_ASAP7_75t_", master)
+    if not match:
+        sys.exit(f"eco: no function for {master}")
+    return "SDFH" if match.group(1) == "DFFHQN" else match.group(1)
+
+
+def spare_functions(path):
+    text = open(path).read()
+    functions = set()
+    for body in re.findall(r"set \w+_set \{([^}]*)\}", text):
+        functions.update(cell_function(f"{name}_ASAP7_75t_R") for name in body.split()[0::2])
+    if not functions:
+        sys.exit(f"eco: no spare sets in {path}")
+    return functions
+
+
+DECOMPOSE = {
+    "and": {2: ("AND2x2_ASAP7_75t_R", "AB"), 3: ("AND3x1_ASAP7_75t_R", "ABC"),
+            4: ("AND4x1_ASAP7_75t_R", "ABCD"), 5: ("AND5x1_ASAP7_75t_R", "ABCDE")},
+    "or": {2: ("OR2x2_ASAP7_75t_R", "AB"), 3: ("OR3x1_ASAP7_75t_R", "ABC"),
+           5: ("OR5x1_ASAP7_75t_R", "ABCDE")},
+}
+
+
+def flatten(tree, kind):
+    if tree[0] == kind:
+        return flatten(tree[1], kind) + flatten(tree[2], kind)
+    return [tree]
+
+
 # PATCH
 # Each changed register input gets the logic of the new netlist. A signal
 # that the routed base already carries is taken from there, and so is every
@@ -336,7 +373,9 @@ def new_name(name, taken):
 
 
 class Patch:
-    def __init__(self, revised, layout, new_registers):
+    def __init__(self, revised, layout, new_registers, spares):
+        self.spares = spares
+        self.decomposed = []
         self.revised = revised
         self.layout = layout
         self.new_registers = set(new_registers)
@@ -407,9 +446,57 @@ class Patch:
                 else:
                     pins[pin] = self.new_net(pin_net)
                     self.resolved[pin_net] = pins[pin]
-            self.cells.append((new_name(inst, self.inst_names), master, pins))
+            if cell_function(master) in self.spares:
+                self.cells.append((new_name(inst, self.inst_names), master, pins))
+            else:
+                self.decompose(inst, master, pins)
             stack.pop()
         return self.resolved[net]
+
+    def decompose(self, inst, master, pins):
+        outputs = self.revised.cells[master]["outputs"]
+        if len(outputs) != 1:
+            sys.exit(f"eco: {inst} ({master}) has no spare type and {len(outputs)} outputs")
+        (output, function), = outputs.items()
+        inputs = self.revised.cells[master]["inputs"]
+        tree = compile_function(function, inputs)
+        made = []
+
+        def gate(master_name, connections):
+            name = new_name(f"{inst}_{len(made)}", self.inst_names)
+            net = self.new_net(f"{inst}_{len(made)}_y")
+            connections["Y"] = net
+            self.cells.append((name, master_name, connections))
+            made.append(master_name)
+            return net
+
+        def build(node):
+            kind = node[0]
+            if kind == "pin":
+                return pins[node[1]]
+            if kind == "not":
+                return gate("INVx1_ASAP7_75t_R", {"A": build(node[1])})
+            if kind == "xor":
+                return gate("XOR2x1_ASAP7_75t_R", {"A": build(node[1]), "B": build(node[2])})
+            if kind in ("and", "or"):
+                terms = [build(term) for term in flatten(node, kind)]
+                while len(terms) > 1:
+                    width = max(size for size in DECOMPOSE[kind] if size <= len(terms))
+                    if kind == "or" and len(terms) == 4:
+                        width = 5
+                        terms.append(terms[-1])
+                    master_name, letters = DECOMPOSE[kind][width]
+                    net = gate(master_name, dict(zip(letters, terms[:width])))
+                    terms = [net] + terms[width:]
+                return terms[0]
+            sys.exit(f"eco: {inst} ({master}) has a constant in its function")
+
+        result = build(tree)
+        last_name, last_master, last_pins = self.cells[-1]
+        if not made or last_pins["Y"] != result:
+            sys.exit(f"eco: {inst} ({master}) did not decompose into spare gates")
+        last_pins["Y"] = pins[output]
+        self.decomposed.append((inst, master, made))
 
 
 def write_pins(pins):
@@ -417,8 +504,9 @@ def write_pins(pins):
 
 
 def main():
-    base_path, revised_path, layout_path, patch_path = sys.argv[1:5]
-    cells = read_liberty(sys.argv[5:])
+    base_path, revised_path, layout_path, patch_path, spares_path = sys.argv[1:6]
+    spares = spare_functions(spares_path)
+    cells = read_liberty(sys.argv[6:])
     designs = []
     for path in (base_path, revised_path, layout_path):
         design = Design(path, cells)
@@ -443,7 +531,7 @@ def main():
             sys.exit(f"eco: output port {point[1]} changed; only register inputs are patched")
 
     # CONES
-    patch = Patch(revised, layout, new_registers)
+    patch = Patch(revised, layout, new_registers, spares)
     registers = []
     for register in new_registers:
         master, connections = revised.insts[revised_registers[register]]
@@ -490,6 +578,8 @@ def main():
     print(f"eco: {len(changed)} register inputs changed:")
     for point in changed:
         print(f"eco:   {point[1]}/{point[2]}")
+    for inst, master, made in patch.decomposed:
+        print(f"eco: {inst} ({master}) has no spare type and becomes {' '.join(made)}")
     print(f"eco: {len(patch.cells)} gates copied from the new netlist, reading {len(taken)} nets of the base")
 
 

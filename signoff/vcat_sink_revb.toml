@@ -84,22 +84,28 @@ sources.VSS = [
   ["M9", 182.24, 200.0], ["M9", 232.24, 200.0], ["M9", 282.24, 200.0], ["M9", 332.24, 200.0]
 ]
 
-# ECO ON THE ROUTED BASE
-# Revision B is patched into the routed database of revision A. Each new
-# flop goes on an existing clock leaf of its own unit, so the tree gains
-# two sinks and no cell.
+# METAL-ONLY ECO ON THE ROUTED BASE
+# Revision B is patched into the routed database of revision A on its spare
+# cells. Every cell, place and fill of the base stays, so the two revisions
+# share every base layer and differ in metal and vias only.
 [frozen]
 start = "build/flow/results/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_swap.swap_held$_SDFF_PP0_", "u_lcas.next_packet$_SDFFE_PP0P_"]
-reason = "revision B adds the registers u_swap.swap_held and u_lcas.next_packet, each clocked from the leaf of the nearest flop of its own unit"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
 [[goal]]
 figure = "cells_added"
 max = 150
 
-# The base's placed cells differ from revision B's by the cells added less
-# those removed, a few dozen in 65,000, so revision B's count stands in.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The base's placed cells equal revision B's, since no cell is added or
+# removed.
 [[goal]]
 figure = "cells_moved_pct"
 value = "cells_moved * 100.0 / placed_cells"
