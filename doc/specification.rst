@@ -947,9 +947,13 @@ B is made that way. The spares are placed in three kinds of group:
      - 24
      - none
    * - XOR2x1
-     - 1
+     - none
      - 2
      - 1
+   * - MAJx2
+     - 1
+     - none
+     - none
    * - XNOR2x1
      - 1
      - 8

@@ -218,7 +218,7 @@ proc spare_is_free { inst } {
       continue
     }
     set net [$iterm getNet]
-    if { $net == "NULL" || ![string match spare_*_tie_* [$net getName]] } {
+    if { $net == "NULL" || ![string match spare_*_tied_* [$net getName]] } {
       return 0
     }
     incr inputs
@@ -458,7 +458,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if { [string match spare_*_tie_* [$net getName]] } {
+  if { [string match spare_*_tied_* [$net getName]] } {
     $net setDoNotTouch 1
   }
 }

@@ -5,13 +5,14 @@ set dbu [$block getDbUnitsPerMicron]
 # SPARE SETS
 # A spread group holds what a small change of any unit maps onto. The kit
 # has no two-input multiplexer, so AO22 and AOI22 stand in for one. The
+# slices' fill comparisons map onto MAJ. The
 # swap group holds twice what revision B's cones use of each type at either
 # size, every simple gate, the AND and OR gates that a cone gate of another
 # function is rebuilt from, and buffers for slew and hold repair.
 # The APB group takes its flops on pclk.
 set spread_set {
   SDFHx1 2 INVx1 2 BUFx2 1 HB1xp67 1 NAND2x1 1 NOR2x1 1 AOI21x1 1 OAI21x1 1
-  AOI22x1 1 OAI22x1 1 AO22x1 1 XOR2x1 1 XNOR2x1 1 AND2x2 1 AND3x1 1
+  AOI22x1 1 OAI22x1 1 AO22x1 1 XNOR2x1 1 MAJx2 1 AND2x2 1 AND3x1 1
 }
 set swap_set {
   SDFHx1 4 INVx1 42 AO32x1 36 AND3x1 28 OAI22x1 24 XNOR2x1 8 OA332x1 6 AO221x1 6 AND2x2 6
@@ -163,7 +164,7 @@ foreach group $groups {
   foreach inst $cells {
     if { $tie_net == "NULL" || $loads >= $tie_loads } {
       set tie [odb::dbInst_create $block $tie_master [format "spare_%s_tie_%d" $label [llength $ties]]]
-      set tie_net [odb::dbNet_create $block [format "spare_%s_tie_%d" $label [llength $ties]]]
+      set tie_net [odb::dbNet_create $block [format "spare_%s_tied_%d" $label [llength $ties]]]
       [$tie findITerm L] connect $tie_net
       $tie setDoNotTouch 1
       lappend ties $tie

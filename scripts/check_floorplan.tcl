@@ -512,6 +512,324 @@ foreach {unit low high} $band_rules {
 verdict [expr { [llength $band_faults] == 0 }] south-band \
   "[join $band_places {, }][expr { [llength $band_faults] ? ": [join $band_faults {, }]" : "" }]"
 
+# SPARES BESIDE THE SWAP CONTROL
+# Revision B is a metal-only change on the swap group's spares, which go in
+# at the first global placement, so a floorplan database has none yet.
+set swap_box ""
+foreach inst [$block getInsts] {
+  if { [string match u_swap.* [$inst getName]] } {
+    set box [$inst getBBox]
+    if { $swap_box == "" } {
+      set swap_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $swap_box x0 y0 x1 y1
+      set swap_box [list [expr { min($x0, [$box xMin]) }] [expr { min($y0, [$box yMin]) }] \
+        [expr { max($x1, [$box xMax]) }] [expr { max($y1, [$box yMax]) }]]
+    }
+  }
+}
+if { !$placed } {
+  puts "swap-spares: judged after placement, when the spares are in"
+} elseif { $swap_box == "" } {
+  verdict 0 swap-spares "no u_swap cells found"
+} else {
+  set margin [expr { 20 * $dbu }]
+  lassign $swap_box x0 y0 x1 y1
+  set near 0
+  set total 0
+  foreach inst [$block getInsts] {
+    if { ![string match spare_swap_* [$inst getName]] || [string match spare_swap_tie_* [$inst getName]] } {
+      continue
+    }
+    incr total
+    lassign [$inst getLocation] x y
+    if { $x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin } {
+      incr near
+    }
+  }
+  verdict [expr { $total >= 200 && $near == $total }] swap-spares \
+    "$near of $total swap-group spares within 20 um of the swap control's cells, 200 or more wanted"
+}
+
+puts "floorplan check: $failures failed"
+  exit [expr { $failures > 0 }]
+}
+
+# SLICES IN THEIR CHANNELS
+set outside 0
+set slice_cells 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^g_member\\?\[(\d+)\\?\]\.u_slice\.} [$inst getName] -> member] || [[$inst getMaster] isBlock] } {
+    continue
+  }
+  incr slice_cells
+  set group [$inst getGroup]
+  if { $group == "NULL" } {
+    incr outside
+    continue
+  }
+  set region [$group getRegion]
+  set box [$inst getBBox]
+  set inside 0
+  foreach boundary [$region getBoundaries] {
+    if { [$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax]
+         && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax] } {
+      set inside 1
+    }
+  }
+  if { !$inside } {
+    incr outside
+  }
+}
+verdict [expr { $slice_cells > 0 && $outside == 0 }] slices "$outside of $slice_cells slice cells outside their channel region"
+
+# SCAN CHAINS
+proc clock_root { net } {
+  for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set inst [$iterm getInst]
+        set clock_pin [$inst findITerm CLK]
+        if { $clock_pin == "NULL" } {
+          set clock_pin [$inst findITerm A]
+        }
+        if { $clock_pin != "NULL" } {
+          set next [$clock_pin getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# A buffer or an inverter has one signal input, one output and no clock.
+proc repeater { inst } {
+  set inputs 0
+  set outputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$mterm getName] == "CLK" } {
+      return 0
+    }
+    if { [$mterm getIoType] == "INPUT" } {
+      incr inputs
+    } elseif { [$mterm getIoType] == "OUTPUT" } {
+      incr outputs
+    }
+  }
+  return [expr { $inputs == 1 && $outputs == 1 }]
+}
+
+# The last flop of a chain reaches scan_out through an AND with scan_en.
+proc from_scan_enable { net } {
+  for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [expr { [$bterm getName] == "scan_en" }]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [repeater [$iterm getInst]] } {
+        foreach input [[$iterm getInst] getITerms] {
+          if { [$input isInputSignal] } {
+            set next [$input getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+proc scan_out_gate { inst pin } {
+  if { ![string match AND2* [[$inst getMaster] getName]] } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] != [[$pin getMTerm] getName] } {
+      return [from_scan_enable [$iterm getNet]]
+    }
+  }
+  return 0
+}
+
+# Repair may have put buffers and inverters into the chains, so each link
+# is followed through them to the next SI pin or to the scan_out port. A
+# link can hang on a broadcast net, whose repeater tree was 15 deep.
+proc scan_successor { net } {
+  set frontier [list $net]
+  for { set depth 0 } { $depth < 32 && [llength $frontier] } { incr depth } {
+    set next_frontier {}
+    foreach net $frontier {
+      foreach bterm [$net getBTerms] {
+        if { [string match scan_out* [$bterm getName]] } {
+          return [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [[$iterm getMTerm] getName] == "SI" } {
+          return [list flop $inst]
+        }
+        if { [repeater $inst] || [scan_out_gate $inst $iterm] } {
+          foreach output [$inst getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+              lappend next_frontier [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  return {}
+}
+
+# A flop fed through buffers and inverters alone from a flop of the other
+# clock is a synchronizer first stage.
+proc first_stage { inst } {
+  set net [[$inst findITerm D] getNet]
+  for { set depth 0 } { $depth < 8 && $net != "NULL" } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      return 0
+    }
+    if { [$driver findITerm CLK] != "NULL" } {
+      return [expr { [clock_root [[$driver findITerm CLK] getNet]] != [clock_root [[$inst findITerm CLK] getNet]] }]
+    }
+    if { ![repeater $driver] } {
+      return 0
+    }
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
+
+set chained {}
+set chain_faults {}
+set domains {}
+for { set index 0 } { $index < 16 } { incr index } {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set length 0
+  set clocks {}
+  set end ""
+  set last ""
+  while { $net != "NULL" } {
+    lassign [scan_successor $net] kind next
+    if { $kind != "flop" } {
+      set end $next
+      break
+    }
+    if { [dict exists $chained [$next getName]] } {
+      lappend chain_faults "chain $index loops"
+      break
+    }
+    dict set chained [$next getName] $index
+    dict set clocks [clock_root [[$next findITerm CLK] getNet]] 1
+    set last $next
+    incr length
+    set net [[$next findITerm QN] getNet]
+  }
+  if { $end != "scan_out\[$index\]" } {
+    lappend chain_faults "chain $index does not reach scan_out\[$index\]"
+  }
+  if { [dict size $clocks] != 1 } {
+    lappend chain_faults "chain $index has clocks [dict keys $clocks]"
+  }
+  if { $last != "" && [first_stage $last] } {
+    lappend chain_faults "chain $index ends on the synchronizer stage [$last getName]"
+  }
+  dict lappend domains [lindex [dict keys $clocks] 0] $length
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if { [regexp {^u_\w+_reset_sync\.} [$inst getName]] && [dict exists $chained [$inst getName]] } {
+    lappend chain_faults "[$inst getName] is a reset synchronizer stage in a chain"
+  }
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    incr scan_flops
+    if { ![dict exists $chained [$inst getName]] } {
+      lappend chain_faults "[$inst getName] in no chain"
+    }
+  }
+}
+set core_chains [expr { [dict exists $domains core_clk] ? [llength [dict get $domains core_clk]] : 0 }]
+set apb_chains [expr { [dict exists $domains pclk] ? [llength [dict get $domains pclk]] : 0 }]
+if { $core_chains != 15 || $apb_chains != 1 } {
+  lappend chain_faults "$core_chains chains on core_clk and $apb_chains on pclk"
+}
+verdict [expr { [llength $chain_faults] == 0 }] scan-chains \
+  "$scan_flops scan flops, lengths [join [dict values $domains] { }][expr { [llength $chain_faults] ? ": [join [lrange $chain_faults 0 4] {, }]" : "" }]"
+
+# SOUTH BAND
+# Each unit's cells must lie in the band on the average, the ingress under
+# the deframer pins, LCAS and alignment west of the centre, the crossbar and
+# swap control near it, the egress east of it and the registers at the west
+# edge.
+set die_width [expr { [$die dx] / $dbu }]
+set column_floor [$core yMax]
+foreach inst $srams {
+  set column_floor [expr { min($column_floor, [[$inst getBBox] yMin]) }]
+}
+set column_floor [expr { $column_floor / $dbu }]
+set band_rules {
+  u_ingress  0.00 0.47
+  u_lcas     0.00 0.50
+  u_align    0.00 0.50
+  u_crossbar 0.35 0.65
+  u_swap     0.30 0.65
+  u_egress   0.50 1.00
+  u_apb      0.00 0.20
+  u_regs     0.00 0.20
+}
+set sums {}
+foreach inst [$block getInsts] {
+  if { [regexp {^(u_[a-z]+)\.} [$inst getName] -> unit] && [lsearch -exact $band_rules $unit] >= 0 } {
+    lassign [$inst getLocation] x y
+    dict incr sums "$unit count"
+    dict set sums "$unit x" [expr { [expr { [dict exists $sums "$unit x"] ? [dict get $sums "$unit x"] : 0 }] + $x / $dbu }]
+    dict set sums "$unit y" [expr { [expr { [dict exists $sums "$unit y"] ? [dict get $sums "$unit y"] : 0 }] + $y / $dbu }]
+  }
+}
+set band_faults {}
+set band_places {}
+foreach {unit low high} $band_rules {
+  if { ![dict exists $sums "$unit count"] } {
+    lappend band_faults "$unit missing"
+    continue
+  }
+  set count [dict get $sums "$unit count"]
+  set x [expr { [dict get $sums "$unit x"] / $count }]
+  set y [expr { [dict get $sums "$unit y"] / $count }]
+  lappend band_places [format "%s %.0f,%.0f" $unit $x $y]
+  if { $x < $low * $die_width || $x > $high * $die_width || $y > $column_floor } {
+    lappend band_faults "$unit at [format %.0f,%.0f $x $y]"
+  }
+}
+verdict [expr { [llength $band_faults] == 0 }] south-band \
+  "[join $band_places {, }][expr { [llength $band_faults] ? ": [join $band_faults {, }]" : "" }]"
+
 # ECO ROOM BESIDE THE SWAP CONTROL
 # Fill cells count as free, since an ECO takes them out.
 set swap_box ""

@@ -134,7 +134,7 @@ foreach inst [$block getInsts] {
   }
   incr gates
   foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && ![string match spare_*_tie_* [[$iterm getNet] getName]] } {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && ![string match spare_*_tied_* [[$iterm getNet] getName]] } {
       incr used_gates
       break
     }

@@ -265,7 +265,16 @@ foreach row $rows {
   say [format "%-6d %7d %9s  %-10s %s" $index $length [expr { $inverted ? "yes" : "no" }] $clock \
     [expr { $end == "" ? "-" : "scan_out\[$end\]" }]]
 }
+set spares 0
+set spares_chained 0
+foreach name $scan_flops {
+  if { [string match spare_* $name] } {
+    incr spares
+    incr spares_chained [dict exists $placed $name]
+  }
+}
 say "[llength $scan_flops] scan flops, [dict size $placed] on chains"
+say "$spares spare flops, $spares_chained on chains"
 
 set out [open $chain_file w]
 foreach row $rows {

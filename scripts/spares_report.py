@@ -101,7 +101,7 @@ def main():
         inputs = [net for pin, net in pins.get(name, {}).items() if pin in INPUTS and pin not in ("CLK", "SE", "SI")]
         if not inputs:
             sys.exit(f"spares: {name} has no input on any net")
-        if all(net.startswith("spare_") and "_tie_" in net for net in inputs):
+        if all(net.startswith("spare_") and "_tied_" in net for net in inputs):
             free[kind] += 1
         else:
             used[kind] += 1
