@@ -1378,14 +1378,19 @@ own checks cover the rest, each as a make target:
    * - check-floorplan
      - utilization, aspect ratio, halos and keep-outs, SRAM orientation and
        columns, pin edges and order, slice regions, scan chains, south band
-       placement, free sites beside the swap control, routing layers
+       placement, the swap group of spares beside the swap control, routing
+       layers
    * - check-slvt
      - SLVT share of the synthesized netlist and of the layout
    * - check-clock
      - SRAM clock lead at FF (60 to 80 ps) and SS (at most 150 ps) on the
        sign-off run's parasitics, with hold on both path groups
    * - check-scan
-     - chains traced in the stitched netlist, then a shift through every chain
+     - chains traced in the stitched netlist, spare flops counted on them,
+       then a shift through every chain
+   * - check-spares
+     - every spare flop of the placed block on a clock port's tree and in a
+       chain on ``scan_en`` (in CI at both sizes)
    * - check-reset4
      - four-state simulation of both resets at their minimum length, on the
        RTL and the netlist, in which no control output may stay unknown
