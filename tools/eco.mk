@@ -64,6 +64,23 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(LAYOUT_FINAL_FILES)
 	$(ECO_FLOW) do-gds
 	grep '^eco:' $(ECO_LAYOUT_DIR)/logs/eco.log
 
+# CHANGED PATHS
+# Setup and hold into the changed registers at each corner, one corner a
+# session, on the parasitics of revision B's sign-off run. The routed SDC's
+# driving cells name the slow library, which the other corners do not load,
+# so they are left out, which leaves input ports with an ideal driver.
+ECO_PARASITICS ?= $(BUILD)/signoff/$(LEVEL)_revb/parasitics
+.PHONY: eco-paths
+eco-paths: $(ECO_RESULTS)/6_final.gds
+	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(ECO_RESULTS)/eco_paths.sdc
+	for view in slow:SS typical:TT fast:FF; do \
+	  test -s $(ECO_PARASITICS)/$${view##*:}.spef || { echo "eco-paths: no $(ECO_PARASITICS)/$${view##*:}.spef"; exit 1; }; \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths_$${view%%:*} \
+	    CORNERS=$${view%%:*} ECO_SPEF=$(abspath $(ECO_PARASITICS))/$${view##*:}.spef \
+	    ECO_PATCH=$(CURDIR)/$(ECO_DIR)/patch.tcl > /dev/null || exit 1; \
+	  grep '^eco paths:' $(ECO_LAYOUT_DIR)/logs/eco_paths_$${view%%:*}.log || exit 1; \
+	done
+
 # EQUIVALENCE
 # No own equivalence target for the ECO netlist: the proof without a reset ended INCONCLUSIVE at
 # both sizes, and with the reset named it gave no verdict within half an hour. The sign-off
