@@ -81,6 +81,13 @@ eco-paths: $(ECO_RESULTS)/6_final.gds
 	  grep '^eco paths:' $(ECO_LAYOUT_DIR)/logs/eco_paths_$${view%%:*}.log || exit 1; \
 	done
 
+# FLOORPLAN OF REVISION B
+# The floorplan check on the routed ECO database, which must keep every
+# rule of revision A's floorplan.
+.PHONY: check-floorplan-revb
+check-floorplan-revb: $(ECO_RESULTS)/6_final.gds
+	CHECK_MEMBERS=$(MEMBERS) CHECK_DB=$(ECO_RESULTS)/6_final.odb $(LAYOUT_PNR) -exit scripts/check_floorplan.tcl
+
 # EQUIVALENCE
 # No own equivalence target for the ECO netlist: the proof without a reset ended INCONCLUSIVE at
 # both sizes, and with the reset named it gave no verdict within half an hour. The sign-off
