@@ -120,9 +120,11 @@ ci:
 
 # SIGN-OFF
 # The whole command on each revision's final layout, one after the other,
-# each followed by the project's own checks on the same layout. The clock
-# check reads the parasitics that the command extracted. make release runs
-# the same with the release bars.
+# each followed by the project's own checks and the floorplan check on the
+# same layout. The clock check reads the parasitics that the command
+# extracted. Revision B then gets its changed paths at each corner, the
+# spares left free and the layers that differ from revision A. make release
+# runs the same with the release bars.
 SIGNOFF_DIR = $(BUILD)/signoff/$(LEVEL)
 SIGNOFF_DIR_REVB = $(BUILD)/signoff/$(LEVEL)_revb
 SIGNOFF_FLAGS ?=
@@ -139,8 +141,12 @@ signoff:
 signoff-level: final eco
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); status=$$?; \
 	$(MAKE) --no-print-directory checks CLOCK_PARASITICS=$(SIGNOFF_DIR)/parasitics || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	signoff run $(REVB_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR_REVB) || status=1; \
 	$(MAKE) --no-print-directory checks-revb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-revb || status=1; \
+	$(MAKE) --no-print-directory eco-paths ECO_PARASITICS=$(SIGNOFF_DIR_REVB)/parasitics || status=1; \
+	$(MAKE) --no-print-directory spares-report eco-layers || status=1; \
 	exit $$status
 
 # The hand-off views of both revisions of both levels, each level in its own
