@@ -178,8 +178,10 @@ module vcat_tb;
   string       test_name = "workload";
   int          errors = 0;
   real         deadline_ns = 1.0e6;
-  int unsigned stimulus_seed = 32'h1234_5677;
-  int unsigned test_seed = 32'h0BAD_5EED;
+  localparam int unsigned FIRST_STIMULUS_SEED = 32'h1234_5677;
+  localparam int unsigned FIRST_TEST_SEED = 32'h0BAD_5EED;
+  int unsigned stimulus_seed = FIRST_STIMULUS_SEED;
+  int unsigned test_seed = FIRST_TEST_SEED;
 
   function automatic int unsigned stimulus_random();
     stimulus_seed ^= stimulus_seed << 13;
@@ -379,9 +381,11 @@ module vcat_tb;
 
   // Every member's frames can start later by frame_shift beats, which moves each event against the scan.
   int     frame_shift = 0;
+  bit     shift_set = 1'b0;                  // set by the test, and the plusarg is not read
 
   function automatic void start_traffic(input int start = 15);
-    void'($value$plusargs("frame_shift=%d", frame_shift));
+    if (!shift_set)
+      void'($value$plusargs("frame_shift=%d", frame_shift));
     for (int m = 0; m < MEMBERS; m++) begin
       next_token[m] = start * BEATS - lag[m] - frame_shift;
       next_send[m] = next_token[m];
@@ -2263,7 +2267,7 @@ module vcat_tb;
     int joined_frame;
     int disabled_frame;
     int leaving_frame;
-    deadline_ns = 73.0 * BEATS * MEMBERS * period_ns;
+    deadline_ns = $realtime + 73.0 * BEATS * MEMBERS * period_ns;
     power_up(100.0);
     for (int m = 0; m < MEMBERS; m++)
       full_rate(m);
@@ -3645,6 +3649,8 @@ module vcat_tb;
     check_interrupts(7'd0, 7'h7F);
   endtask
 
+  localparam int LCAS_SHIFTS [4] = '{3, 6, 11, 16};
+
   task automatic test_frame_shifts();
     int widest;
     deadline_ns = real'(32 + (PAIR + 4) * (SWAP_DELAY - 13)) * BEATS * MEMBERS * period_ns;
@@ -3674,6 +3680,21 @@ module vcat_tb;
     expect_mst(OUTSIDER, ANY);
     write_members(shift_enabled | 32'd1 << OUTSIDER);
     joins_against_scan();
+
+    // test=lcas_fixed again, at the shifts that place member 1's defect record while read frame 60 still
+    // reads member 1. Each repeat starts on the phase of both clocks at time 0 and from the first seeds, so it
+    // runs exactly as a run of its own with the frame_shift plusarg. The records are placed at random, and from
+    // other seeds they missed read frame 60 at every one of these shifts.
+    shift_set = 1'b1;
+    foreach (LCAS_SHIFTS[i]) begin
+      quiet_bench();
+      #(10.0 * $ceil(($realtime + 1.0) / 10.0) - $realtime);
+      stimulus_seed = FIRST_STIMULUS_SEED;
+      test_seed = FIRST_TEST_SEED;
+      frame_shift = LCAS_SHIFTS[i];
+      $display("%0t test=lcas_fixed at frame shift %0d", $realtime, frame_shift);
+      test_lcas_fixed();
+    end
   endtask
 
   // RUN
