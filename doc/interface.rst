@@ -504,8 +504,9 @@ Which frame the stream starts with after alignment is free. From there on the
 read frames follow in MFI order with no frame missed, until a loss of
 alignment. The bytes of a member that has failed, is held out, has lost
 its MFI confirmation or is disabled, in the read frames before it leaves the
-map, are undefined (its received bytes or 0x00); every other member's bytes
-stay correct and in order.
+map, are undefined (its received bytes or 0x00), and after a defect record
+they may be 0x00 from the middle of the read frame before the record's frame
+(see Member failure). Every other member's bytes stay correct and in order.
 
 Alignment and the delay check
 -----------------------------
@@ -626,7 +627,20 @@ active member without beats for 256 cycles can therefore fail it when the
 stream is waiting for that member, as it does at small X.
 A failed member reports FAIL in ``stat_mst``, sets FAIL in IRQ_STATUS and
 leaves the lane map as stated above. While it is still in the map its slice
-supplies filler, so the other members keep flowing. The first record after
+supplies filler, so the other members keep flowing.
+
+The filler starts at the failure, also in a read frame that started before
+it. A member that leads the others can send its defect record of frame F
+while read frame F-1 still reads its bytes. Its bytes in read frame F-1 are
+then its own bytes up to a point and 0x00 from there to the end of the frame,
+and every byte of it that leaves the block before the record is on ``sb`` is
+its own. The read side is never further back than F-1 when the record
+arrives, because the member would then hold 256 unread words, which is a
+loss of alignment. At most 255 words of the member (6.5 us at line rate) are
+lost in this way, besides its bytes in the frames up to its removal. The GFP
+demapper loses the client frames that carry these bytes, as it does for the
+frames after the failure, and regains frame delineation by its cHEC hunt once
+the member's bytes are correct again or the member has left the map. The first record after
 the failure sets its MFI again. Two consecutive records after it that carry
 no defect and the expected MFI recover the member, and the second of them is
 its recovering record. When the member lies within the delay limit,

@@ -619,7 +619,21 @@ A member fails on any of three events:
 
 A failed member reports MST FAIL and sets FAIL in IRQ_STATUS. From then on its
 slice supplies filler bytes of 0x00 and counts as ready, so the other members
-carry on. It leaves the alignment at once, so its fill count no longer raises
+carry on.
+
+The filler starts at the failure and not at a read frame boundary. The
+defect record of frame F comes after the member's frame F has started, and
+when the member leads the member that the stream waits for, the read side
+can still be in read frame F-1. The member's bytes in the rest of that frame
+are then 0x00. It cannot be further back, because the member would then hold
+256 unread words and raise LOA, so a failure reaches back at most 255 words of
+the member, 6.5 us at line rate. We accept this. Those bytes are lost to the
+GFP demapper just as the member's bytes are in the frames up to its removal,
+and the demapper finds the frame boundaries again by its cHEC hunt, so the
+cost is the client frames in that span and the hunt after it. Keeping the
+member's bytes to the end of F-1 would need the failure to be staged with the
+read frame count in every slice. The rule at the ports is in *Cromarty-VCAT
+interface*, section Member failure. It leaves the alignment at once, so its fill count no longer raises
 LOA and its delay no longer holds out others. It leaves the map at the second
 read frame boundary after the failure, or with a packet change that is
 pending before that boundary, which can be one frame later (see `Rules from

@@ -101,6 +101,9 @@ module vcat_ref_model #(
   // BENCH KNOWLEDGE OF FAILURES AND DELAYS
   logic [1:0]   presence    [MEMBERS][FRAMES];
   bit           undefined   [MEMBERS][FRAMES];
+  int           cut_frame   [MEMBERS];      // read frame being read when the member's defect record came
+  int           cut_word    [MEMBERS];      // words of that frame taken by then
+  bit           cut_filler  [MEMBERS];      // the member has given filler since
   bit           restart_allowed;
 
   // MAPS OF THE READ FRAMES
@@ -131,6 +134,9 @@ module vcat_ref_model #(
         sq_at[m][f] = 8'd0;
       end
       current_ring[m] = -1;
+      cut_frame[m] = -1;
+      cut_word[m] = 0;
+      cut_filler[m] = 1'b0;
       next_label[m] = -1;
       fresh_frame[m] = 1'b0;
       run_length[m] = 0;
@@ -528,6 +534,26 @@ module vcat_ref_model #(
       int got;
       value = expected_byte(frame, map_count[frame], map_slot[frame], 16 * word + j, m, offset);
       got = int'(data[127 - 8 * j -: 8]);
+
+      // From its defect record on, a member's bytes in the read frame then being read are its own bytes up
+      // to a point and 0x00 from there to the end of the frame.
+      if (value >= 0 && cut_frame[m] == frame && word >= cut_word[m]) begin
+        if (cut_filler[m] && got != 0) begin
+          complain($sformatf("frame %0d word %0d byte %0d: got %02x from member %0d after its filler began in this frame",
+                             frame, word, j, got, m));
+          shown++;
+          continue;
+        end
+        if (got != value) begin
+          if (got != 0) begin
+            complain($sformatf("frame %0d word %0d byte %0d: got %02x from member %0d after its defect record, expected %02x or 00",
+                               frame, word, j, got, m, value));
+            shown++;
+          end
+          cut_filler[m] = 1'b1;
+          continue;
+        end
+      end
       if (value == -1 || (value >= 0 && value != got)) begin
         if (shown == 0)
           complain($sformatf("frame %0d word %0d byte %0d: got %02x, expected %s from member %0d (sequence %0d, byte %0d of its frame)",
@@ -543,6 +569,19 @@ module vcat_ref_model #(
       last_done = frame;
       $display("%0t frame %0d done, X = %0d, %0d words", $realtime, frame, map_count[frame], frame_words);
     end
+  endfunction
+
+  // A defect record fails the member at once, so its slice gives filler also in the rest of a read frame that
+  // started before the record's frame. That frame is otherwise checked in full.
+  function automatic void note_defect(input int m);
+    if (!in_frame || frame < 0 || undefined[m][frame] || cut_frame[m] == frame)
+      return;
+    for (int i = 0; i < map_count[frame]; i++)
+      if (int'(map_slot[frame][i]) == m) begin
+        cut_frame[m] = frame;
+        cut_word[m] = word;
+        cut_filler[m] = 1'b0;
+      end
   endfunction
 
   function automatic void take_word(input logic sof, input logic [127:0] data);
@@ -564,6 +603,8 @@ module vcat_ref_model #(
       if (din_valid && int'(din_member) < MEMBERS)
         take_beat(int'(din_member), din_sof, din_data);
       if (sb_valid && int'(sb_member) < MEMBERS && quiet == 0) begin
+        if (sb_defect)
+          note_defect(int'(sb_member));
         label_frame(int'(sb_member), int'(sb_mfas));
         if (sb_defect)
           drop_record(int'(sb_member));
