@@ -2043,6 +2043,13 @@ module vcat_tb;
       fail($sformatf("IRQ_STATUS reads %h %s, expected %h under mask %h", status, when, bits, mask));
   endtask
 
+  // read frame at the ports when the member's last defect record was on sb
+  int defect_read [MEMBERS];
+
+  always @(posedge core_clk)
+    if (sb_valid && sb_defect && int'(sb_member) < MEMBERS)
+      defect_read[sb_member] = u_model.frame;
+
   // A defect in the record of frame f, sent halfway through that frame.
   task automatic defect_in(input int m, input int f);
     wait_sent(f - 1);
@@ -2267,6 +2274,7 @@ module vcat_tb;
     int joined_frame;
     int disabled_frame;
     int leaving_frame;
+    bit early_leave;
     deadline_ns = $realtime + 73.0 * BEATS * MEMBERS * period_ns;
     power_up(100.0);
     for (int m = 0; m < MEMBERS; m++)
@@ -2339,6 +2347,19 @@ module vcat_tb;
     // its bytes correct from 64.
     u_model.mark_undefined(1, 61, 63);
     defect_in(1, 61);
+
+    // At some frame shifts member 1's record of frame 61 is placed before defect_in asks for beat 476, and it
+    // arrives while read frame 60 still reads member 1. The failure then counts from read frame 60, so member 1
+    // leaves at the second boundary after it, read frame 62, which its recovery with the record of frame 63
+    // comes too late to stop. In revision B the removal is held through frame 62 and loads at 63, and the
+    // recovery, which arrives before read frame 63 starts, keeps member 1 in the map.
+    early_leave = 1'b0;
+    if (record_out(1, 61) && defect_read[1] == 60) begin
+      $display("%0t member 1 failed while read frame 60 was read", $realtime);
+      early_leave = removal(62) == 62;
+      if (early_leave)
+        u_model.leave_map(1, 62, 62);
+    end
     wait_sent(62);
     for (int m = 0; m < 6; m++) begin
       record_mode[m] = AT_BEAT;
@@ -2351,7 +2372,10 @@ module vcat_tb;
       @(posedge core_clk);
     $display("%0t member 2 accepted EOS while read frame %0d was read", $realtime, u_model.frame);
     wait_done(65);
-    expect_map(65, '{0, 1, 5, 3, 4, 2});
+    if (early_leave)
+      expect_map(65, '{0, 5, 3, 4, 2});
+    else
+      expect_map(65, '{0, 1, 5, 3, 4, 2});
     expect_toggles(1, "in the period of the join");
     recovered(1);
     wait_done(66);
