@@ -3372,9 +3372,9 @@ module vcat_tb;
   endtask
 
   // EVENTS AGAINST THE SCAN
-  // The alignment unit scans one member slot a cycle, in pairs of 2 x (MEMBERS + 1) cycles. The cases below count
-  // offsets in the pair from the end of the core reset and meet every one of them, so that their events meet every
-  // slot of a scan that runs freely from the reset, whatever shift of the member frames would have placed them.
+  // The alignment unit scans one member slot a cycle, in pairs of 2 x (MEMBERS + 1) cycles, and starts the pair
+  // again in the cycle of the decision that starts a read frame. The cases below count their offsets in the pair
+  // from a point that lies a fixed number of cycles from that restart, and meet every offset.
   localparam int PAIR      = 2 * (MEMBERS + 1);
   localparam int NEWCOMERS = MEMBERS - 2;      // slots 0 to MEMBERS - 3
   localparam int STEADY    = MEMBERS - 2;      // the group, FIXED from the first packet
@@ -3382,14 +3382,28 @@ module vcat_tb;
   localparam int SPACING   = 500;              // cycles between rises, over a window round of MEMBERS pairs
   localparam logic [31:0] NEWCOMER_SLOTS = (32'd1 << NEWCOMERS) - 1;
 
+  localparam int FROM_RESET = 0;              // the scan runs freely until the block first aligns
+  localparam int FROM_DATA  = 1;              // beat 1 of the steady member's frame, which starts a frame at X = 0
+  localparam int FROM_WORD  = 2;              // first word of the read frame at the ports
+  localparam int SETTLE     = 48;             // cycles after beat 1 in which the restart may still be due
+
   longint      scan_origin = 0;                // cycle in which the core reset ended
+  int          origin_kind = FROM_RESET;
   bit          watch_outsider = 1'b0;
   longint      outsider_released = -1;         // first cycle with the outsider OK while it was watched
   logic [31:0] shift_enabled = '0;             // MEMBER_EN as the case wants it
   logic [31:0] shift_leaving = '0;             // disabled, but still in the map
 
+  function automatic longint pair_origin();
+    case (origin_kind)
+      FROM_DATA: return beat1_cycle[STEADY];
+      FROM_WORD: return first_word_cycle;
+      default:   return scan_origin;
+    endcase
+  endfunction
+
   function automatic int pair_offset(input longint at);
-    return int'((at - scan_origin) % PAIR);
+    return int'((at - pair_origin()) % PAIR);
   endfunction
 
   always @(posedge core_clk)
@@ -3426,7 +3440,8 @@ module vcat_tb;
   endtask
 
   // Sends the held record of member m in the first cycle from 'from' on that lies 'offset' cycles after the
-  // member's own slot in the pair, and returns the offset at which it went out. The record waits for a few beats
+  // member's own slot in the pair, and returns the offset at which it went out, or -1 when it went out so soon
+  // after beat 1 of the steady member that the restart may still have been due. The record waits for a few beats
   // of its frame, because a position sampled in the first cycles after din_sof is not yet valid and the member
   // would not be judged in that pair.
   task automatic record_at_offset(input int m, input longint from, input int offset, output int sent);
@@ -3439,7 +3454,10 @@ module vcat_tb;
     while (record_due[m])
       @(posedge core_clk);
     record_mode[m] = AT_BEAT;
-    sent = (pair_offset(record_sent[m]) - m + PAIR) % PAIR;
+    if (origin_kind == FROM_DATA && record_sent[m] - pair_origin() < SETTLE)
+      sent = -1;
+    else
+      sent = (pair_offset(record_sent[m]) - m + PAIR) % PAIR;
   endtask
 
   // CANDIDATES RISING AGAINST THE SCAN
@@ -3448,11 +3466,17 @@ module vcat_tb;
   // candidate at a chosen offset from its own slot, until every offset of the pair was met. A newcomer that the
   // judging scan meets in the cycle in which it rises must still wait for the window round on the new set of
   // candidates, so nobody may be held out, and DELAY stays clear.
+  // The first wave runs before the block aligns, against the free scan. Once it is aligned, the read frames step
+  // with no member in the map, and each starts when the steady member, the latest one tracked, has written its
+  // first word, a fixed number of cycles after its beat 1. The later waves count from that beat.
+  localparam int WAVES = 5;
+
   task automatic rises_against_scan();
     bit     met [PAIR];
     int     left;
     int     sent;
     int     first;                             // frame of the first records of a wave
+    bit     more;
     longint earliest;
     foreach (met[d])
       met[d] = 1'b0;
@@ -3469,7 +3493,7 @@ module vcat_tb;
     wait_cycles(40);
     expect_mst(STEADY, 2'd0);
 
-    for (int wave = 0; wave < 4 && left > 0; wave++) begin
+    for (int wave = 0; wave < WAVES; wave++) begin
       if (wave > 0)
         for (int m = 0; m < NEWCOMERS; m++)
           hold_next_record(m, first);
@@ -3482,9 +3506,10 @@ module vcat_tb;
           d++;
         expect_mst(m, ANY);
         record_at_offset(m, earliest, d, sent);
-        if (!met[sent])
+        if (sent >= 0 && !met[sent]) begin
           left--;
-        met[sent] = 1'b1;
+          met[sent] = 1'b1;
+        end
         earliest = record_sent[m] + SPACING;
         wait_cycles(40);
         if (stat_mst[m] !== 1'b0)
@@ -3493,14 +3518,22 @@ module vcat_tb;
       end
       while (cycle < earliest)
         @(posedge core_clk);
-      $display("%0t wave %0d of rises done, %0d of %0d offsets met", $realtime, wave, PAIR - left, PAIR);
+      $display("%0t wave %0d of rises done, %0d of %0d offsets met %s", $realtime, wave, PAIR - left, PAIR,
+               wave == 0 ? "from the core reset" : "from the read frame start");
       expect_interrupts(7'd0, 7'b0000001, $sformatf("after wave %0d of rises", wave));
+      if (wave == 0) begin
+        foreach (met[d])
+          met[d] = 1'b0;
+        left = PAIR;
+        origin_kind = FROM_DATA;
+      end
+      more = left > 0 && wave < WAVES - 1;
 
       // all newcomers out, and back for the next wave
       for (int m = 0; m < NEWCOMERS; m++)
         expect_mst(m, ANY);
       write_members(shift_enabled & ~NEWCOMER_SLOTS);
-      if (left > 0 && wave < 3) begin
+      if (more) begin
         write_members(shift_enabled | NEWCOMER_SLOTS);
         first += 2;
         for (int m = 0; m < NEWCOMERS; m++)
@@ -3510,21 +3543,21 @@ module vcat_tb;
       wait_cycles(10);
       for (int m = 0; m < NEWCOMERS; m++)
         expect_mst(m, 2'd1);
+      if (!more)
+        break;
     end
     if (left > 0)
-      fail($sformatf("stimulus: the rises met %0d of %0d offsets", PAIR - left, PAIR));
+      fail($sformatf("stimulus: the rises met %0d of %0d offsets of the restarted scan", PAIR - left, PAIR));
   endtask
 
-  // Sends the held record that confirms newcomer m and returns the read frame that the newcomer joins.
-  task automatic confirm_newcomer(input int m, output int entry);
+  // Sends the held record that confirms newcomer m at the given offset from its slot, and returns the offset met
+  // and the read frame that the newcomer joins.
+  task automatic confirm_newcomer(input int m, input int offset, output int sent, output int entry);
     while (!record_due[m])
       @(posedge core_clk);
     if (record_frame[m] % 16 == 15)
       fail($sformatf("stimulus: the record of frame %0d confirms newcomer %0d and closes its packet", record_frame[m], m));
-    record_time[m] = cycle + 2;
-    while (record_due[m])
-      @(posedge core_clk);
-    record_mode[m] = AT_BEAT;
+    record_at_offset(m, cycle, offset, sent);
     wait_cycles(40);
     expect_mst(m, 2'd0);
     entry = removal((u_model.in_frame ? u_model.frame : u_model.frame + 1) + 2);
@@ -3536,9 +3569,10 @@ module vcat_tb;
   // each newcomer fits the group but holds the outsider out. The newcomers are confirmed one at a time, each in the
   // read frame in which the one before joins, and each is disabled early in the frame after its join frame, whose
   // bytes it carries. Its removal then goes with the next newcomer's join. The outsider thus has exactly one
-  // candidate newcomer against it at every boundary, and is tried again at each join. The bank stops for up to a
-  // pair before each join, which moves the boundary to a chosen offset from the newcomer's slot, until every offset
-  // was met. The outsider must stay held out throughout, and DELAY is not raised again.
+  // candidate newcomer against it at every boundary, and is tried again at each join. Each confirming record goes
+  // out at a chosen offset from the newcomer's slot, counted from the first word of the read frame, in which the
+  // pair restarted, until every offset was met. The outsider must stay held out throughout, and DELAY is not
+  // raised again.
   task automatic joins_against_scan();
     bit     met [PAIR];
     int     left;
@@ -3553,8 +3587,8 @@ module vcat_tb;
     int     next_in;
     int     leaving;
     int     target;
-    int     hold;
     int     offset;
+    bit     joined;
     bit     last;
     longint word;
     foreach (met[d])
@@ -3566,6 +3600,7 @@ module vcat_tb;
     previous_entry = -1;
     entry = -1;
     next_in = -1;
+    origin_kind = FROM_WORD;
 
     // the group reads, and the first newcomer is enabled
     while (!((u_model.active_mask(u_model.frame) >> STEADY) & 1))
@@ -3584,21 +3619,10 @@ module vcat_tb;
     f = confirm_in;
     while (1) begin
       frame_begun(f, word);
-      while (cycle < word + 60)
-        @(posedge core_clk);
 
       // the join
-      if (f == entry) begin
-        offset = (pair_offset(word) - newcomer + PAIR) % PAIR;
-        if (!met[offset])
-          left--;
-        met[offset] = 1'b1;
-        $display("%0t newcomer %0d joins read frame %0d %0d cycles after its slot in the pair, %0d of %0d offsets met",
-                 $realtime, newcomer, entry, offset, PAIR - left, PAIR);
-        if (outsider_released >= 0)
-          fail($sformatf("the outsider was released %0d cycles from the first word of read frame %0d, which newcomer %0d joined %0d cycles after its slot",
-                         outsider_released - word, entry, newcomer, offset));
-        outsider_released = -1;
+      joined = f == entry;
+      if (joined) begin
         events++;
         last = left == 0 || events == PAIR + 4;
         previous = newcomer;
@@ -3608,6 +3632,37 @@ module vcat_tb;
         next = (next + 1) % NEWCOMERS;
         next_in = -1;
         entry = -1;
+      end
+
+      // the next newcomer rises at the chosen offset, early in the frame
+      if (f == confirm_in) begin
+        target = 0;
+        while (target < PAIR - 1 && met[target])
+          target++;
+        confirm_newcomer(newcomer, target, offset, entry);
+        if (!met[offset])
+          left--;
+        met[offset] = 1'b1;
+        $display("%0t newcomer %0d confirmed %0d cycles after its slot in the pair of read frame %0d, joins %0d, %0d of %0d offsets met",
+                 $realtime, newcomer, offset, f, entry, PAIR - left, PAIR);
+        next_in = entry % 16 == 15 ? entry + 1 : entry;
+        if (events == 0) begin
+          wait_cycles(100);
+          expect_mst(OUTSIDER, 2'd1);
+          outsider_released = -1;
+          watch_outsider = 1'b1;
+          clear_interrupts();
+        end
+      end
+      while (cycle < word + 60)
+        @(posedge core_clk);
+
+      // the outsider's retry in the first pair of a join frame
+      if (joined) begin
+        if (outsider_released >= 0)
+          fail($sformatf("the outsider was released %0d cycles from the first word of read frame %0d, which newcomer %0d joined",
+                         outsider_released - word, f, previous));
+        outsider_released = -1;
       end
 
       // the newcomer that joined in the frame before leaves
@@ -3628,18 +3683,6 @@ module vcat_tb;
         end
       end
 
-      if (f == confirm_in) begin
-        confirm_newcomer(newcomer, entry);
-        next_in = entry % 16 == 15 ? entry + 1 : entry;
-        if (events == 0) begin
-          wait_cycles(100);
-          expect_mst(OUTSIDER, 2'd1);
-          outsider_released = -1;
-          watch_outsider = 1'b1;
-          clear_interrupts();
-        end
-      end
-
       // the next newcomer is enabled two frames before its confirming record
       if (next_in >= 0 && f == next_in - 2) begin
         expect_mst(next, ANY);
@@ -3648,24 +3691,12 @@ module vcat_tb;
           fail($sformatf("stimulus: newcomer %0d was enabled away from its record of frame %0d", next, f));
         hold_next_record(next, f + 1);
       end
-
-      // the bank stops so that the boundary of the join falls at the offset chosen
-      if (f == entry - 1) begin
-        target = 0;
-        while (target < PAIR - 1 && met[target])
-          target++;
-        hold = (target + newcomer - pair_offset(word + BEATS * MEMBERS) + 2 * PAIR) % PAIR;
-        if (hold > 0) begin
-          @(negedge core_clk);
-          bus_hold = 1'b1;
-          repeat (hold) @(negedge core_clk);
-          bus_hold = 1'b0;
-        end
-      end
       f++;
     end
     if (left > 0)
       fail($sformatf("stimulus: the joins met %0d of %0d offsets", PAIR - left, PAIR));
+    if (outsider_released >= 0)
+      fail($sformatf("the outsider was released %0d cycles after the first word of the last join frame", outsider_released - word));
     watch_outsider = 1'b0;
     wait_cycles(300);
     reg_check(REG_MEMBER_0 + 12'(4 * OUTSIDER), 32'h0002_0000, 32'h0002_0000, "MEMBER of the outsider after the joins");
@@ -3677,7 +3708,7 @@ module vcat_tb;
 
   task automatic test_frame_shifts();
     int widest;
-    deadline_ns = real'(32 + (PAIR + 4) * (SWAP_DELAY - 13)) * BEATS * MEMBERS * period_ns;
+    deadline_ns = real'(34 + (PAIR + 4) * (SWAP_DELAY - 13)) * BEATS * MEMBERS * period_ns;
     power_up(100.0);
     scan_origin = cycle;
 
