@@ -2458,6 +2458,87 @@ module vcat_tb;
     check_interrupts(7'b0000001, 7'h7F);
   endtask
 
+  // A MEASURED MEMBER FAILING BEFORE A RETRY IS JUDGED
+  // Member 0 leads members 1 to 3 by 150 words, and the retried member trails them by 100 words, so it is held out
+  // for as long as member 0 is in the group. Member 0 fails on a defect record sent early in read frame f, after its
+  // measuring slot and before the retried member's judging slot in the pair that the frame start began. Its lead
+  // must then stop that pair's judgements, and the retried member must be released in the next pair of the same
+  // frame. Judged against the range that still held member 0, it would stay held out until the next boundary.
+  localparam int RETRIED   = MEMBERS - 1;
+  localparam int FAIL_WAIT = 7;                // cycles from the first word of frame f to the defect record
+
+  task automatic af2_case();
+    int     f;
+    longint word;
+    longint failed_at;
+    longint released_at;
+    deadline_ns = $realtime + 40.0 * BEATS * MEMBERS * period_ns;
+    power_up(100.0);
+    for (int m = 0; m < MEMBERS; m++) begin
+      full_rate(m);
+      first_frame[m] = 0;
+    end
+    lag[0] = 0;
+    for (int m = 1; m < 4; m++) begin
+      lag[m] = 2 * 150;
+      send_packets(m, 0, NORM, m);
+    end
+    lag[RETRIED] = 2 * 250;
+    send_packets(0, 0, NORM, 0);
+    send_packets(RETRIED, 0, EOS, 4);
+
+    // Windows of member 0 and of the retried member hold four members each, and the earlier one is kept.
+    u_model.hold_out(RETRIED, 0, FRAMES - 1);
+    expect_held[RETRIED] = ANY;
+    use_members(32'h0F | 32'd1 << RETRIED);
+    start_group(0);
+    wait_done(removal(18));
+    expect_map(removal(18), '{0, 1, 2, 3});
+    expect_mst(RETRIED, 2'd1);
+    expect_held[RETRIED] = 2'd1;
+    clear_interrupts();
+
+    // the failure, with defects long enough that member 0 leaves before it recovers
+    f = u_model.frame + 2;
+    hold_next_record(0, f - 1);
+    for (int g = f; g < f + 5; g++)
+      defect[0][g] = 1'b1;
+    u_model.mark_undefined(0, f, removal(f + 2) - 1);
+    u_model.leave_map(0, removal(f + 2), removal(f + 2));
+    u_model.release_member(RETRIED, removal(f), removal(f + 1));
+    frame_begun(f, word);
+    if (!record_due[0] || record_frame[0] != f)
+      fail($sformatf("stimulus: the record of frame %0d of member 0 is not held at read frame %0d", record_frame[0], f));
+    expect_mst(0, ANY);
+    expect_failed[0] = ANY;
+    expect_confirmed[0] = ANY;
+    expect_mst(RETRIED, ANY);
+    expect_held[RETRIED] = ANY;
+    record_time[0] = word + FAIL_WAIT;
+    failed_at = -1;
+    while (stat_mst[RETRIED] !== 1'b0 && cycle < word + 2 * PAIR + 200) begin
+      @(posedge core_clk);
+      if (failed_at < 0 && stat_mst[0] === 1'b1)
+        failed_at = cycle;
+    end
+    released_at = cycle;
+    record_mode[0] = RANDOM;
+    $display("%0t member 0 failed %0d cycles and the retried member was released %0d cycles after the first word of read frame %0d",
+             $realtime, failed_at - word, released_at - word, f);
+    if (stat_mst[RETRIED] !== 1'b0 || released_at - word > 2 * PAIR + 16)
+      fail($sformatf("retried member %0d is not released within two pairs of read frame %0d, in which measured member 0 failed",
+                     RETRIED, f));
+    expect_mst(RETRIED, 2'd0);
+    expect_held[RETRIED] = 2'd0;
+    wait_cycles(20);
+    expect_mst(0, 2'd1);
+
+    wait_done(removal(f + 2));
+    expect_map(removal(f + 2), '{1, 2, 3, RETRIED});
+    expect_interrupts(7'b0100000, 7'b0100011, "after member 0 failed before the retry was judged");
+    check_member_status();
+  endtask
+
   // DELAY TESTS
   // A lower DELAY_LIMIT takes one end of the group out. The write falls about 110 words into the
   // latest member's frame, away from a read frame boundary.
@@ -3767,7 +3848,7 @@ module vcat_tb;
       "lcas_ack":       test_lcas_ack();
       "lcas_fail":      test_lcas_fail();
       "lcas_fixed":     test_lcas_fixed();
-      "delay_join":     test_delay_join();
+      "delay_join":     begin test_delay_join(); quiet_bench(); af2_case(); end
       "counters":       test_counters();
       "frame_shifts":   test_frame_shifts();
       default:          fail($sformatf("no test named %s", test_name));
