@@ -2472,7 +2472,7 @@ module vcat_tb;
     longint word;
     longint failed_at;
     longint released_at;
-    deadline_ns = $realtime + 40.0 * BEATS * MEMBERS * period_ns;
+    deadline_ns = $realtime + 55.0 * BEATS * MEMBERS * period_ns;
     power_up(100.0);
     for (int m = 0; m < MEMBERS; m++) begin
       full_rate(m);
@@ -2485,15 +2485,18 @@ module vcat_tb;
     end
     lag[RETRIED] = 2 * 250;
     send_packets(0, 0, NORM, 0);
-    send_packets(RETRIED, 0, EOS, 4);
 
-    // Windows of member 0 and of the retried member hold four members each, and the earlier one is kept.
+    // The retried member is IDLE until the group reads, so that the window of member 0 holds more payload
+    // members than its own. Two windows of four, which the first version had, were chosen either way by the
+    // sampled leads. Its EOS is accepted at the end of frame 31, while it is held out.
+    send_packets(RETRIED, 0, IDLE, 4);
+    send_packets(RETRIED, 1, EOS, 4);
     u_model.hold_out(RETRIED, 0, FRAMES - 1);
     expect_held[RETRIED] = ANY;
     use_members(32'h0F | 32'd1 << RETRIED);
     start_group(0);
-    wait_done(removal(18));
-    expect_map(removal(18), '{0, 1, 2, 3});
+    wait_done(removal(34));
+    expect_map(removal(34), '{0, 1, 2, 3});
     expect_mst(RETRIED, 2'd1);
     expect_held[RETRIED] = 2'd1;
     clear_interrupts();
