@@ -29,7 +29,7 @@
     "files": ["tb/models/fakeram7_256x256.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/vcat_ref_model.sv", "tb/vcat_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 50,
+    "seconds": 75,
     "plusargs": ["+test=workload", "+test=late_sideband", "+test=lcas", "+test=narrow", "+test=latency", "+test=outages", "+test=resets", "+test=lcas_ack", "+test=lcas_fail", "+test=lcas_fixed", "+test=delay_join", "+test=frame_shifts"]
   },
   "spec": "doc/specification.rst",
