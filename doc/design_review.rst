@@ -601,11 +601,13 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        slots in flight, so the map cannot change between the two scans of
        a pair. A member that enters the group between its slots by a
        recovery is judged like a member that is not active.
-     - test=frame_shifts at both sizes and in both revisions, which fails
-       on the RTL before the fix at every TW1 shift; test=lcas_fixed at
-       twelve members, and at eleven members with frame_shift 0 to 25
-       (shifts 3, 6, 11 and 16 fail there on a bench expectation of member
-       1's failure, before and after the fix)
+     - test=frame_shifts at both sizes and in both revisions, which failed
+       on the RTL before the fix at every TW1 shift while it counted its
+       offsets from the core reset; it now confirms each joining newcomer
+       at every offset of the pair restarted by the read frame;
+       test=lcas_fixed at twelve members, and at eleven members with
+       frame_shift 0 to 25, of which shifts 3, 6, 11 and 16 run inside
+       test=frame_shifts
    * - TW2
      - With no active member, member 6 recovers after the 6 us stall in the
        cycle before its own slot is judged. The flag that stops judging
@@ -617,8 +619,11 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
      - Fixed in the RTL. A window judges only while the present candidate
        and counted sets equal those of its round, compared in the cycle of
        the judgement.
-     - test=frame_shifts at both sizes and in both revisions, which fails
-       on the RTL before the fix at the TW2 offset; test=outages at twelve
+     - test=frame_shifts at both sizes and in both revisions, which failed
+       on the RTL before the fix at the TW2 offset; once the block is
+       aligned its rises now meet every offset of the pair restarted by the
+       read frame, and with the set comparison taken out of the judgement
+       they fail at offset 20 at eleven members; test=outages at twelve
        members, and at eleven members with frame_shift 0 to 25
    * - FJ1
      - The frame-start records of the alignment unit (newest_mfi,
@@ -661,9 +666,13 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        start. For a failure in any other cycle, nobody is judged for the
        rest of that pair once a measured member stops being a candidate,
        and the retries are judged in the next pair.
-     - not covered by a directed case: the failure would have to fall
-       between a measuring slot and the retry's judging slot (listed in
-       the open items)
+     - test=delay_join at both sizes and in both revisions: member 0,
+       measured in the group, shows FAIL 12 cycles after the first word of
+       a read frame, and the retried member in the highest slot is
+       released in the next pair, 47 cycles after that word at eleven
+       members and 51 at twelve; with the stop of the judgements taken out
+       of a scratch copy of the RTL it stays held out and the run fails
+       (*Function items after release 1.1*)
    * - AF3
      - A loss of alignment or a core reset in the middle of a pair or a
        window round could leave partial counts of the interrupted scan, and
