@@ -82,14 +82,16 @@ position and the bank stop before each join moved nothing.
   number of cycles after the restart at X = 1 and 2. The confirming record
   goes out in the first one or two pairs of the frame, where the outsider
   is retried. The bank stop is gone.
-- The rises of row TW2 run four waves. The first runs before the block is
+- The rises of row TW2 run in up to five waves, four at both sizes in
+  these runs. The first runs before the block is
   first aligned, while the scan runs freely from the reset, and counts from
   there. Once aligned, the read frames step with no member in the map, and
   each starts when the steady member, the latest one tracked, has written
   its first word. The later waves count from the steady member's beat 1 of
   the frame, and a rise in the first 48 cycles after it is not counted.
 
-Both meet all 24 offsets at eleven members (26 at twelve). With the set
+Both met all 24 offsets at eleven members and all 26 at twelve, in both
+revisions. With the set
 comparison taken out of the window judgement in a scratch copy of the RTL
 (``window_current`` = ``window_ready``), the third wave against the
 restarted scan fails:
