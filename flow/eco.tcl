@@ -467,28 +467,96 @@ global_connect
 # ROUTING
 # Only the nets whose pins changed lose their wires. The global router
 # replans them, and the detailed router takes every other wire as it is.
-set rerouted 0
+proc route_touched { round } {
+  set block [ord::get_db_block]
+  set rerouted 0
+  foreach name [dict keys $::touched] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  global_route -end_incremental
+
+  set drc_report $::env(REPORTS_DIR)/eco_route_drc_$round.rpt
+  set route_args [list -output_drc $drc_report -verbose 1]
+  if { [info exists ::env(OR_SEED)] } {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$route_args
+  if { [file size $drc_report] > 0 || ![design_is_routed] } {
+    error "eco: the router left violations or open nets, see $drc_report"
+  }
+  return $rerouted
+}
+set rerouted [route_touched 1]
+
+# SLEW REPAIR
+# A base net that now also drives a spare far from its driver can break the
+# kit's slew limit of 320 ps at SS, and no cell may be sized. The new loads
+# of such a net go behind the nearest free spare buffer to its driver, and
+# the nets are routed once more. 40 ps are kept below the limit for the
+# sign-off extraction.
+set slew_bound 280.0
+extracted_timing routed
+proc is_spare { inst } {
+  return [string match spare_* [$inst getName]]
+}
+set slow_nets {}
 foreach name [dict keys $::touched] {
   set net [$block findNet $name]
-  if { $net == "NULL" } {
+  if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
     continue
   }
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] } {
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr { max($worst, $slew) }]
+    }
   }
-  incr rerouted
+  if { $driver != "" && $worst > $slew_bound } {
+    lappend slow_nets [list $net $driver $worst]
+  }
 }
-global_route -end_incremental
-
-set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-set route_args [list -output_drc $drc_report -verbose 1]
-if { [info exists ::env(OR_SEED)] } {
-  lappend route_args -or_seed $::env(OR_SEED)
+set ::touched {}
+global_route -start_incremental
+foreach entry $slow_nets {
+  lassign $entry net driver worst
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ([is_spare [$driver getInst]] || [is_spare [$iterm getInst]]) } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] == 0 } {
+    puts [format "eco: %s reaches %.1f ps of slew with no new load on it" [$net getName] $worst]
+    continue
+  }
+  lassign [take_spare BUF [[$driver getInst] getLocation]] buffer span
+  lappend used_cells $buffer
+  set buffered [odb::dbNet_create $block "[$net getName]_spare_[$buffer getName]"]
+  connect [$buffer findITerm A] $net
+  connect [$buffer findITerm Y] $buffered
+  foreach iterm $loads {
+    connect $iterm $buffered
+  }
+  $buffer setDoNotTouch 1
+  puts [format "eco: %s reached %.1f ps of slew; %d new loads moved behind %s, %.1f um from the driver" \
+    [$net getName] $worst [llength $loads] [$buffer getName] $span]
 }
-detailed_route {*}$route_args
-if { [file size $drc_report] > 0 || ![design_is_routed] } {
-  error "eco: the router left violations or open nets, see $drc_report"
+if { [dict size $::touched] > 0 } {
+  incr rerouted [route_touched 2]
+} else {
+  global_route -end_incremental
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 check_placement
