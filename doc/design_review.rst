@@ -724,12 +724,16 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
      - serious
      - A signal that the base carries on several equal nets is taken from
        the copy whose driver lies nearest the spare. The swap group holds 8
-       BUFx2, 4 BUFx4 and 8 HB1 delay cells for slew and hold. Gates left
-       without loads stay connected, since no cell may be removed, and the
-       ECO counts them.
+       BUFx2, 4 BUFx4 and 8 HB1 delay cells for slew and hold. After the
+       first route the ECO puts the new loads of a net over 280 ps of slew
+       behind the nearest free spare buffer to its driver and routes again.
+       Gates left without loads stay connected, since no cell may be
+       removed, and the ECO counts them.
      - the sign-off run of revision B at both sizes (slack and electrical
-       on the routed ECO); disconnecting the unloaded gates' inputs is not
-       done
+       on the routed ECO): at twelve members a full adder's sum output that
+       gained a swap-group spare 50 um away failed the slew limit (335 ps
+       at SS) until the ECO buffered it; disconnecting the unloaded gates'
+       inputs is not done
    * - SC3
      - A setup miss on a changed path cannot be mended by sizing, because
        every spare is an RVT cell of fixed size, and the frame-start terms

@@ -1055,8 +1055,9 @@ with no skew allowance, so that the repairs after it leave the tree alone.
 Registers on port paths arrive within the ASAP7 port-skew window of the
 mean. ``pclk`` has a small tree of its own at the west edge.
 
-The tree of layout lead-7, on the parasitics of its sign-off run, with the
-arrivals at the register clock pins taken without the OCV derate:
+The tree of layout final-6 (release 1.2, with the spare flops among its
+sinks), on the parasitics of its sign-off run, with the arrivals at the
+register clock pins taken without the OCV derate:
 
 .. list-table::
    :header-rows: 1
@@ -1070,59 +1071,60 @@ arrivals at the register clock pins taken without the OCV derate:
      - skew (ps)
    * - ``core_clk``
      - SS
-     - 7 to 9
-     - 653
+     - 8 to 10
+     - 625
      - 52
-     - 403 / 434 / 459
-     - 56
+     - 444 / 463 / 476
+     - 32
    * - ``core_clk``
      - TT
-     - 7 to 9
-     - 653
+     - 8 to 10
+     - 625
      - 52
-     - 310 / 332 / 348
-     - 38
+     - 347 / 360 / 369
+     - 21
    * - ``core_clk``
      - FF
-     - 7 to 9
-     - 653
+     - 8 to 10
+     - 625
      - 52
-     - 258 / 275 / 288
-     - 30
+     - 292 / 302 / 311
+     - 19
    * - ``pclk``
      - SS
      - 2
-     - 5
+     - 7
      - 0
-     - 91 / 92 / 93
-     - 2
+     - 94 / 95 / 97
+     - 3
    * - ``pclk``
      - TT
      - 2
-     - 5
+     - 7
      - 0
-     - 64 / 66 / 67
-     - 2
+     - 67 / 68 / 70
+     - 3
    * - ``pclk``
      - FF
      - 2
-     - 5
+     - 7
      - 0
-     - 50 / 52 / 53
+     - 52 / 54 / 55
      - 3
 
 Levels count the buffers and clock gates from the clock port to a register,
-and the 46 cells of the SRAM clock chains are not among the buffers. Right
-after the tree, on placement estimates, the skew of ``core_clk`` was 50, 37
-and 32 ps at SS, TT and FF. ``make sram-lead`` reports these figures for
-any stage and corner.
+and the 60 cells of the SRAM clock chains are not among the buffers. ``make
+sram-lead`` reports these figures for any stage and corner.
 
-The first plan had a trunk along the south band with a branch up each
+This is the tree that is built: the tree builder's own, balanced with no skew
+allowance, with one clock chain for each SRAM hung on it after the tree (see
+SRAM clocks). A chain that must start at the root's input takes a shared copy
+of the root buffer beside the root, and neither size needs one in release
+1.2. The first plan had a trunk along the south band with a branch up each
 channel. It was not built, because the tree builder's tree with the SRAM
-chains below meets the SRAM window with at least 6 ps to spare at both
-corners, also on a second placement at 54% density. A trunk would shorten
-the chains of the far SRAMs, but it would replace a balanced tree with one
-drawn by hand.
+chains meets the SRAM window with at least 5 ps to spare at both corners on
+every layout since, and a trunk drawn by hand would replace a balanced tree
+for a shorter chain to the far SRAMs only.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -1315,9 +1317,13 @@ and a script on the routed base database:
   no cell may be removed. Tie cells that no longer drive anything stay too.
 - Only the nets whose pins changed lose their wires. They are routed again
   by the global and detailed routers, and every other wire is kept.
-- A setup or hold miss on a changed path is mended with spare cells only:
-  a spare buffer or HB1 delay cell spliced ahead of the capturing pin, or a
-  swap onto a spare of the same function that lies nearer.
+- After the first route, a touched net over 280 ps of slew (the kit's
+  limit is 320 ps at SS) gets the nearest free spare buffer to its driver,
+  its new loads move behind it, and those nets are routed once more. A
+  setup or hold miss on a changed path would be mended the same way, with a
+  spare buffer or HB1 delay cell or a nearer spare of the same function.
+  The script does that for slew only; neither size has a setup or hold
+  miss on a changed path.
 
 No cell is added, removed, moved or resized. Macros, pins, outline, power
 grid, clock tree and placement stay fixed, and the new flops sit on the
