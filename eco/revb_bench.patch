@@ -8,7 +8,7 @@
  ) (
    input  logic               clk,
    input  logic               rst_n,
-@@ -311,9 +311,10 @@
+@@ -317,9 +317,10 @@
      return seen != (1 << count) - 1;
    endfunction
  
@@ -21,7 +21,7 @@
        if (seq_pending[f]) begin
          seq_pending[f] = 1'b0;
          if (sequence_bad(f))
-@@ -330,9 +331,9 @@
+@@ -336,9 +337,9 @@
    function automatic void take_record(input int m, input int mfas, input logic [7:0] vcoh1);
      int position;
      position = mfas % 16;
@@ -34,7 +34,7 @@
          seq_event = 1'b1;
      end
      if (last_mfas[m] >= 0 && mfas == (last_mfas[m] + 1) % FRAMES)
-@@ -474,6 +475,8 @@
+@@ -480,6 +481,8 @@
      frame = f;
      word = 0;
      frame_words = 952 * map_count[f];
@@ -54,7 +54,7 @@
    localparam logic [31:0] ALL = (32'd1 << MEMBERS) - 1;
  
    localparam logic [3:0] FIXED = 4'h0;
-@@ -1234,15 +1234,15 @@
+@@ -1238,15 +1238,15 @@
      latency_limit = 12;
      start_group();
      settle_status(20);
@@ -73,7 +73,7 @@
      check_frame_registers();
      check_member_status();
      check_interrupts(7'd0, 7'h7F);
-@@ -1325,6 +1325,59 @@
+@@ -1329,6 +1329,59 @@
      check_member_status();
      check_interrupts(7'b0100110, 7'h7F);
      recovery_before_removal(1);
@@ -133,7 +133,7 @@
    endtask
  
    task automatic test_lcas();
-@@ -1379,12 +1432,13 @@
+@@ -1383,12 +1436,13 @@
      wait_done(49);
      check_frame_registers();
  
@@ -150,7 +150,7 @@
      wait_sent(64);
      record_mode[failing] = RANDOM;
      expect_mst(failing, ANY);
-@@ -1393,7 +1447,7 @@
+@@ -1397,7 +1451,7 @@
      expect_mst(failing, 2'd1);
      expect_failed[failing] = 2'd1;
      expect_confirmed[failing] = ANY;
@@ -159,7 +159,7 @@
      check_frame_registers();
      check_member_status();
      check_interrupts(7'b0100000, 7'h7F);
-@@ -1632,7 +1686,7 @@
+@@ -1636,7 +1690,7 @@
        begin
          while ((next_send[first] - next_send[late]) / 2 > 200)
            @(posedge core_clk);
@@ -168,7 +168,7 @@
          latency_members |= 1 << late;
          while ((next_send[first] - next_send[late]) / 2 > 120)
            @(posedge core_clk);
-@@ -1659,6 +1713,32 @@
+@@ -1663,6 +1717,32 @@
      check_interrupts(7'b0000001, 7'h7B, 1'b0);
    endtask
  
@@ -201,7 +201,7 @@
    task automatic test_outages();
      int lag_words [12] = '{0, 40, 80, 20, 60, 120, 10, 50, 90, 30, 70, 100};
      int cut_member;
-@@ -1723,6 +1803,9 @@
+@@ -1727,6 +1807,9 @@
      bus_hold = 1'b1;
      wait_cycles(6000);
      bus_hold = 1'b0;
@@ -211,7 +211,7 @@
      recovery_after_stall(38, cut_member);
      wait_sent(43);
      for (int m = 0; m < MEMBERS; m++)
-@@ -2216,8 +2299,8 @@
+@@ -2286,8 +2369,8 @@
      expect_toggles(1, "after the first period");
  
      // The defect lasts three frames, so that the failed member also meets a defect record whose MFI matches.
@@ -222,7 +222,7 @@
      defect[1][37] = 1'b1;
      defect[1][38] = 1'b1;
      defect_in(1, 36);
-@@ -2228,9 +2311,9 @@
+@@ -2298,9 +2381,9 @@
      recovered(1);
      clear_interrupts();
  
@@ -235,20 +235,7 @@
      defect_in(2, 52);
      wait_done(55);
      expect_map(55, '{0});
-@@ -2319,9 +2402,9 @@
-     expect_toggles(1, "after the first period");
- 
-     // a FIXED member fails and comes back with the first FIXED packet after its recovery
--    u_model.leave_map(3, 38, 38);
--    u_model.mark_undefined(3, 36, 37);
--    u_model.join_map(3, 64, 64);
-+    u_model.leave_map(3, removal(38), removal(38));
-+    u_model.mark_undefined(3, 36, removal(37));
-+    u_model.join_map(3, 48 + SWAP_DELAY, 48 + SWAP_DELAY);
-     defect_in(3, 36);
-     wait_done(40);
-     recovered(3);
-@@ -2498,7 +2581,7 @@
+@@ -2673,7 +2756,7 @@
      clear_interrupts();
      newcomers_start();
      wait_done(49);

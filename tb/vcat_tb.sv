@@ -2050,6 +2050,13 @@ module vcat_tb;
     if (sb_valid && sb_defect && int'(sb_member) < MEMBERS)
       defect_read[sb_member] = u_model.frame;
 
+  // cycle of each member's latest record on sb
+  longint record_cycle [MEMBERS];
+
+  always @(posedge core_clk)
+    if (sb_valid && int'(sb_member) < MEMBERS)
+      record_cycle[sb_member] = cycle;
+
   // A defect in the record of frame f, sent halfway through that frame.
   task automatic defect_in(input int m, input int f);
     wait_sent(f - 1);
@@ -2067,6 +2074,58 @@ module vcat_tb;
     expect_mst(m, 2'd0);
     expect_failed[m] = 2'd0;
     expect_confirmed[m] = 2'd1;
+  endtask
+
+  // RECOVERY AGAINST THE REMOVAL FRAME
+  // Member m has failed and is due to leave at read frame leaving, after which only a packet from frame back on
+  // brings it in. Either outcome is let through for the removal frame, and the cycle of the recovering record then
+  // decides whether it was allowed. With dout_ready high the member must stay when that record came 32 or more
+  // cycles before the last word of read frame leaving - 1, and must leave when it came after the first word of
+  // read frame leaving. A member that stays is in the map from then on.
+  task automatic recovery_race(input int m, input int leaving, input int back, output bit kept);
+    longint ok_record;
+    longint frame_end;
+    longint frame_start;
+    bit failed;
+    u_model.leave_map(m, leaving, back);
+    u_model.join_map(m, back, back);
+
+    // stat_mst and the read side up to the removal frame
+    ok_record = -1;
+    frame_end = -1;
+    failed = 1'b0;
+    while (u_model.frame < leaving) begin
+      @(posedge core_clk);
+      if (last_word_cycle != first_word_cycle)
+        frame_end = last_word_cycle;
+      if (stat_mst[m] === 1'b1)
+        failed = 1'b1;
+      if (stat_mst[m] === 1'b0 && failed && ok_record < 0)
+        ok_record = record_cycle[m];
+    end
+    frame_start = first_word_cycle;
+
+    // stat_mst follows the recovering record within 6 cycles
+    for (int i = 0; i < 8 && ok_record < 0; i++) begin
+      @(posedge core_clk);
+      if (stat_mst[m] === 1'b0 && failed)
+        ok_record = record_cycle[m];
+    end
+
+    kept = (u_model.active_mask(leaving) >> m) & 1;
+    $display("%0t member %0d %s; read frame %0d ended at cycle %0d and read frame %0d started at cycle %0d %s it",
+             $realtime, m, ok_record < 0 ? "has not recovered" : $sformatf("recovered with its record at cycle %0d", ok_record),
+             leaving - 1, frame_end, leaving, frame_start, kept ? "with" : "without");
+    if (!failed)
+      fail($sformatf("member %0d never reported FAIL before read frame %0d", m, leaving));
+    else if (kept && (ok_record < 0 || ok_record > frame_start))
+      fail($sformatf("member %0d is in the map of read frame %0d, but had not recovered before its first word", m,
+                     leaving));
+    else if (!kept && ok_record >= 0 && ok_record <= frame_end - 32)
+      fail($sformatf("member %0d left the map at read frame %0d, but recovered %0d cycles before the last word of %0d",
+                     m, leaving, frame_end - ok_record, leaving - 1));
+    if (kept)
+      u_model.join_map(m, leaving + 1, leaving + 1);
   endtask
 
   // MEMBERS ENABLED LATE
@@ -2275,6 +2334,7 @@ module vcat_tb;
     int disabled_frame;
     int leaving_frame;
     bit early_leave;
+    bit fixed_kept;
     deadline_ns = $realtime + 73.0 * BEATS * MEMBERS * period_ns;
     power_up(100.0);
     for (int m = 0; m < MEMBERS; m++)
@@ -2330,15 +2390,18 @@ module vcat_tb;
     expect_map(33, '{0, 1, 5, 3});
     expect_toggles(1, "after the first period");
 
-    // a FIXED member fails and comes back with the first FIXED packet after its recovery
-    u_model.leave_map(3, 38, 38);
-    u_model.mark_undefined(3, 36, 37);
-    u_model.join_map(3, 64, 64);
+    // A FIXED member fails and comes back with the first FIXED packet after its recovery. Its records are
+    // placed at random, so it can recover before its removal frame has started, and it then stays in the map.
+    u_model.mark_undefined(3, 36, removal(37));
     defect_in(3, 36);
+    recovery_race(3, removal(38), 48 + SWAP_DELAY, fixed_kept);
     wait_done(40);
     recovered(3);
     wait_done(49);
-    expect_map(49, '{0, 1, 5, 4});
+    if (fixed_kept)
+      expect_map(49, '{0, 1, 5, 3, 4});
+    else
+      expect_map(49, '{0, 1, 5, 4});
     expect_toggles(1, "in the period of a FIXED packet after a bad CRC");
     check_frame_registers();
 
