@@ -146,6 +146,82 @@ that still held member 0 and stayed held out:
 
    ERROR 765021500: retried member 10 is not released within two pairs of read frame 21, in which measured member 0 failed
 
+Member 3 of test=lcas_fixed at frame shift 6
+--------------------------------------------
+
+At twelve members in revision B the repeat of test=lcas_fixed at frame shift
+6 failed in read frame 39, with member 3 expected out of the map after its
+failure in read frame 36:
+
+.. code-block:: text
+
+   ERROR 2260572500 model: frame 39 word 0 byte 3: got f8, expected 94 from member 0 (sequence 0, byte 1 of its frame)
+
+We ran the case alone (``+test=lcas_fixed +frame_shift=6``) with probes on
+``sb``, ``stat_mst`` and the swap control in a scratch copy of the bench. It
+fails in the same word. Member 3 leads the read side, so its record of frame
+39, which recovers it, came while read frame 38 was still read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 247045
+     - defect record of member 3, frame 36, in read frame 36
+   * - 247054
+     - map without member 3 reaches the swap control, named for frame 38
+   * - 253495
+     - read frame 37 starts, the map waits for 38
+   * - 264919
+     - read frame 38 starts, the map is held through 38
+   * - 275656
+     - record of frame 39 recovers member 3
+   * - 275661
+     - ``stat_mst`` bit 3 shows OK
+   * - 275665
+     - map with member 3, named for frame 40, replaces the held one
+   * - 276342
+     - last word of read frame 38
+   * - 276343
+     - read frame 39 starts and loads the map with member 3 (X = 4)
+
+The recovering record came 686 cycles before the last word of read frame
+38. *Cromarty-VCAT interface*, section Membership and the lane map, keeps a
+member in the map when that record comes 32 or more cycles before the last
+word of the frame before the removal frame, and *Cromarty-VCAT
+specification*, section Revision B, keeps that rule of row AR5 for revision
+B. The RTL did what the documents state and was not changed. The bench named
+the removal for read frame 39 whatever the time of the recovery. In revision
+A the removal frame is 38, and the record of frame 39 always comes after it
+has started, so only revision B met the case, and only where the random
+placement put that record early in its frame.
+
+The case now lets member 3 stay or leave at its removal frame and then
+judges the outcome by the cycle of the recovering record. The member must
+stay if that record came 32 or more cycles before the last word of the
+frame before, and must leave if it came after the first word of the removal
+frame. A member that stays keeps its place from then on, and the map of
+frame 49 then holds it too. The same task runs in revision A.
+
+The rebuilt case passes alone at twelve members in revision B at frame
+shifts 0, 3, 6, 11 and 16, with member 3 kept at shift 6 and out at the
+others. The sign-off bench at twelve members in revision B passed:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 738 s
+           note: the runs took 87 s in all; over 40 s makes gatesim and mutants slow
+   SIGNOFF PARTIAL vcat_sink_twelve_revb (not signed off): 2 passed; not run: lock, ...
+
+Its repeat at shift 6 reads ``member 3 recovered with its record at cycle
+2259876; read frame 38 ended at cycle 2260562 and read frame 39 started at
+cycle 2260572 with it``. The lock check was left out because the locked
+files are not beside the working copy. The sign-off benches at twelve
+members in revision A and at eleven members in both revisions were not run
+after the change, and the new checks were not yet seen to fail on a bad
+input.
+
 Runs
 ----
 
@@ -205,22 +281,6 @@ the bench keeps its twelve runs.
 
 Open
 ----
-
-- At twelve members in revision B, the repeat of test=lcas_fixed at frame
-  shift 6 failed in read frame 39 in the first run of the four, on the
-  bytes of members 0, 1 and 5, with member 3 expected out of the map
-  (removal at 39 after its failure in read frame 36):
-
-  .. code-block:: text
-
-     ERROR 2260572500 model: frame 39 word 0 byte 3: got f8, expected 94 from member 0 (sequence 0, byte 1 of its frame)
-
-  Frame 38 still had X = 4. The words fit member 3 still being in the map,
-  which the interface allows if member 3 was OK again before read frame 39
-  started, because its recovering record is placed at random in its frame.
-  We did not find which record recovered it or when, so it is not settled
-  whether the bench or the RTL is wrong. Shift 0, the committed
-  test=lcas_fixed, passes in all four configurations.
 
 - The rule of the earlier read frame is checked for defect records only. A
   failure on missing data or the din_sof time-out, a disable and a lost MFI
