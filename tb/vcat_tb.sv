@@ -3209,9 +3209,11 @@ module vcat_tb;
   // Member m leads the read side by about 190 words. Its record of frame f, late in that frame, carries sb_defect,
   // and its next records come right after the first beats of their frames. If two clean records recover it, it
   // recovers at the record of f + 2, before read frame f + 2 starts, where its removal is due in revision A
-  // (f + 3 in revision B). The documents leave open whether it then stays in the map, so either outcome passes
-  // if map and MST agree: it stays, with its bytes valid from the removal frame on, or it leaves there and
-  // reports FAIL until it has left.
+  // (f + 3 in revision B). The interface, section Membership and the lane map, keeps a member in the map when its
+  // recovering record comes 32 or more cycles before the last word of the frame before the removal frame. This
+  // task judges by stat_mst instead, which is looser: the member must not be in the map of the removal frame while
+  // it reports FAIL, and must not leave there if it reported OK more than 32 cycles before that frame started.
+  // A member that stays has its bytes valid from the removal frame on.
   task automatic recovery_before_removal(input int m);
     int f;
     bit kept;
