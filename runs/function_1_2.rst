@@ -219,8 +219,60 @@ Its repeat at shift 6 reads ``member 3 recovered with its record at cycle
 cycle 2260572 with it``. The lock check was left out because the locked
 files are not beside the working copy. The sign-off benches at twelve
 members in revision A and at eleven members in both revisions were not run
-after the change, and the new checks were not yet seen to fail on a bad
-input.
+after the change.
+
+We then built two scratch copies of revision B's RTL at twelve members, each
+with one change in the LCAS unit, and ran the case alone with
+``+test=lcas_fixed +period_ns=1``. The first drops the place in the map from
+the snapshot, so a member that recovers while it is still in the map leaves
+at its removal frame:
+
+.. code-block:: diff
+
+   -        snap_active[member] <= carries_payload(accepted_ctrl[member]) && (eligible[member] || active_mask[member])
+   +        snap_active[member] <= carries_payload(accepted_ctrl[member]) && eligible[member]
+
+At frame shift 6 the first error is the one of recovery_race:
+
+.. code-block:: text
+
+   276354500 member 3 recovered with its record at cycle 275656; read frame 38 ended at cycle 276342 and read frame 39 started at cycle 276353 without it
+   ERROR 276354500: member 3 left the map at read frame 39, but recovered 686 cycles before the last word of 38
+
+The run then failed the stream check from read frame 65 on, the removal
+frame of member 1's later recovery in the same test (1 bench error and 260
+stream errors). At shifts 0, 3 and 16 this mutant failed only that stream
+check, and at shift 11 it passed.
+
+The second names every change other than a packet or a release for the
+third read frame boundary instead of the second, so member 3 is still in the
+map of read frame 39 although its recovering record comes after the first
+word of that frame:
+
+.. code-block:: diff
+
+   -      snap_mfi <= read_plus_two;
+   +      snap_mfi <= read_plus_three;
+
+At shifts 0, 3, 11 and 16 it failed the stream check at the first word of
+read frame 39, which carries filler in member 3's byte:
+
+.. code-block:: text
+
+   ERROR 276316500 model: frame 39 word 0 byte 3: got 00, expected 94 from member 0 (sequence 0, byte 1 of its frame)
+   276325500 member 3 has not recovered; read frame 38 ended at cycle 276306 and read frame 39 started at cycle 276316 without it
+
+This is shift 3. recovery_race reported no error there. The reference model
+picks the map of a frame in which a member may leave by its first word. With
+filler in member 3's byte that word matches neither map, and the model then
+takes the map without member 3, which is what the task read. A kept member
+that had not recovered before the first word carries filler in that frame,
+so the stream check stops it first. The branch of recovery_race for a member
+that must leave was therefore not seen to fail. At shift 6 the second mutant kept member 3 as allowed and failed
+the stream check from read frame 71 on.
+
+Neither mutant was committed. The unchanged revision B was not rebuilt for
+these runs.
 
 Runs
 ----
@@ -266,7 +318,9 @@ did, because the frame timing differs, so the repeats run there but do not
 meet the case.
 
 The mutant runs and the scratch builds used the local simulator build of the
-bench at eleven members and revision A only, with ``+period_ns=1``.
+bench at eleven members and revision A only, with ``+period_ns=1``, except
+the two mutants of member 3's case, which were built at twelve members in
+revision B.
 
 Bench time
 ----------
