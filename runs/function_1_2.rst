@@ -229,8 +229,17 @@ at its removal frame:
 
 .. code-block:: diff
 
+   --- a/rtl/vcat_lcas.sv
+   +++ b/rtl/vcat_lcas.sv
+   @@ -498,7 +498,7 @@
+          snap_tag <= 1'b0;
+        end else begin
+          for (int member = 0; member < MEMBERS; member++) begin
    -        snap_active[member] <= carries_payload(accepted_ctrl[member]) && (eligible[member] || active_mask[member])
    +        snap_active[member] <= carries_payload(accepted_ctrl[member]) && eligible[member]
+                                   && ok_now[member];
+          end
+          snap_tag <= packet_tag;
 
 At frame shift 6 the first error is the one of recovery_race:
 
@@ -251,8 +260,17 @@ word of that frame:
 
 .. code-block:: diff
 
+   --- a/rtl/vcat_lcas.sv
+   +++ b/rtl/vcat_lcas.sv
+   @@ -525,7 +525,7 @@
+        end else if (rejoin) begin
+          snap_mfi <= read_plus_one;
+        end else begin
    -      snap_mfi <= read_plus_two;
    +      snap_mfi <= read_plus_three;
+        end
+      end
+    
 
 At shifts 0, 3, 11 and 16 it failed the stream check at the first word of
 read frame 39, which carries filler in member 3's byte:
