@@ -262,7 +262,7 @@ word of that frame:
 
    --- a/rtl/vcat_lcas.sv
    +++ b/rtl/vcat_lcas.sv
-   @@ -525,7 +525,7 @@
+   @@ -525,6 +525,6 @@
         end else if (rejoin) begin
           snap_mfi <= read_plus_one;
         end else begin
@@ -270,7 +270,6 @@ word of that frame:
    +      snap_mfi <= read_plus_three;
         end
       end
-    
 
 At shifts 0, 3, 11 and 16 it failed the stream check at the first word of
 read frame 39, which carries filler in member 3's byte:
