@@ -1,0 +1,173 @@
+Layouts of release 1.2: spare cells, runs final-6 and twelve-5
+==============================================================
+
+Both sizes were placed, clocked, routed and streamed to GDS again with spare
+cells in the base, on the kept outlines, pins, pin order, SRAM slots and
+bumps. The RTL and its synthesis are those of release 1.1: the function
+items of this release changed the bench and the documents only
+(runs/function_1_2.rst). Revision B of both sizes was then rebuilt as a
+metal-only ECO on the spares.
+
+Spares
+------
+
+flow/spares.tcl inserts them after the first global placement, as the
+specification's section Spare cells gives. The floorplan script still prints
+the starting utilization without them::
+
+   outline: this core is 362.88 x 241.92 um (1.500:1), utilization 46.2%
+   outline: this core is 379.08 x 252.72 um (1.500:1), utilization 46.0%
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``vcat_sink``, final-6
+     - ``vcat_sink_twelve``, twelve-5
+   * - spread groups
+     - 48
+     - 46
+   * - spare cells (spread, swap and APB groups)
+     - 1,055
+     - 1,021
+   * - share of the synthesized cells
+     - 2.00% of 52,782
+     - 1.78% of 57,486
+   * - spare area
+     - 134.5 um2 (1.2% of the cell area)
+     - 130.0 um2
+   * - spare flops on a clock tree and in a chain (check-spares)
+     - 104 of 104
+     - 100 of 100
+   * - greatest distance from a register to the nearest group
+     - 30.9 um (u_egress)
+     - 31.0 um (u_align)
+
+Both counts include 218 swap-group cells and 21 in the APB group, with 104
+and 100 spare flops, and 175 and 169 TIELO cells come on top. ``make
+spares-report`` prints the distance for each unit: at eleven members no unit
+has a register more than 31 um from a group, the slices 27.8 um at most.
+
+Runs
+----
+
+Each layout was judged at global route before detailed routing. The spare
+plan took four runs of each size, all judged on revision B's ECO, since the
+spare sets only matter there:
+
+- First run, spread groups at the centroid of the registers of each 40 um
+  tile of the first placement. That placement still bunched the slices at
+  the middle of their channels, so the channels' top tiles had no group
+  and a crossbar register lay 52 um from the nearest one. The groups now
+  stand on a fixed grid of 45 um tiles, each at the widest clear stretch of
+  the tile's centre line.
+- Second run, revision B synthesized on the spare types alone. Its cones
+  no longer matched the base's nets in slice 10, which then took 12 AO32
+  from the swap group 300 um away (setup -1396 ps on the ECO's extraction).
+  Synthesis of revision B stays on the whole library, and a gate of a
+  function that no spare has is rebuilt from spare AND, OR, XOR and
+  inverter cells instead. Run once with AO32 taken out of the spare sets,
+  that turned each AO32 into AND3, AND2 and OR2.
+- Third run, RVT swap group. The frame-distance paths into the upcoming map
+  missed setup by 67.1 ps at eleven members: an x1 NAND2 spare drove the 11
+  upcoming-map gates (111 ps), behind an OR3 and an AND2. With the swap
+  group in SLVT the same cone met with 79 ps to spare, while the twelve-
+  member block missed by 26.9 ps on slice 3's MAJ, rebuilt from three AND2
+  and an OR3 taken from the swap group 195 um away. Every spread group now
+  holds a MAJ in place of an XOR2.
+- Fourth run (final-6 and twelve-5). The sign-off command's netlist reader
+  refused a tie cell and its net of the same name, so the tie nets are now
+  named apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final-6
+     - twelve-5
+   * - setup after placement, flow estimate
+     - +83.5 ps
+     - +90.5 ps
+   * - global route: overflow after repair, setup, hold
+     - 1 track on 1 gcell edge, +42.9 ps, +8.3 ps
+     - 8 tracks on 8 gcell edges, +56.2 ps, +8.1 ps
+   * - setup at the final report (flow extraction)
+     - +58.5 ps
+     - +77.9 ps
+   * - setup SS / TT / FF, sign-off parasitics
+     - +50.7 / +193.0 / +266.3 ps
+     - +73.2 / +211.6 / +284.8 ps
+   * - hold SS / TT / FF, sign-off parasitics
+     - +14.1 / +12.6 / +7.4 ps
+     - +13.4 / +13.5 / +3.7 ps
+   * - final utilization
+     - 47.8%
+     - 47.8%
+
+The sign-off figures come from working runs before the release: a whole
+sign-off run on final-6 (SIGNOFF PASS, 29 checks) and partial runs with
+``--record`` on the other three, which wrote runs/signoff.csv. The release
+run repeats all of them (*Release 1.2*).
+
+Revision B
+----------
+
+``make eco`` on each base adds, removes, moves and resizes no cell. Its log
+lists every register and gate of the patch with the spare that it took and
+the distance from its place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eleven members
+     - twelve members
+   * - spares used
+     - 85 of 1,055
+     - 85 of 1,021 (with the slew buffer)
+   * - by type
+     - SDFH 2, INV 21, AO32 18, AND3 12, OAI22 12, AND2 3, AO221 3,
+       OA332 3, AND4 2, OR3 2, and AND5, AO21, NAND2, OA222, OA331, OR5 and
+       XNOR2 1 each
+     - SDFH 2, AO32 18, AND3 14, OAI22 12, INV 11, XNOR2 5, MAJ 4, AND2 3,
+       AO221 3, OA332 3, AND5 2, OR3 2, and AO21, BUF, NAND2, OA222, OA331 and
+       OR5 1 each
+   * - base nets left without loads (drivers kept)
+     - 23
+     - 25
+   * - nets rerouted by the ECO
+     - 248
+     - 279
+   * - changed paths, setup SS / TT / FF
+     - +90.5 / +365.0 / +515.5 ps (29 endpoints)
+     - +56.1 / +361.5 / +530.0 ps (30 endpoints)
+   * - changed paths, hold SS / TT / FF
+     - +69.7 / +46.7 / +31.3 ps
+     - +81.9 / +50.9 / +32.0 ps
+   * - slew repair
+     - none needed
+     - u_swap._0875_ (a full adder's sum output, 325.6 ps) behind
+       spare_t02_00_bufx2_0
+   * - whole block, setup SS / TT / FF, sign-off parasitics
+     - +51.0 / +192.2 / +265.5 ps
+     - +65.7 / +211.5 / +284.2 ps
+   * - whole block, hold SS / TT / FF
+     - +14.2 / +12.6 / +7.4 ps
+     - +13.4 / +13.5 / +3.7 ps
+   * - layers that differ from revision A's GDS
+     - M1 to M7 and V1 to V6 (13 masks)
+     - M1 to M7 and V1 to V6 (13 masks)
+
+The changed paths are the register inputs that the patch drives, timed by
+``make eco-paths`` one corner a session on revision B's sign-off parasitics.
+``make eco-layers`` compares the two GDS files layer by layer; below M1
+nothing differs, and V0 neither.
+
+The router could not hold the upper layers. Of the 264 nets whose wiring
+differs at eleven members, 123 run on M5 to M7 in one revision or the other,
+and 166 of 281 at twelve: a rerouted net loses its wires, and many of the
+base nets that gain a spare as a load ran on M5 and above (a one-off count
+on the two DEFs). Holding those layers would need the changed nets' old
+wiring kept and only their new branches routed, which the router's
+incremental mode does not do. Revision B therefore costs 13 metal and via
+masks at either size.
