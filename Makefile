@@ -77,6 +77,14 @@ eco-layers-bad: final
 	  $(LAYER_PROPERTIES) > $(ECO_DIR)/layers_bad.txt
 	grep 'FAIL, the files differ below the metal stack' $(ECO_DIR)/layers_bad.txt
 
+# The spares over revision A's routed cells and SRAMs: spread groups in
+# blue, the swap group in red, the APB group in amber, ties in white.
+.PHONY: spares-figure
+spares-figure: final
+	python3 scripts/spares_picture.py $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DIR)/spares.ppm 800
+	mkdir -p doc/figures
+	convert $(LAYOUT_DIR)/spares.ppm doc/figures/spares$(FIGURE_SUFFIX).png
+
 # CONTINUOUS INTEGRATION
 # The eleven-member block gets the function checks of both revisions, the
 # flow through placement with its own checks, the equivalence of the placed

@@ -48,6 +48,21 @@ and 100 spare flops, and 175 and 169 TIELO cells come on top. ``make
 spares-report`` prints the distance for each unit: at eleven members no unit
 has a register more than 31 um from a group, the slices 27.8 um at most.
 
+.. list-table::
+   :header-rows: 1
+
+   * - final-6
+     - twelve-5
+   * - .. image:: ../doc/figures/spares.png
+          :width: 380
+     - .. image:: ../doc/figures/spares_twelve.png
+          :width: 397
+
+The pictures (``make spares-figure``, from the routed DEFs of final-6 and
+twelve-5) show the spread groups in blue, the swap group in red beside the
+swap control, the APB group in amber at the west edge and the tie cells in
+white, over the other cells and the SRAMs.
+
 Runs
 ----
 
