@@ -44,3 +44,7 @@ final-5,52793 cells,route,41.70 (sign-off),0.00,6.32 (sign-off),0,0,41855,48,lay
 twelve-4,57498 cells,route,108.83 (sign-off),0.00,6.17 (sign-off),0,0,45636,48,layout_1_1.rst
 eco-revb-3,final-5 +85 -28 cells,route,41.71 (sign-off),0.00,6.32 (sign-off),0,0,41861,48,layout_1_1.rst
 eco-twelve-4,twelve-4 +80 -29 cells,route,37.60 (sign-off),0.00,6.11 (sign-off),0,0,45642,48,layout_1_1.rst
+final-6,52782 cells,route,50.69 (sign-off),0.00,7.39 (sign-off),0,0,41973,48,layout_1_2.rst
+twelve-5,57486 cells,route,73.15 (sign-off),0.00,3.71 (sign-off),0,0,45790,48,layout_1_2.rst
+eco-revb-4,final-6 on 85 spares,route,51.01 (sign-off),0.00,7.39 (sign-off),0,0,41973,48,layout_1_2.rst
+eco-twelve-5,twelve-5 on 85 spares,route,65.74 (sign-off),0.00,3.72 (sign-off),0,0,45790,48,layout_1_2.rst
