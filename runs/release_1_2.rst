@@ -133,9 +133,22 @@ not the cause. The RTL benches of ``vcat_sink_twelve`` and
 ``vcat_sink_revb`` pass from seed 2. The random start sets every register
 that the reset does not clear, in the design and in the bench alike, and
 the bench and its model changed in this release, which changes the values
-that each variable draws. We did not find which register or variable gives
-the second toggle, so the item stays open with a row in signoff/pending.
-The release's other checks of that configuration all passed.
+that each variable draws. A scratch copy of that RTL and bench with display probes (not committed)
+showed the sequence. Member 2 closes the packet of MFI 32 at 251.96 us and
+RS-Ack toggles once, as the model expects. At 252.72 us member 11 closes a
+complete packet with a good CRC whose MFI is 208, while every other member
+is at 32; member 11 runs 176 MFIs ahead of the others from the first
+frames on (192 against 16 at 70 us). That close of another period makes the
+LCAS unit forget period 32, as its rule for a period 256 frames later
+says, and member 0's close of MFI 32 at 257.15 us toggles RS-Ack a second
+time. Seed 2 thus sends member 11 with an MFI that the other starts and the
+plain bench do not, which points at a bench variable of member 11 that the
+random start sets, since member 11 exists only at twelve members. It also
+shows that one far-misaligned member can make RS-Ack toggle twice for one
+period, which the source reads as no acknowledgement. Neither the bench
+variable nor the design question was settled, so the item stays open with
+a row in signoff/pending. The release's other checks of that configuration
+all passed.
 
 Run alongside
 -------------
