@@ -2257,6 +2257,40 @@ module vcat_tb;
     check_interrupts(7'd0, 7'h7F);
   endtask
 
+  // A FAR MEMBER'S CLOSE BETWEEN TWO CLOSES OF ONE PERIOD
+  // Members 0 and 1 change their packets in one period, as in test=lcas_ack, with member 1 60 words behind
+  // member 0. Member 2 is disabled and sends IDLE packets 16 frames ahead of member 0 and 30 words behind it
+  // within the frame, with every record at the middle of its frame, so that member 2's close of a packet of
+  // another period comes between the two closes of each period. RS-Ack must still toggle once for each
+  // period with a change. Slot 11 of the derivative ran 176 frames ahead in test=resets from one random start
+  // and showed this: a design that ends a period at the close of another made RS-Ack toggle twice.
+  task automatic far_close_between();
+    deadline_ns = $realtime + 60.0 * BEATS * MEMBERS * period_ns;
+    power_up(100.0);
+    for (int m = 0; m < MEMBERS; m++)
+      full_rate(m);
+    lag[1] = 2 * 60;
+    send_packets(0, 1, EOS, 0);
+    send_packets(1, 1, ADD, 1);
+    send_packets(0, 2, NORM, 0);
+    send_packets(1, 2, EOS, 1);
+    use_members(32'h3);
+    first_frame[2] = 15;
+    lag[2] = 2 * 30 - 16 * BEATS;
+    for (int m = 0; m < 3; m++) begin
+      record_mode[m] = AT_BEAT;
+      record_beat[m] = BEATS / 2;
+    end
+    start_group();
+    settle_status(20);
+    wait_done(33);
+    expect_map(33, '{0});
+    expect_toggles(1, "in the first period, with the far member's close between");
+    wait_done(50);
+    expect_map(50, '{0, 1});
+    expect_toggles(1, "in the period of a joint change, with the far member's close between");
+  endtask
+
   task automatic test_lcas_fail();
     deadline_ns = 1100000.0;
     power_up(100.0);
@@ -3065,7 +3099,9 @@ module vcat_tb;
   endfunction
 
   task automatic payload_window();
-    int lag_words [11] = '{0, 10, 20, 250, 253, 257, 260, 3, 7, 13, 17};
+    // One lag for each of the twelve slots of the derivative. The list had eleven, and slot 11 then read past
+    // its end and took a value from the random start: from one start it ran 176 frames ahead of the others.
+    int lag_words [12] = '{0, 10, 20, 250, 253, 257, 260, 3, 7, 13, 17, 23};
     int f;
     bit done;
     logic [31:0] data;
@@ -3913,7 +3949,7 @@ module vcat_tb;
       "latency":        test_latency();
       "outages":        test_outages();
       "resets":         begin test_resets(); quiet_bench(); test_counters(); end
-      "lcas_ack":       test_lcas_ack();
+      "lcas_ack":       begin test_lcas_ack(); quiet_bench(); far_close_between(); end
       "lcas_fail":      test_lcas_fail();
       "lcas_fixed":     test_lcas_fixed();
       "delay_join":     begin test_delay_join(); quiet_bench(); af2_case(); end
