@@ -63,6 +63,11 @@ and the documents alone before the base was laid out again. Each fix is in
 the spare sets, the ECO scripts or the documents, and each row names the
 run that covers it or says that none does.
 
+Row RR1 comes from the release run of 1.2, whose gate simulation of the
+twelve-member revision B failed from one random start. The bench had left
+one member's lag to that start; the design fault that it showed is fixed in
+the RTL of both sizes, and its directed case runs at both.
+
 The cases were worked for the twelve members of the plan. Where a figure
 depends on the member count it is given here for the eleven members that the
 block now has. The LCAS and swap rules were settled later by model checking,
@@ -769,3 +774,19 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        hand.
      - make spares-report (the greatest register distance to a group, by
        unit); no trial of a second change was run
+   * - RR1
+     - A disabled member runs 176 frames ahead of the group (11 packet
+       periods), so its packet closes fall between those of the group.
+       Members 2 and 0 change their packets in one period; member 11's close
+       of another MFI comes between their closes, and the LCAS unit, which
+       forgot the toggled period at any close of another MFI, toggled
+       RS-Ack again for member 0, which the source reads as no toggle.
+     - serious
+     - Fixed in the RTL. The toggled period is kept for 2^21 cycles
+       (2.1 ms), longer than one period's closes take within the delay
+       limit and shorter than 256 frames of any member, and packets of
+       other periods leave it alone.
+     - test=lcas_ack (its far-member case, which failed on the RTL before
+       the fix at eleven members) at both sizes and in both revisions;
+       test=resets from random start 2 at twelve members in revision B
+       (the release run's failure)

@@ -367,6 +367,17 @@ waits to see acknowledged. This is how the sink acknowledges a renumbering or
 a change in the number of members to the source, and a source must ignore a
 toggle that it does not wait for.
 
+A packet period is named by its MFI. After a toggle the sink counts every
+later packet with the same MFI into that period for 2^21 core cycles
+(2.1 ms), and then forgets it. The closes of one period by the members
+within the delay limit come within 480 beats of each other, and 256 frames
+of any member take at least 256 x 952 x ``MEMBERS`` cycles (2.7 ms at 11
+members), so the period with the same MFI 256 frames later is a new one.
+The packets of other periods do not end a period: a disabled or held-out
+member far from the group closes its packets between those of the group,
+and its packets, which belong to other periods, leave the group's toggle
+alone.
+
 Revision B timing
 ~~~~~~~~~~~~~~~~~
 

@@ -578,7 +578,10 @@ that came out of it:
 - RS-Ack toggles once per packet period in which an accepted packet changes a
   member's CTRL or SQ with NORM, EOS or DNU on either side. Adding a member
   changes two packets in one period (the old EOS to NORM and the new member to
-  EOS), and two toggles would cancel at the source.
+  EOS), and two toggles would cancel at the source. The period is named by
+  its MFI and kept for 2^21 cycles (2.1 ms) after its toggle, less than 256
+  frames of any member; a packet of another period, such as that of a
+  disabled or held-out member far from the group, does not end it.
 - The first packet of a member accepted after a rejected one counts as such a
   change. The rejected packet may have hidden a change and its reversal that
   the source still waits to see acknowledged.

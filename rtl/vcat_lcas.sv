@@ -288,17 +288,31 @@ module vcat_lcas #(
     end
   end
 
-  // A close of another period forgets the last one, so that a period 256 frames later is
-  // not mistaken for it.
+  // The toggled period is kept for 2^21 cycles (2.1 ms) and then forgotten, so that the
+  // period 256 frames later, with the same MFI, is not mistaken for it. Every member sends at
+  // most one beat every MEMBERS cycles on average, so 256 of its frames take at least
+  // 256 x 952 x MEMBERS cycles (2.7 ms at 11 members), while the closes of one period by the
+  // members inside the delay limit come within 480 beats of each other. A close of another
+  // period does not end it: a disabled or held-out member far ahead of the group closes its
+  // packets between the group's, and RS-Ack would then toggle twice for one period.
+  localparam int ACK_AGE_BITS = 21;
+
+  logic [ACK_AGE_BITS-1:0]       ack_age;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       acknowledged <= 1'b0;
       ack_mfi <= '0;
+      ack_age <= '0;
     end else if (renumbered) begin
       acknowledged <= 1'b1;
       ack_mfi <= close_mfi;
-    end else if (close_valid && (close_mfi != ack_mfi)) begin
-      acknowledged <= 1'b0;
+      ack_age <= '0;
+    end else if (acknowledged) begin
+      ack_age <= ack_age + 1'b1;
+      if (&ack_age) begin
+        acknowledged <= 1'b0;
+      end
     end
   end
 
