@@ -556,7 +556,8 @@ proc root_input_tap { tap } {
   if { $start == "NULL" } {
     set start [odb::dbInst_create $block [$root getMaster] sram_clock_root]
     [$start findITerm A] connect $input
-    [$start findITerm Y] connect [odb::dbNet_create $block sram_clock_root]
+    # A net may not share the instance's name in the netlist.
+    [$start findITerm Y] connect [odb::dbNet_create $block sram_clock_root_y]
     lassign [$root getLocation] x y
     $start setLocation $x $y
     $start setPlacementStatus PLACED
