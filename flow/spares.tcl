@@ -114,16 +114,74 @@ for { set row 0 } { $row * $tile < [$core yMax] } { incr row } {
     }
   }
 }
-set swap_flops {}
-foreach inst $core_flops {
-  if { [string match u_swap.* [$inst getName]] } {
-    lappend swap_flops $inst
+# The swap group stands in two halves, each with half of every count, so
+# that revision B's cones find spares at both ends of the swap control's
+# decision: one beside the frame-distance registers (the pending map's MFI,
+# its valid flag and the load), one beside the map registers (the pending,
+# active and upcoming masks). Each half sits at the middle of its registers
+# and the gates of their fan-in up to four levels back. A single group at
+# the middle of all the unit's registers lay 30 um from the frame-distance
+# side, and revision B's new loads there needed slew repair on a dozen nets.
+proc fanin_gates { roots depth } {
+  set seen [dict create]
+  set frontier $roots
+  for { set level 0 } { $level < $depth } { incr level } {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI} } {
+          continue
+        }
+        set net [$iterm getNet]
+        if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if { ![$driver isOutputSignal] } {
+            continue
+          }
+          set source [$driver getInst]
+          if { [dict exists $seen [$source getName]] || [[$source getMaster] isBlock] ||
+               [$source findITerm CLK] != "NULL" } {
+            continue
+          }
+          dict set seen [$source getName] $source
+          lappend next $source
+        }
+      }
+    }
+    set frontier $next
   }
+  return [dict values $seen]
+}
+proc swap_side { flops pattern } {
+  set roots {}
+  foreach inst $flops {
+    if { [regexp $pattern [$inst getName]] } {
+      lappend roots $inst
+    }
+  }
+  if { [llength $roots] == 0 } {
+    error "spares: no swap control register matches $pattern"
+  }
+  set gates [fanin_gates $roots 4]
+  puts "spares: swap control side of [llength $roots] registers and [llength $gates] gates of their fan-in"
+  return [centroid [concat $roots $gates]]
+}
+proc half_set { contents part } {
+  set half {}
+  foreach {type count} $contents {
+    lappend half $type [expr { $part == 0 ? ($count + 1) / 2 : $count / 2 }]
+  }
+  return $half
 }
 # The swap group's gates are SLVT, because revision B's cones there end on
 # the frame-distance paths into the upcoming map, which a metal-only change
 # cannot size. Its flops stay RVT like the design's.
-lappend groups [list swap [centroid $swap_flops] $core_clock $swap_set SL]
+lappend groups [list swap [swap_side $core_flops {^u_swap\.(pending_mfi|pending_valid|swap_load)}] $core_clock \
+  [half_set $swap_set 0] SL]
+lappend groups [list swap [swap_side $core_flops {^u_swap\.(pending_mask|active_mask|upcoming_mask)}] $core_clock \
+  [half_set $swap_set 1] SL]
 lappend groups [list apb [centroid $apb_flops] $apb_clock $apb_set R]
 
 # INSERTION
@@ -140,6 +198,7 @@ set pitch_y [expr { 2 * $row_height }]
 set spare_count 0
 set spare_area 0.0
 set type_counts {}
+set name_next {}
 foreach group $groups {
   lassign $group label place clock contents threshold
   lassign $place centre_x centre_y
@@ -150,7 +209,9 @@ foreach group $groups {
     if { $master == "NULL" } {
       error "spares: no master ${type}_ASAP7_75t_$vt"
     }
-    for { set k 0 } { $k < $count } { incr k } {
+    for { set n 0 } { $n < $count } { incr n } {
+      dict incr name_next "$label/$type"
+      set k [expr { [dict get $name_next "$label/$type"] - 1 }]
       set inst [odb::dbInst_create $block $master [format "spare_%s_%s_%d" $label [string tolower $type] $k]]
       lappend cells $inst
       dict incr type_counts $type
@@ -163,8 +224,10 @@ foreach group $groups {
   set loads 0
   foreach inst $cells {
     if { $tie_net == "NULL" || $loads >= $tie_loads } {
-      set tie [odb::dbInst_create $block $tie_master [format "spare_%s_tie_%d" $label [llength $ties]]]
-      set tie_net [odb::dbNet_create $block [format "spare_%s_tied_%d" $label [llength $ties]]]
+      dict incr name_next "$label/tie"
+      set t [expr { [dict get $name_next "$label/tie"] - 1 }]
+      set tie [odb::dbInst_create $block $tie_master [format "spare_%s_tie_%d" $label $t]]
+      set tie_net [odb::dbNet_create $block [format "spare_%s_tied_%d" $label $t]]
       [$tie findITerm L] connect $tie_net
       $tie setDoNotTouch 1
       lappend ties $tie
