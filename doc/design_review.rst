@@ -731,7 +731,9 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        the copy whose driver lies nearest the spare. The swap group holds 8
        BUFx2, 4 BUFx4 and 8 HB1 delay cells for slew and hold. After the
        first route the ECO puts the new loads of a net over 280 ps of slew
-       behind the nearest free spare buffer to its driver and routes again.
+       behind the free spare that buffers nearest to its driver (BUF, HB1,
+       or an AND or OR gate with its inputs joined), never one farther from
+       the driver than the loads, and routes again.
        Gates left without loads stay connected, since no cell may be
        removed, and the ECO counts them.
      - the sign-off run of revision B at both sizes (slack and electrical

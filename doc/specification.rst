@@ -1011,9 +1011,16 @@ B is made that way. The spares are placed in three kinds of group:
 - The swap group holds at least twice what revision B's mapped cones use of
   each type at either size, every simple gate, the AND and OR gates that a
   gate of another function is rebuilt from, and buffers for slew and hold
-  repair. It stands at the centroid of the swap control's registers, which
-  sit beside the crossbar enable. Its gates are SLVT, because revision B's
-  cones there end on the frame-distance paths into the upcoming map, which
+  repair. It stands in two halves, each with half of every count, one at
+  each end of the swap control's decision: beside the frame-distance
+  registers (the pending map's MFI, its valid flag and the load) and beside
+  the map registers (the pending, active and upcoming masks), which sit by
+  the crossbar enable. Each half stands at the centroid of its registers
+  and the gates of their fan-in up to four levels back, where revision B's
+  cones read the base. A single group at the centroid of all the unit's
+  registers, used first, lay about 30 um from the frame-distance side, and
+  revision B's new loads there then needed slew repair on a dozen nets.
+  Its gates are SLVT, because revision B's cones there end on the frame-distance paths into the upcoming map, which
   a metal-only change cannot size. Every other spare is RVT.
 - The core is cut into 45 um tiles, and each tile gets one spread group. It
   stands at the middle of the widest stretch of the tile's centre line that
@@ -1321,8 +1328,12 @@ and a script on the routed base database:
 - Only the nets whose pins changed lose their wires. They are routed again
   by the global and detailed routers, and every other wire is kept.
 - After the first route, a touched net over 280 ps of slew (the kit's
-  limit is 320 ps at SS) gets the nearest free spare buffer to its driver,
-  its new loads move behind it, and those nets are routed once more. A
+  limit is 320 ps at SS) gets the free spare that buffers nearest to its
+  driver (a BUF or HB1, or an AND or OR gate with every input on the net,
+  the x2 ones preferred by 5 um), worst net first, its new loads move
+  behind it, and those nets are routed once more. A spare no nearer the
+  driver than the new loads is not taken, since it would leave the long
+  wire on the driver. A
   setup or hold miss on a changed path would be mended the same way, with a
   spare buffer or HB1 delay cell or a nearer spare of the same function.
   The script does that for slew only; neither size has a setup or hold

@@ -499,13 +499,51 @@ set rerouted [route_touched 1]
 # SLEW REPAIR
 # A base net that now also drives a spare far from its driver can break the
 # kit's slew limit of 320 ps at SS, and no cell may be sized. The new loads
-# of such a net go behind the nearest free spare buffer to its driver, and
-# the nets are routed once more. 40 ps are kept below the limit for the
-# sign-off extraction.
+# of such a net go behind the free spare that buffers nearest to its driver,
+# worst net first, and the nets are routed once more. 40 ps are kept below
+# the limit for the sign-off extraction. A buffer taken from beside the
+# loads, as the first version did when the driver's group had none left,
+# leaves the long wire on the driver: at eleven members it gave 624 ps.
 set slew_bound 280.0
 extracted_timing routed
 proc is_spare { inst } {
   return [string match spare_* [$inst getName]]
+}
+# A buffer is a free BUF or HB1 spare, or an AND or OR spare with every input
+# on the net. It must stand nearer the driver than the new loads do, so that
+# it takes the long wire off the driver; the strong ones (BUF, AND2, OR2)
+# are preferred by 5 um.
+proc take_buffer { driver_place load_place } {
+  lassign $driver_place x y
+  lassign $load_place load_x load_y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr { abs($load_x - $x) + abs($load_y - $y) }]
+  set best ""
+  foreach function {BUF AND2 OR2 HB1 AND3 OR3 AND4 AND5 OR5} {
+    if { ![dict exists $::free_spares $function] } {
+      continue
+    }
+    set penalty [expr { $function in {BUF AND2 OR2} ? 0 : 5 * $dbu }]
+    foreach inst [dict get $::free_spares $function] {
+      lassign [$inst getLocation] spare_x spare_y
+      set span [expr { abs($spare_x - $x) + abs($spare_y - $y) }]
+      if { $span >= $reach } {
+        continue
+      }
+      if { $best == "" || $span + $penalty < $best_cost } {
+        set best $inst
+        set best_function $function
+        set best_span $span
+        set best_cost [expr { $span + $penalty }]
+      }
+    }
+  }
+  if { $best == "" } {
+    return [list "" 0]
+  }
+  dict set ::free_spares $best_function [lsearch -all -inline -not -exact [dict get $::free_spares $best_function] $best]
+  dict incr ::spares_used $best_function
+  return [list $best [expr { double($best_span) / $dbu }]]
 }
 set slow_nets {}
 foreach name [dict keys $::touched] {
@@ -529,6 +567,7 @@ foreach name [dict keys $::touched] {
 }
 set ::touched {}
 global_route -start_incremental
+set slow_nets [lsort -real -decreasing -index 2 $slow_nets]
 foreach entry $slow_nets {
   lassign $entry net driver worst
   set loads {}
@@ -541,11 +580,22 @@ foreach entry $slow_nets {
     puts [format "eco: %s reaches %.1f ps of slew with no new load on it" [$net getName] $worst]
     continue
   }
-  lassign [take_spare BUF [[$driver getInst] getLocation]] buffer span
+  set load_place [median_place [lmap iterm $loads { [$iterm getInst] getLocation }]]
+  lassign [take_buffer [[$driver getInst] getLocation] $load_place] buffer span
+  if { $buffer == "" } {
+    puts [format "eco: %s reached %.1f ps of slew; no spare that buffers lies nearer its driver than its new loads" \
+      [$net getName] $worst]
+    continue
+  }
   lappend used_cells $buffer
   set buffered [odb::dbNet_create $block "[$net getName]_spare_[$buffer getName]"]
-  connect [$buffer findITerm A] $net
-  connect [$buffer findITerm Y] $buffered
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm isInputSignal] } {
+      connect $iterm $net
+    } elseif { [$iterm isOutputSignal] } {
+      connect $iterm $buffered
+    }
+  }
   foreach iterm $loads {
     connect $iterm $buffered
   }
