@@ -977,7 +977,7 @@ B is made that way. The spares are placed in three kinds of group:
      - none
    * - AND2x2
      - 1
-     - 6
+     - 14
      - 1
    * - OR2x2
      - none
@@ -985,17 +985,25 @@ B is made that way. The spares are placed in three kinds of group:
      - 1
    * - AND3x1
      - 1
-     - 28
+     - 40
      - none
    * - AO32x1
      - none
-     - 36
+     - 54
      - none
-   * - AO221x1, OA332x1
+   * - AO221x1
      - none
-     - 6 each
+     - 6
      - none
-   * - OR3x1, AND4x1, AND5x1
+   * - OA332x1
+     - none
+     - 8
+     - none
+   * - AND5x1
+     - none
+     - 6
+     - none
+   * - OR3x1, AND4x1
      - none
      - 4 each
      - none
@@ -1005,7 +1013,7 @@ B is made that way. The spares are placed in three kinds of group:
      - none
    * - cells
      - 18
-     - 218
+     - 260
      - 21
 
 - The swap group holds at least twice what revision B's mapped cones use of
@@ -1020,8 +1028,9 @@ B is made that way. The spares are placed in three kinds of group:
   cones read the base. A single group at the centroid of all the unit's
   registers, used first, lay about 30 um from the frame-distance side, and
   revision B's new loads there then needed slew repair on a dozen nets.
-  Its gates are SLVT, because revision B's cones there end on the frame-distance paths into the upcoming map, which
-  a metal-only change cannot size. Every other spare is RVT.
+  Its gates are SLVT, because revision B's cones there end on the
+  frame-distance paths into the upcoming map, which a metal-only change
+  cannot size. Every other spare is RVT.
 - The core is cut into 45 um tiles, and each tile gets one spread group. It
   stands at the middle of the widest stretch of the tile's centre line that
   is clear of the SRAMs and their halos, so a channel tile puts its group in
