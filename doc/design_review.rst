@@ -739,8 +739,12 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
      - the sign-off run of revision B at both sizes (slack and electrical
        on the routed ECO): at twelve members a full adder's sum output that
        gained a swap-group spare 50 um away failed the slew limit (335 ps
-       at SS) until the ECO buffered it; disconnecting the unloaded gates'
-       inputs is not done
+       at SS) until the ECO buffered it. On the layouts of the fixed RTL a
+       first version that took buffers beside the loads left 82 pins over
+       the limit at eleven members (624 ps); with the rule above, 13 nets
+       were buffered at twelve members and the sign-off runs passed the
+       slew limit at both sizes. Disconnecting the unloaded gates' inputs
+       is not done
    * - SC3
      - A setup miss on a changed path cannot be mended by sizing, because
        every spare is an RVT cell of fixed size, and the frame-start terms

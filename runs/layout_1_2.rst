@@ -186,3 +186,152 @@ on the two DEFs). Holding those layers would need the changed nets' old
 wiring kept and only their new branches routed, which the router's
 incremental mode does not do. Revision B therefore costs 13 metal and via
 masks at either size.
+
+Layouts of the fixed RTL: runs final-7 and twelve-6
+----------------------------------------------------
+
+The first release run failed the gate simulation of the twelve-member
+revision B on a design fault of the LCAS unit (*RS-Ack toggled twice for one
+packet period*). Its fix changes the RTL of both sizes (21 registers more),
+so both sizes were synthesized, placed, clocked, routed and streamed again
+on the kept outlines, pins, pin order, SRAM slots and bumps, and revision B
+was rebuilt on each. The new placements put the swap control elsewhere
+than final-6 and twelve-5 did, and the spare plan took four more runs, each
+judged on revision B's ECO and, from the third on, on sign-off runs of its
+slack, electrical and frozen checks:
+
+- First run, the spare plan of final-6. At twelve members the ECO missed
+  setup by 68.9 ps in its own timing (frame-distance paths into swap_load
+  and the upcoming map), after 16 slew repairs whose buffers lay up to
+  62 um from their drivers; at eleven members it kept +19.0 ps. The swap
+  group stood at the centroid of all of u_swap's registers, 15 to 20 um
+  east of the swap control and about 30 um from the frame-distance logic
+  that revision B's cones read.
+- Second run, the swap group at the centroid of the upcoming map's and the
+  load's registers and their fan-in. Twelve members now met (+37.3 ps in
+  the ECO's timing), but eleven members needed 21 slew repairs, and the
+  sign-off run of its ECO failed the slew limit on 82 pins at SS (624 ps at
+  worst): the repair had taken buffers beside the new loads once the
+  drivers' groups had none, which left the long wire on the driver.
+- Third run, the swap group in two halves, one by the frame-distance
+  registers and one by the map registers, and a slew repair that takes the
+  buffering spare nearest the driver (a BUF or HB1, or an AND or OR gate
+  with its inputs joined) and refuses one no nearer the driver than the
+  loads. Eleven members needed no repair (+53.0 ps), twelve members 13
+  (+8.6 ps, +37.2 ps at SS in the sign-off run). The sign-off command's
+  netlist reader refused the eleven-member layout, whose SRAM lead tuning
+  had for the first time added the root buffer's copy with a net of the
+  same name; the net is now named apart.
+- Fourth run (final-7 and twelve-6). The fixed RTL's revision B uses 27
+  AO32, 20 AND3, 7 AND2 (with the slew repairs), 4 OA332 and 3 AND5, more
+  than half of the swap group's 36, 28, 6, 6 and 4, so the group was
+  enlarged to 54, 40, 14, 8 and 6 (260 cells) to hold twice the use again.
+  The ECO's own timing read +48.0 ps at eleven members with no slew repair
+  and -4.5 ps at twelve (swap_load, behind a full adder's sum output) with
+  13; the sign-off runs read +42.6 ps and +24.6 ps at SS, and their slew
+  checks passed. The ECO's extraction has been pessimistic against the
+  sign-off run's at twelve members in every run of this release.
+
+Spares of final-7 and twelve-6, from the flow's log and ``make
+spares-report``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``vcat_sink``, final-7
+     - ``vcat_sink_twelve``, twelve-6
+   * - starting utilization without the spares
+     - 46.2%
+     - 46.0%
+   * - spare cells (48 or 46 spread groups, the swap group's two halves of
+       130 cells, the APB group)
+     - 1,097
+     - 1,063
+   * - share of the synthesized cells
+     - 2.07% of 52,934
+     - 1.85% of 57,541
+   * - spare area
+     - 138.9 um2
+     - 134.4 um2
+   * - greatest distance from a register to the nearest group
+     - 31.2 um (u_align)
+     - 30.9 um (u_crossbar)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final-7
+     - twelve-6
+   * - setup and hold after placement, flow estimate
+     - +79.7 ps, -6.5 ps (ideal clocks)
+     - +51.7 ps, -6.1 ps (ideal clocks)
+   * - global route: overflow after repair, setup, hold
+     - 2 tracks on 2 gcell edges, +49.4 ps, +5.6 ps
+     - 3 tracks on 3 gcell edges, +76.1 ps, +5.4 ps
+   * - setup SS / TT / FF, sign-off parasitics
+     - +42.2 / +184.3 / +261.0 ps
+     - +106.8 / +217.2 / +280.5 ps
+   * - hold SS / TT / FF, sign-off parasitics
+     - +9.5 / +8.1 / +5.5 ps
+     - +7.9 / +8.2 / +4.0 ps
+   * - final utilization
+     - 48%
+     - 48%
+
+Revision B on them, from ``make eco``, ``make eco-paths`` and ``make
+eco-layers`` on the working layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eleven members
+     - twelve members
+   * - spares used
+     - 72 of 1,097
+     - 93 of 1,063 (with 13 slew buffers)
+   * - by type
+     - AO32 27, AND3 15, INV 8, AND2 4, OA332 4, AO221 3, SDFH 2, OR3 2,
+       and AND4, AND5, AO21, OA331, OR2, OR5 and XNOR2 1 each
+     - AND3 21, AO32 18, OAI22 12, INV 10, AND2 8, BUF 3, AO221 3, OA332 4,
+       SDFH 2, AND5 2, OR3 2, and AO21, HB1, MAJ, NAND2, OA331, OR5, XNOR2
+       and XOR2 1 each
+   * - base nets left without loads (drivers kept)
+     - 23
+     - 25
+   * - nets rerouted by the ECO
+     - 252
+     - 328
+   * - slew repair
+     - none needed
+     - 13 nets behind a spare BUF, HB1, AND2 or AND3 12.4 to 30.8 um from
+       the driver; one net of 299.5 ps left as it was, since no buffering
+       spare stood nearer its driver than its loads
+   * - changed paths, setup SS / TT / FF
+     - +101.2 / +369.4 / +519.0 ps (28 endpoints)
+     - +13.4 / +325.1 / +491.8 ps (30 endpoints)
+   * - changed paths, hold SS / TT / FF
+     - +87.4 / +59.5 / +41.9 ps
+     - +70.7 / +43.6 / +27.0 ps
+   * - whole block, setup SS / TT / FF, sign-off parasitics
+     - +42.6 / +184.3 / +261.0 ps
+     - +24.6 / +218.3 / +280.0 ps
+   * - whole block, hold SS / TT / FF
+     - +9.6 / +8.1 / +5.5 ps
+     - +7.8 / +8.2 / +4.0 ps
+   * - layers that differ from revision A's GDS
+     - M1 to M7 and V1 to V6 (13 masks)
+     - M1 to M7 and V1 to V6 (13 masks)
+
+The sign-off figures come from the ``--record`` runs of the working layouts
+(design, structure, size, slack, power, routing, exceptions and
+constrained, with frozen and goals for revision B), which wrote
+runs/signoff.csv; the changed paths and the layers from ``make eco-paths``
+on those runs' parasitics and ``make eco-layers``. At twelve members the
+project's report of the changed paths reads 13.4 ps at SS, less than the
+sign-off run's +24.6 ps for the whole block: the two timers differ, and the
+sign-off figure is the one judged. The release run (*Release 1.2*) repeats
+all of them on a clean clone. The earlier sections of this record describe final-6 and
+twelve-5, the layouts of the first release run.

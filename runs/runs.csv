@@ -48,3 +48,7 @@ final-6,52782 cells,route,50.69 (sign-off),0.00,7.39 (sign-off),0,0,41973,48,lay
 twelve-5,57486 cells,route,73.15 (sign-off),0.00,3.71 (sign-off),0,0,45790,48,layout_1_2.rst
 eco-revb-4,final-6 on 85 spares,route,51.01 (sign-off),0.00,7.39 (sign-off),0,0,41973,48,layout_1_2.rst
 eco-twelve-5,twelve-5 on 85 spares,route,65.74 (sign-off),0.00,3.72 (sign-off),0,0,45790,48,layout_1_2.rst
+final-7,52934 cells,route,42.24 (sign-off),0.00,5.50 (sign-off),0,0,41917,48,layout_1_2.rst
+twelve-6,57541 cells,route,106.77 (sign-off),0.00,3.97 (sign-off),0,0,45774,48,layout_1_2.rst
+eco-revb-5,final-7 on 72 spares,route,42.57 (sign-off),0.00,5.53 (sign-off),0,0,41917,48,layout_1_2.rst
+eco-twelve-6,twelve-6 on 93 spares,route,24.58 (sign-off),0.00,3.97 (sign-off),0,0,45774,48,layout_1_2.rst
