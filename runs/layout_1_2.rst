@@ -298,6 +298,18 @@ eco-layers`` on the working layouts:
      - AND3 21, AO32 18, OAI22 12, INV 10, AND2 8, BUF 3, AO221 3, OA332 4,
        SDFH 2, AND5 2, OR3 2, and AO21, HB1, MAJ, NAND2, OA331, OR5, XNOR2
        and XOR2 1 each
+   * - left free after revision B (``make spares-report``)
+     - INVx1 134, AND3x1 73, OAI22x1 72, AND2x2 59, BUFx2 57, HB1xp67 57,
+       XNOR2x1 55, AO22x1 52, AOI22x1 52, NAND2x1 52, NOR2x1 52, AOI21x1
+       50, OAI21x1 50, MAJx2 48, AO32x1 27, SDFH 102 (5 of them sized to x2
+       by the base's repair), AND5x1 5, BUFx4 4, OA332x1 4, OR2x2 4, AND4x1
+       3, AO221x1 3, XOR2x1 3, OA222x2 2, OR3x1 2, AO21x1, OA331x1 and
+       OR5x1 1 each
+     - INVx1 128, AND3x1 65, OAI22x1 58, BUFx2 54, HB1xp67 54, AND2x2 53,
+       XNOR2x1 53, AO22x1 50, AOI22x1 50, NOR2x1 50, NAND2x1 49, AOI21x1
+       48, OAI21x1 48, MAJx2 45, AO32x1 36, SDFH 98 (1 sized to x2), OR2x2
+       5, AND4x1 4, AND5x1 4, OA332x1 4, AO221x1 3, BUFx4 2, OA222x2 2,
+       OR3x1 2, XOR2x1 2, AO21x1, OA331x1 and OR5x1 1 each
    * - base nets left without loads (drivers kept)
      - 23
      - 25
