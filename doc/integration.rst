@@ -157,8 +157,8 @@ that both sizes can stand in one library:
      - abstract with pins and blockages
    * - SDC
      - vcat_sink_func.sdc, vcat_sink_shift.sdc
-     - routed constraints of the func and shift modes, with the port
-       budgets expanded
+     - constraints of the func and shift modes as sign-off reads them,
+       written on the routed database with the port budgets expanded
    * - pin order
      - vcat_sink_pins.txt
      - every signal pin with its edge, position along the edge and layer,

@@ -8,9 +8,9 @@ set ::clock_tree_built 1
 set view $::env(HANDOFF_VIEW)
 set out $::env(HANDOFF_DIR)
 
-if {$view == "shift"} {
-  load_design 6_final.odb handoff_shift.sdc
-  write_sdc -no_timestamp $out/$::env(DESIGN_NAME)_shift.sdc
+if {$view == "func" || $view == "shift"} {
+  load_design 6_final.odb handoff_$view.sdc
+  write_sdc -no_timestamp $out/$::env(DESIGN_NAME)_$view.sdc
   exit
 }
 

@@ -3,10 +3,11 @@ source [file join [file dirname [info script]] sram_lead.tcl]
 # SLEW AFTER REPAIR
 # The timing repair at global route hangs many repeaters on one net, and an
 # inverter with 18 of them broke the slew limit by 4 ps after extraction,
-# where the global route had it 12% under. A fanout limit for this session
-# only splits such nets. scan_en is freed meanwhile, because the repair
-# leaves a net under case analysis alone, and an inverter of its tree drove
-# 115 um of wire with 385 ps of slew.
+# where the global route had it 12% under. A fanout limit splits such nets.
+# It stays in the routed SDC, which is why the hand-off views and revision
+# B's base take the functional constraints without it. scan_en is freed
+# meanwhile, because the repair leaves a net under case analysis alone, and
+# an inverter of its tree drove 115 um of wire with 385 ps of slew.
 global_route -start_incremental
 set_max_fanout 16 [current_design]
 unset_case_analysis [get_ports scan_en]
