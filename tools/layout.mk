@@ -117,7 +117,9 @@ $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_STAMPS)/fi
 
 # HAND-OFF VIEWS
 # GDS, LEF, pin order, netlist, SPEF and a timing model at SS, TT and FF, each
-# corner written in a session of its own, and the routed SDC of each mode.
+# corner written in a session of its own, and the SDC of each mode as
+# sign-off reads it. The routed SDC is not delivered, because it keeps the
+# fanout limit of the repair at global route.
 # Each revision gets its own folder, and the two must agree on LEF and pins.
 # Revision B's views are made in tools/eco.mk, once its results are named.
 HANDOFF_DIR = $(CURDIR)/$(BUILD)/handoff
@@ -125,22 +127,23 @@ HANDOFF_DIR = $(CURDIR)/$(BUILD)/handoff
 define handoff_views
 rm -rf $(2)
 mkdir -p $(2)
-grep -v '^set_driving_cell' $(1)/6_final.sdc > $(1)/handoff.sdc
+grep -v '^set_driving_cell' $(LAYOUT_SDC) > $(1)/handoff.sdc
+cp $(LAYOUT_SDC) $(1)/handoff_func.sdc
 cp constraints/vcat_sink_shift.sdc $(1)/handoff_shift.sdc
-for view in slow:slow typical:typical fast:fast shift:slow; do \
+for view in slow:slow typical:typical fast:fast func:slow shift:slow; do \
   $(LAYOUT_FLOW) RESULTS_DIR=$(1) LOG_DIR=$(1)/../logs run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HANDOFF_DIR=$(2) \
     HANDOFF_PIN_SCRIPT=$(CURDIR)/flow/pin_order_view.tcl RUN_LOG_NAME_STEM=handoff_$${view%%:*} \
     HANDOFF_VIEW=$${view%%:*} CORNERS=$${view##*:} || exit 1; \
 done
 cp $(1)/6_final.gds $(2)/$(SYNTH_TOP).gds
 cp $(1)/6_final.v $(2)/$(SYNTH_TOP).v
-cp $(1)/6_final.sdc $(2)/$(SYNTH_TOP)_func.sdc
 endef
 
 .PHONY: handoff-level handoff-revision-a handoff-revision-b
 handoff-level: handoff-revision-a handoff-revision-b
 	cmp $(HANDOFF_DIR)/revision_a/$(SYNTH_TOP).lef $(HANDOFF_DIR)/revision_b/$(SYNTH_TOP).lef
 	cmp $(HANDOFF_DIR)/revision_a/$(SYNTH_TOP)_pins.txt $(HANDOFF_DIR)/revision_b/$(SYNTH_TOP)_pins.txt
+	! grep -H '^set_max_fanout' $(HANDOFF_DIR)/revision_*/$(SYNTH_TOP)_*.sdc
 	ls -l $(HANDOFF_DIR)/*
 
 handoff-revision-a: $(LAYOUT_RESULTS)/6_final.gds
