@@ -212,8 +212,3 @@ of one member, and ``vcat_sink`` where the group of eleven is enough. The two
 do not share a slot: the derivative has its own outline and pin positions.
 Within either size the revision is chosen as above.
 
-The derivative's function runs show two races of the alignment unit (rows
-TW1 and TW2 of the design review), which the same RTL holds at eleven
-members too. Until their functional ECO lands, its sign-off ends open on the
-runs that they fail.
-

@@ -287,6 +287,12 @@ The sink takes any valid CTRL code whatever the member's previous CTRL. A
 rejected ADD packet, for example, is followed by NORM or EOS, and the member
 then goes from IDLE straight into the map.
 
+Packets are taken from every member slot whatever ``MEMBER_EN`` holds. A
+disabled member's packets therefore set its CTRL and SQ, count in
+CRC_ERRORS, raise CRC and SEQ and take part in RS-Ack. A source that answers
+FAIL with DNU and OK with NORM needs them acknowledged, or it waits for ever
+once the member is enabled again.
+
 Membership and the lane map
 ---------------------------
 
@@ -662,7 +668,8 @@ FIXED.
 
 A member that is disabled in ``MEMBER_EN`` while it is in the map is treated
 like a failed one, although it does not count as failed (bit 16 of MEMBER_m
-reads 0). Its beats and records are ignored from the write on, its slice
+reads 0). From the write on its beats are ignored and its records set no
+MFI, while its control packets are taken as for any member. Its slice
 supplies filler (0x00) and never holds up the stream, it raises no LOA, and
 ``stat_mst`` shows FAIL. It leaves the map by the rule of a failed member,
 the write taking the place of the failure.
@@ -832,7 +839,9 @@ the APB handshake.
 
 - Core reset alone: ``dout_valid``, ``dout_sof`` and ``stat_valid`` drop
   within 4 core cycles of ``core_rst_n`` falling. Beats and records are
-  ignored from then until 8 core cycles after ``core_rst_n`` rises. Alignment,
+  ignored from then up to the fourth rising edge of ``core_clk`` after
+  ``core_rst_n`` rises, and those sampled at the fifth edge and later are
+  taken. Alignment,
   LCAS state and the register file return to their reset values. APB accesses
   meanwhile complete with ``apb_pslverr``.
 - APB reset alone: the datapath keeps running and the registers keep their
