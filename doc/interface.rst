@@ -168,7 +168,8 @@ it is taken.
      - out
      - 1
      - pclk
-     - interrupt, high while any enabled IRQ_STATUS bit is set
+     - interrupt, high while any enabled IRQ_STATUS bit is set, following
+       IRQ_STATUS and IRQ_ENABLE within four pclk cycles
    * - scan_en
      - in
      - 1
@@ -199,6 +200,9 @@ carries at most one beat a cycle. The deframer guarantees:
   every cycle for the whole bus, over any window of 952 beats of that member;
 - no gap of more than 128 cycles between two beats of an enabled member that
   has not failed;
+- at most 16,384 cycles from one ``din_sof`` beat of an enabled member that
+  has not failed to the next (12,191 at the line rate), which the din_sof
+  time-out needs (see Member failure);
 - beats of a slot that ``MEMBER_EN`` disables, or with ``din_member`` of
   ``MEMBERS`` or more, may be sent and are ignored.
 
@@ -213,7 +217,8 @@ of member m arrives after m's ``din_sof`` of frame F and at least 64 cycles
 before m's last beat (beat 951) of frame F. A real deframer sends it after
 the second row, about half way through the frame. It carries the MFAS of frame F, the three
 VCOH bytes of frame F and the deframer's defect flag for frame F. Records of
-different members may interleave freely.
+different members may interleave freely. Records with ``sb_member`` of
+``MEMBERS`` or more are ignored.
 
 The MFAS counts frames modulo 256. We use it as the multiframe indicator
 (MFI) of a frame, since the delays that the block accepts are far below 256
@@ -281,7 +286,8 @@ arrived for that member with consecutive MFAS values. A record with
 ``sb_defect`` set counts as missing, so its packet is dropped without an
 interrupt. A rejected packet
 leaves the member's accepted CTRL and SQ as they were and sets the CRC
-interrupt bit (a CRC failure) or the SEQ bit (a reserved CTRL code).
+interrupt bit (a CRC failure) or the SEQ bit (a reserved CTRL code). A
+packet that fails its CRC is a CRC failure whatever its CTRL.
 
 The sink takes any valid CTRL code whatever the member's previous CTRL. A
 rejected ADD packet, for example, is followed by NORM or EOS, and the member
@@ -341,21 +347,27 @@ on. One whose recovering record arrives after the first word of the removal
 frame is offered leaves. Between the two either outcome is allowed, but a
 member that has left never comes back without a packet.
 
-A member that leaves the map because it failed, lost its MFI or was
-disabled rejoins only through an accepted packet of its own that carries
-FIXED, NORM or EOS and was accepted after it left. A member that leaves it
-only because it was held out needs no new packet. When it is released (its
-MST turns OK) with an accepted CTRL of FIXED, NORM or EOS, it rejoins at the
-next read frame boundary after the release, or with a change already
-pending for a later frame. The release comes within the first 32 cycles of
-a read frame r, so the member is in the map from read frame r+1 on. A
-held-out member that is released while it is still in the map stays in it.
+A member that leaves the map because it failed, lost its MFI or was disabled
+rejoins only through an accepted packet of its own that carries FIXED, NORM
+or EOS and was accepted after it lost its place (see below). A member that
+leaves it only because it was held out needs no new packet. When it is
+released (its MST turns OK) with an accepted CTRL of FIXED, NORM or EOS, it
+rejoins at the next read frame boundary after the release, or with a change
+already pending for a later frame. The release comes within the first 32
+cycles of a read frame r, so the member is in the map from read frame r+1
+on. A held-out member that is released while it is still in the map stays in it.
 If it failed, lost its MFI or was disabled while it was held out, it needs
 a packet as above. The text of *Link capacity adjustment scheme (LCAS) for
 virtual concatenated signals* (ITU-T G.7042/Y.1305) on a member whose delay
 comes back within range was not available when this rule was set, so the
 rule rests on the meaning of the CTRL codes in its clause 6: a member whose
 accepted CTRL is FIXED, NORM or EOS carries payload.
+
+A member holds its place from an accepted packet until it stops being
+enabled, not failed and MFI-confirmed, whether it is held out or not. Only
+then does it lose the place, and only a packet accepted after that gives it
+a new one. A failure of a member whose MFI is not yet confirmed therefore
+keeps the place of a packet accepted earlier.
 
 A member whose packet was accepted while it was not yet OK (see Member
 status) joins at the second read frame boundary after it becomes OK, or at
@@ -445,7 +457,9 @@ change again for G+1 at the start of G, and revision B applies it a frame
 later than revision A, as in the first row.
 
 At each boundary the read side waits for the first word of the new frame
-from every OK member of the lane map that the boundary starts. In revision B
+from every OK member of the lane map that the boundary starts or, when no
+member of that map is OK, from every enabled member that has not failed, has
+a confirmed MFI and is not held out. In revision B
 a member that joins at m+17 is therefore waited for from the boundary of
 m+17 on, and not at m+16.
 
@@ -458,7 +472,8 @@ boundary loads or starts to hold, and the member leaves as in the second row
 for which ``stat_mst`` shows the new value 32 or more cycles before the last
 word of read frame R is offered follows the table, and one that shows it
 after the first word of R+1 is offered counts as declared in R+1. Between
-the two, the outcome of the second row is allowed as well.
+the two, the table for R, its second row, or the table for a change declared
+in R+1 applies.
 
 A member that is OK again before the read frame from which it would leave
 has started stays in the map, in revision B as in revision A, with the
@@ -615,11 +630,17 @@ With no active member the wait can last until the time-out.
 An SRAM holds 256 words. When the unread words of a member reach 256 while
 it is OK (see Member status) and in the lane map of the frame being read, the
 block raises LOA (loss of alignment), stops the stream after the current
-word, and aligns again as after reset, keeping the accepted CTRL and SQ of
-every member. The stream restarts with ``dout_sof`` on a frame boundary. A
+word, and aligns again as after reset. The lane map, the changes that wait,
+the accepted CTRL and SQ and the status of every member and every hold-out
+are kept, and the search judges the held-out members again. The stream
+restarts with ``dout_sof`` on a frame boundary. A
 member that is not in the lane map, such as one that joins at the next
 boundary, never raises LOA. In revision B a member that becomes OK while it
 is in the map counts only from the next read frame start.
+
+With no member in the lane map, the block aligns again as after reset once
+no member is OK. STATUS bit 0 reads 0 until the new common frame, from which
+the read frames count again.
 
 Latency
 -------
@@ -639,9 +660,9 @@ Member failure
 A member fails when its record has ``sb_defect`` set, when it is active and
 its slice has held up the stream for 256 consecutive cycles in which no word
 of it arrived (missing data), or when no ``din_sof`` has arrived from it for
-16,384 cycles while enabled. Note that a burst of the deframer which leaves an
-active member without beats for 256 cycles can therefore fail it when the
-stream is waiting for that member, as it does at small X.
+16,384 cycles while enabled. Note that a deframer that breaks the 128-cycle
+gap rule (see Deframer payload bus), or a cut, can therefore fail an active
+member when the stream is waiting for it, as it does at small X.
 A failed member reports FAIL in ``stat_mst``, sets FAIL in IRQ_STATUS and
 leaves the lane map as stated above. While it is still in the map its slice
 supplies filler, so the other members keep flowing.
@@ -667,8 +688,9 @@ it rejoins the map only through an accepted packet that carries NORM, EOS or
 FIXED.
 
 A member that is disabled in ``MEMBER_EN`` while it is in the map is treated
-like a failed one, although it does not count as failed (bit 16 of MEMBER_m
-reads 0). From the write on its beats are ignored and its records set no
+like a failed one, although it does not count as failed. A disable also
+clears an earlier failure, so bit 16 of MEMBER_m reads 0 while the member is
+disabled. From the write on its beats are ignored and its records set no
 MFI, while its control packets are taken as for any member. Its slice
 supplies filler (0x00) and never holds up the stream, it raises no LOA, and
 ``stat_mst`` shows FAIL. It leaves the map by the rule of a failed member,
@@ -732,8 +754,11 @@ core reset only.
      - STATUS
      - RO
      - 0
-     - [0] aligned, [7:4] X, [15:8] MFI of the read frame, [MEMBERS+15:16]
-       members in the lane map ([26:16], [27:16])
+     - [0] aligned (1 while read frames start from a common frame, X = 0
+       included, and 0 while the block searches after a reset, a loss of
+       alignment or the loss of every OK member with none in the lane map),
+       [7:4] X, [15:8] MFI of the read frame, [MEMBERS+15:16] members in the
+       lane map ([26:16], [27:16])
    * - 0x01C
      - MEMBER_STATUS
      - RO
@@ -753,24 +778,29 @@ core reset only.
      - MAP_LOW
      - RO
      - 0
-     - slot of sequence index i in bits 4i+3:4i, i = 0 to 7
+     - slot of sequence index i in bits 4i+3:4i, i = 0 to 7, and 0 in the
+       fields of sequence indices X and above
    * - 0x02C
      - MAP_HIGH
      - RO
      - 0
-     - slot of sequence index 8 + i in bits 4i+3:4i, i = 0 to MEMBERS-9 (2, 3)
+     - slot of sequence index 8 + i in bits 4i+3:4i, i = 0 to MEMBERS-9 (2, 3),
+       and 0 in the fields of sequence indices X and above
    * - 0x040 + 4m
      - MEMBER_m (m = 0 to MEMBERS-1, so up to 0x068 or 0x06C)
      - RO
      - 0x0000_0005
      - [3:0] accepted CTRL, [15:8] accepted SQ, [16] failed, [17] held out,
-       [18] MFI confirmed, [19] in the lane map, [28:20] last measured delay in words,
-       saturating at 511
+       [18] MFI confirmed, [19] in the lane map, [28:20] words behind the
+       earliest member that is enabled, has not failed and has a confirmed
+       MFI, held out or not, taken when the member was last judged (0 for
+       that member), saturating at 511
 
 IRQ_STATUS bits are set by events: DELAY when a member is held out, LOA on a
 loss of alignment, MFI on an MFI error, CRC and SEQ on a rejected packet or a
-bad sequence, FAIL when a member fails, and SWAP at the boundary from which
-a different lane map is read. STATUS, MAP and bit 19 of MEMBER_m show the
+bad sequence, FAIL when a member that has not failed fails (a further defect
+record or time-out of a failed member sets nothing), and SWAP at the boundary
+from which a different lane map is read. STATUS, MAP and bit 19 of MEMBER_m show the
 lane map of the frame being read, so they change with SWAP. The IRQ_ENABLE mask
 does not stop a bit from being set.
 

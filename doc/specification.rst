@@ -540,10 +540,13 @@ Rejoin after a hold-out
 
 The alignment unit gives the LCAS unit two flags per member: OK (enabled,
 not failed, MFI confirmed, not held out) and the same flag without the
-hold-out. A member that fails, loses its MFI or is disabled loses its place
-and rejoins only through a new accepted packet. A hold-out alone keeps the
-place. When the member is released its MST turns OK, and if its accepted
-CTRL is FIXED, NORM or EOS it rejoins through swap control, in the way a
+hold-out. A member loses its place only when it stops being enabled, not
+failed and MFI-confirmed, whether it is held out or not, and it then
+rejoins only through a new accepted packet. A hold-out alone keeps the
+place. A failure of a member whose MFI is not yet confirmed keeps the
+place of a packet accepted earlier as well. When the member is released
+its MST turns OK, and if its accepted CTRL is FIXED, NORM or EOS it
+rejoins through swap control, in the way a
 failed member leaves. A release comes in the first judging scan after the
 boundary, within a pair of scans (24 or 26 cycles) and the few cycles to
 ``stat_mst``, which keeps it within the first 32 cycles of a read frame. This
