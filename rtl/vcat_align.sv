@@ -575,6 +575,9 @@ module vcat_align #(
   // same pair counted it. One that entered the group between its two slots, by a recovery, is judged
   // and let in like a newcomer. One that left the candidates after it was measured still widens the
   // range, so nobody is judged for the rest of that pair and the retries wait for the next one.
+  // Every measuring slot updates the flag, also one that is invalid because the member's frame-start
+  // records were dropped by a disable, or by a failure and the next frame start, so that a member
+  // that left counts in no later pair.
   logic [MEMBERS-1:0] measured;
   logic [15:0]        measured_view;
   logic               measured_lost;
@@ -584,8 +587,8 @@ module vcat_align #(
       measured <= '0;
     end else begin
       for (int m = 0; m < MEMBERS; m++) begin
-        if (member_slot && !phase_5 && (index_5 == 4'(m))) begin
-          measured[m] <= group[m];
+        if (!phase_5 && (index_5 == 4'(m))) begin
+          measured[m] <= member_slot && group[m];
         end
       end
     end
