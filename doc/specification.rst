@@ -469,7 +469,8 @@ Fill count and loss of alignment
 Each slice keeps a 9-bit fill count, words written less words read. A count of
 256 is an overrun, because the member would overwrite unread data. It raises
 LOA, stops the stream after the current word and restarts alignment as after
-reset, keeping every member's accepted CTRL and SQ. At the default limit the
+reset, keeping every member's accepted CTRL and SQ and every hold-out, which
+the search then judges again. At the default limit the
 count reaches 256 only after the 61 words of margin are spent, which is about
 1.5 us of ``dout_ready`` held low.
 

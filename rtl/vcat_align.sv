@@ -749,7 +749,8 @@ module vcat_align #(
   // Active members are measured only against each other. A member outside the group is held
   // out while it would stretch the range of the group and the members let in beyond the limit,
   // and with no group the chosen window sets the measure. A member with a clamped lead is always
-  // beyond the limit. A hold is lifted only at a read frame boundary.
+  // beyond the limit. A hold is lifted only at a read frame boundary or, while the block is not
+  // aligned, by the search. A loss of alignment keeps every hold for the search to judge again.
   logic signed [12:0] spread;
   logic signed [12:0] gap_high;
   logic signed [12:0] gap_low;
@@ -840,7 +841,7 @@ module vcat_align #(
     end else begin
       ev_delay <= hold_set || far_hold_set;
       for (int m = 0; m < MEMBERS; m++) begin
-        if (!candidate[m] || stream_abort) begin
+        if (!candidate[m]) begin
           held[m] <= 1'b0;
         end else if (reference_far && (reference_slot == 4'(m))) begin
           held[m] <= 1'b1;
