@@ -457,4 +457,35 @@ module vcat_sink #(
     awaiting_word |-> (release_age < 4'd8)
   );
 
+  // A held-out member is released, and stat_mst shows it OK, within the first 32 cycles of a
+  // read frame, the cycle of the decision that starts the frame being the first. While the block
+  // is not aligned there is no read frame, and the search may release a member at any time, so
+  // those releases are not checked.
+  logic [MEMBERS-1:0] hold_shown;        // stat_mst shows FAIL because of a hold-out
+  logic [5:0]         frame_age;
+  logic [5:0]         frame_age_now;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      hold_shown <= '0;
+      frame_age <= '1;
+    end else begin
+      hold_shown <= member_held | (hold_shown & member_present & stat_mst);
+      if (frame_starting) begin
+        frame_age <= 6'd1;
+      end else if (frame_age != '1) begin
+        frame_age <= frame_age + 6'd1;
+      end
+    end
+  end
+
+  assign frame_age_now = frame_starting ? 6'd0 : frame_age;
+
+  for (genvar i = 0; i < MEMBERS; i++) begin : g_release_check
+    release_early_in_frame: assert property (
+      @(posedge core_clk) disable iff ((core_rst !== 1'b0) || !checks_armed)
+      (aligned && hold_shown[i] && $fell(stat_mst[i])) |-> (frame_age_now < 6'd32)
+    );
+  end
+
 endmodule
