@@ -575,6 +575,9 @@ module vcat_align #(
   // same pair counted it. One that entered the group between its two slots, by a recovery, is judged
   // and let in like a newcomer. One that left the candidates after it was measured still widens the
   // range, so nobody is judged for the rest of that pair and the retries wait for the next one.
+  // Every measuring slot updates the flag, also one that is invalid because the member's frame-start
+  // records were dropped by a disable, or by a failure and the next frame start, so that a member
+  // that left counts in no later pair.
   logic [MEMBERS-1:0] measured;
   logic [15:0]        measured_view;
   logic               measured_lost;
@@ -584,8 +587,8 @@ module vcat_align #(
       measured <= '0;
     end else begin
       for (int m = 0; m < MEMBERS; m++) begin
-        if (member_slot && !phase_5 && (index_5 == 4'(m))) begin
-          measured[m] <= group[m];
+        if (!phase_5 && (index_5 == 4'(m))) begin
+          measured[m] <= member_slot && group[m];
         end
       end
     end
@@ -746,7 +749,8 @@ module vcat_align #(
   // Active members are measured only against each other. A member outside the group is held
   // out while it would stretch the range of the group and the members let in beyond the limit,
   // and with no group the chosen window sets the measure. A member with a clamped lead is always
-  // beyond the limit. A hold is lifted only at a read frame boundary.
+  // beyond the limit. A hold is lifted only at a read frame boundary or, while the block is not
+  // aligned, by the search. A loss of alignment keeps every hold for the search to judge again.
   logic signed [12:0] spread;
   logic signed [12:0] gap_high;
   logic signed [12:0] gap_low;
@@ -837,7 +841,7 @@ module vcat_align #(
     end else begin
       ev_delay <= hold_set || far_hold_set;
       for (int m = 0; m < MEMBERS; m++) begin
-        if (!candidate[m] || stream_abort) begin
+        if (!candidate[m]) begin
           held[m] <= 1'b0;
         end else if (reference_far && (reference_slot == 4'(m))) begin
           held[m] <= 1'b1;
