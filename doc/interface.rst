@@ -610,7 +610,10 @@ An SRAM holds 256 words. When the unread words of a member reach 256 while
 it is OK (see Member status) and in the lane map of the frame being read, the
 block raises LOA (loss of alignment), stops the stream after the current
 word, and aligns again as after reset, keeping the accepted CTRL and SQ of
-every member. The stream restarts with ``dout_sof`` on a frame boundary. A
+every member. Words of the next frame that the block has read ahead count as
+unread until that frame starts, and an overrun at a read frame start stops the
+stream before the first word of that frame is offered. The stream restarts
+with ``dout_sof`` on a frame boundary. A
 member that is not in the lane map, such as one that joins at the next
 boundary, never raises LOA. In revision B a member that becomes OK while it
 is in the map counts only from the next read frame start.

@@ -466,12 +466,18 @@ map could start read frame m+16 before the LCAS unit knows of the join.
 Fill count and loss of alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slice keeps a 9-bit fill count, words written less words read. A count of
-256 is an overrun, because the member would overwrite unread data. It raises
-LOA, stops the stream after the current word and restarts alignment as after
-reset, keeping every member's accepted CTRL and SQ. At the default limit the
-count reaches 256 only after the 61 words of margin are spent, which is about
-1.5 us of ``dout_ready`` held low.
+Each slice keeps a 9-bit fill count, words written less words read. A slice
+reads up to two words past the end of a read frame, and the reload at the next
+frame start reads them again. Once the start of the next frame is on record
+and the read pointer has passed it, the count therefore runs from that start.
+A count of 256 is an overrun, because the member would overwrite unread data.
+It raises LOA, stops the stream after the current word and restarts alignment
+as after reset, keeping every member's accepted CTRL and SQ. The count of the
+reload cycle is not used, because a member that joins the map there still has
+a stale read pointer. An overrun that the reload reveals stops the stream
+three cycles after the reload, before the frame's first word reaches the dout
+registers. At the default limit the count reaches 256 only after the 61 words
+of margin are spent, which is about 1.5 us of ``dout_ready`` held low.
 
 With ``dout_ready`` high the count of a tracked active member is its lead
 over the member that the stream waits for, plus what the read side still

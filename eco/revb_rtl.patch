@@ -33,7 +33,7 @@
        end else if (settled) begin
 --- a/rtl/vcat_member_slice.sv
 +++ b/rtl/vcat_member_slice.sv
-@@ -326,6 +326,9 @@
+@@ -335,6 +335,9 @@
      endcase
    end
  
@@ -43,12 +43,12 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        reload_delayed <= 1'b0;
-@@ -338,7 +341,7 @@
+@@ -347,7 +350,7 @@
        filler <= reload ? !member_ok : (filler || !member_ok);
        ready <= reload || reload_delayed || filler || !member_ok || (present >= threshold);
        next_ready <= start_found && (written_new != start_address);
--      overrun <= fill[8];
-+      overrun <= fill[8] && !filler;
+-      overrun <= unread[8] && !reload;
++      overrun <= unread[8] && !reload && !filler;
      end
    end
  

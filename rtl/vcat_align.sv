@@ -972,7 +972,7 @@ module vcat_align #(
           state <= RUNNING;
         end
         default: begin
-          if (any_overrun && settle == 3'd0) begin
+          if (any_overrun && !release_pulse) begin
             ev_loa <= 1'b1;
             stream_abort <= 1'b1;
             quiet_scans <= '0;

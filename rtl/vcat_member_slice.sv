@@ -305,8 +305,17 @@ module vcat_member_slice #(
   logic [6:0] present;
   logic [6:0] threshold;
   logic [8:0] written_new;
+  logic [8:0] past_end;
+  logic [8:0] unread;
 
   assign written_new = written + 9'(sram_enable && sram_write);
+
+  // Words read past the end of the read frame are read again at the reload, so the overrun
+  // count runs from the next frame's first word once the read pointer has passed it. A member
+  // that joins the map at a reload has a stale count until then, so the count of the reload
+  // cycle raises no overrun.
+  assign past_end = read_pointer - start_address;
+  assign unread = written - ((start_found && (past_end[8:2] == 7'd0)) ? start_address : read_pointer);
 
   always_comb begin
     present = '0;
@@ -338,7 +347,7 @@ module vcat_member_slice #(
       filler <= reload ? !member_ok : (filler || !member_ok);
       ready <= reload || reload_delayed || filler || !member_ok || (present >= threshold);
       next_ready <= start_found && (written_new != start_address);
-      overrun <= fill[8];
+      overrun <= unread[8] && !reload;
     end
   end
 
