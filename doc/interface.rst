@@ -482,7 +482,9 @@ side still steps from frame to frame, so that members can join at any frame.
 
 ``dout_valid`` and ``dout_data`` hold until the word is taken in a cycle with
 ``dout_ready`` high. With ``dout_ready`` high and all ``MEMBERS`` members at
-full bus occupancy the block delivers a word in every cycle once aligned.
+full bus occupancy the block delivers a word in every cycle once aligned. A
+read frame boundary costs no cycle, the first word of a frame following the
+last word of the frame before in the next cycle.
 
 ``dout_ready`` may be low for any number of cycles, and the delay margin of
 the SRAMs then sets how long before a loss of alignment. With the members
@@ -610,8 +612,9 @@ An SRAM holds 256 words. When the unread words of a member reach 256 while
 it is OK (see Member status) and in the lane map of the frame being read, the
 block raises LOA (loss of alignment), stops the stream after the current
 word, and aligns again as after reset, keeping the accepted CTRL and SQ of
-every member. Words of the next frame that the block has read ahead count as
-unread until that frame starts, and an overrun at a read frame start stops the
+every member. When the block pauses at a read frame boundary, the words of the
+next frame that it has already read count as unread, because it reads them
+again when that frame starts. An overrun found at a read frame start stops the
 stream before the first word of that frame is offered. The stream restarts
 with ``dout_sof`` on a frame boundary. A
 member that is not in the lane map, such as one that joins at the next

@@ -218,19 +218,31 @@ at the decision that starts the new read frame, for the slices' advance and
 for all sixteen lane selects together. The selects reach the lanes with that
 frame's first word, in one cycle.
 
-The lane selects and the wide window's slots read the active map at the end
-of cycle d+2, so the map must not change before then. The read side decides
-to start the next frame no sooner than the cycle after the frame's last
-decision d, and the swap enable is registered from that decision. The new
-map is therefore seen from cycle d+3 at the earliest, even when decisions
-run back to back across the boundary, and the first decision of the new
-frame follows at d+4. The assertion ``lane_map_matches_decision`` compares
-the map of every decision with the map seen at d+2.
+The read side decides the next frame once at most three decisions of the
+current one are left, and releases it two cycles later. Swap control then
+holds the map of the released frame as the staged map. The sequencer starts
+the released frame in the cycle of the old frame's last decision d, taking X,
+the sequence indexes and the member mask from the staged map, so the first
+decision of the new frame follows at d+1. The lane selects and the wide
+window's slots read the active map at the end of cycle d+2, so the active map
+takes the staged map at the end of d+2, in one register load for all sixteen
+lanes. The assertion ``lane_map_matches_decision`` compares the map of every
+decision with the map seen at d+2. The LCAS unit takes the new frame as the
+read frame at d+3.
 
-The read side steps its frame count on the alignment unit's common frame and
-reloads every read pointer from its frame-start record at each frame
-boundary, whether or not any member is active. A group therefore starts from
-X = 0, and a member can join at any frame.
+A member's frame starts in its SRAM where the one before ends, so at a
+release a slice that reads the old frame with its own data carries on into
+the new one, whose first words it has already read. Every other slice is
+reloaded from its frame-start record at the release and holds its words until
+the first advance of the new frame. A frame released while the sequencer is
+idle reloads every slice. So does a frame that changes the bytes per
+decision, into or out of X = 1 and 2, which is therefore released only once
+the old frame is done. With every member at full bus occupancy a frame
+boundary costs no cycle.
+
+The read side steps its frame count on the alignment unit's common frame at
+each frame boundary, whether or not any member is active. A group therefore
+starts from X = 0, and a member can join at any frame.
 
 Memories and the SRAM port
 --------------------------
@@ -467,17 +479,20 @@ Fill count and loss of alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each slice keeps a 9-bit fill count, words written less words read. A slice
-reads up to two words past the end of a read frame, and the reload at the next
-frame start reads them again. Once the start of the next frame is on record
-and the read pointer has passed it, the count therefore runs from that start.
-A count of 256 is an overrun, because the member would overwrite unread data.
-It raises LOA, stops the stream after the current word and restarts alignment
-as after reset, keeping every member's accepted CTRL and SQ. The count of the
-reload cycle is not used, because a member that joins the map there still has
-a stale read pointer. An overrun that the reload reveals stops the stream
-three cycles after the reload, before the frame's first word reaches the dout
-registers. At the default limit the count reaches 256 only after the 61 words
-of margin are spent, which is about 1.5 us of ``dout_ready`` held low.
+reads up to two words past the end of a read frame. When the next frame
+follows at once, they are its first words and the slice keeps them. When the
+sequencer waits at the boundary instead, every slice is reloaded at the
+release and reads them again, so while it waits the count runs from the start
+of the next frame once that start is on record and the read pointer has
+passed it. A count of 256 is an overrun, because the member would overwrite
+unread data. It raises LOA, stops the stream after the current word and
+restarts alignment as after reset, keeping every member's accepted CTRL and
+SQ. The count of the reload cycle is not used, because a member that joins the
+map there still has a stale read pointer. An overrun that a reload reveals
+stops the stream three cycles after the reload, before the frame's first word
+reaches the dout registers. At the default limit the count reaches 256 only
+after the 61 words of margin are spent, which is about 1.5 us of
+``dout_ready`` held low.
 
 With ``dout_ready`` high the count of a tracked active member is its lead
 over the member that the stream waits for, plus what the read side still

@@ -33,7 +33,7 @@
        end else if (settled) begin
 --- a/rtl/vcat_member_slice.sv
 +++ b/rtl/vcat_member_slice.sv
-@@ -335,6 +335,9 @@
+@@ -340,6 +340,9 @@
      endcase
    end
  
@@ -43,18 +43,18 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        reload_delayed <= 1'b0;
-@@ -347,7 +350,7 @@
+@@ -352,7 +355,7 @@
        filler <= reload ? !member_ok : (filler || !member_ok);
        ready <= reload || reload_delayed || filler || !member_ok || (present >= threshold);
        next_ready <= start_found && (written_new != start_address);
--      overrun <= unread[8] && !reload;
-+      overrun <= unread[8] && !reload && !filler;
+-      overrun <= ((written - read_base) >= 9'd256) && !reload;
++      overrun <= ((written - read_base) >= 9'd256) && !reload && !filler;
      end
    end
  
 --- a/rtl/vcat_sink.sv
 +++ b/rtl/vcat_sink.sv
-@@ -223,6 +223,7 @@
+@@ -251,6 +251,7 @@
    logic [3:0]            lcas_count;
    logic [MEMBERS-1:0]    lcas_mask;
    logic [7:0]            lcas_mfi;
@@ -62,7 +62,7 @@
    logic [4*MEMBERS-1:0]  member_ctrl;
    logic [8*MEMBERS-1:0]  member_sq;
    logic                  ev_crc;
-@@ -248,6 +249,7 @@
+@@ -277,6 +278,7 @@
      .next_count     (lcas_count),
      .next_mask      (lcas_mask),
      .next_mfi       (lcas_mfi),
@@ -70,14 +70,14 @@
      .member_ctrl    (member_ctrl),
      .member_sq      (member_sq),
      .ev_crc         (ev_crc),
-@@ -275,6 +277,7 @@
+@@ -304,6 +306,7 @@
      .next_count      (lcas_count),
      .next_mask       (lcas_mask),
      .next_mfi        (lcas_mfi),
 +    .next_packet     (lcas_packet),
      .frame_starting  (frame_starting),
      .frame_mfi       (next_mfi),
-     .active_map      (active_map),
+     .map_switch      (map_switch),
 --- a/rtl/vcat_swap.sv
 +++ b/rtl/vcat_swap.sv
 @@ -1,4 +1,4 @@
@@ -94,7 +94,7 @@
  
    input  logic                   frame_starting,
    input  logic [7:0]             frame_mfi,        // MFI of the read frame that starts next
-@@ -33,7 +34,6 @@
+@@ -37,7 +38,6 @@
    logic [7:0]             pending_mfi;
    logic [4*MEMBERS-1:0]   pending_sequence;
    logic [4*MEMBERS-1:0]   sequence_of_slot;
@@ -102,7 +102,7 @@
    logic                   swap_load;
  
    always_comb begin
-@@ -67,18 +67,47 @@
+@@ -71,18 +71,47 @@
      end
    end
  
@@ -157,7 +157,7 @@
      end
    end
  
-@@ -109,7 +138,7 @@
+@@ -161,7 +190,7 @@
      if (rst) begin
        upcoming_mask <= '0;
      end else begin

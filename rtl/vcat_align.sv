@@ -27,12 +27,21 @@ module vcat_align #(
 
   input  logic [MEMBERS-1:0]     active_mask,
   input  logic [MEMBERS-1:0]     upcoming_mask,    // map of the frame that starts next
+  input  logic [MEMBERS-1:0]     staged_mask,      // map taken for the released frame
+  input  logic [MEMBERS-1:0]     read_mask,        // map of the frame that the sequencer reads
+  input  logic [MEMBERS-1:0]     slice_filler,
   input  logic                   frame_done,       // every decision of the read frame is made
+  input  logic                   near_end,         // at most three decisions of the frame are left
+  input  logic                   seamless,         // the staged frame can follow with no reload
+  input  logic                   frame_begin,      // first decision of the released frame
   input  logic                   stream_waiting,   // a decision waited for a slice
 
-  output logic                   frame_starting,   // the next read frame starts in two cycles
+  output logic                   frame_starting,   // the next read frame is decided
   output logic [7:0]             next_mfi,         // MFI of the read frame that starts next
-  output logic                   release_pulse,    // first cycle of the new read frame
+  output logic                   release_pulse,    // the next read frame may start
+  output logic [MEMBERS-1:0]     reload,           // slices that read the released frame from its start
+  output logic                   map_switch,       // the lanes take the map of the started frame
+  output logic                   read_frame_start, // the started frame is the read frame from now on
   output logic                   stream_abort,
   output logic [7:0]             rd_mfi,
   output logic                   aligned,
@@ -336,7 +345,7 @@ module vcat_align #(
   // already in the pipeline are dropped by an index that names no slot.
   localparam logic [3:0] NO_SLOT = 4'hF;
 
-  assign scan_restart = frame_starting || stream_abort;
+  assign scan_restart = frame_begin || stream_abort;
 
   always_ff @(posedge clk) begin
     if (rst || scan_restart) begin
@@ -848,7 +857,7 @@ module vcat_align #(
             held[m] <= 1'b0;
           end
         end
-        if (release_pulse) begin
+        if (read_frame_start) begin
           retry[m] <= 1'b1;
         end else if (judging && (index_5 == 4'(m))) begin
           retry[m] <= 1'b0;
@@ -866,14 +875,15 @@ module vcat_align #(
     end
   end
 
-  // A member in the map of the new read frame had its slice reloaded at the release pulse, from
-  // the record of that frame's start if there was one. Without it the read pointer is stale and
-  // the fill count can pass 256 at once, so such a member stays held out until a later boundary.
+  // A member in the map of the new read frame that is held out had its slice reloaded at the
+  // release pulse, from the record of that frame's start if there was one. Without it the read
+  // pointer is stale and the fill count can pass 256 at once, so such a member stays held out
+  // until a later boundary.
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_recorded <= '0;
     end else if (release_pulse) begin
-      frame_recorded <= start_found | ~active_mask;
+      frame_recorded <= start_found | ~staged_mask;
     end
   end
 
@@ -883,6 +893,11 @@ module vcat_align #(
   // the records of the frame before have settled. With no tracked member the frames still step
   // at once while failed members remain in the map, because their slices give filler. Once the
   // map is empty too there is nothing to follow, and the read side aligns again as after reset.
+  // The next frame is decided while the last three decisions of a frame are made, so that its
+  // first decision follows the last one at once. A slice that reads the old frame with its own
+  // data then carries on into the new frame, whose first word it has already read, and only the
+  // other slices are reloaded. A change of the bytes per decision needs every slice reloaded,
+  // so such a frame is released only once the old frame is done.
   typedef enum logic [1:0] {
     SEARCH,
     WAIT_COMMON,
@@ -911,7 +926,7 @@ module vcat_align #(
     wait_set = (upcoming_ok != '0) ? upcoming_ok : tracked;
     all_started = (wait_set != '0) && ((wait_set & ~next_ready) == '0) && (settle == 3'd0);
     records_in = (tracked & ~record_in) == '0;
-    any_overrun = |(overrun & active_mask & tracked);
+    any_overrun = |(overrun & read_mask & tracked);
   end
 
   assign boundary_waiting = (state == WAIT_COMMON) || ((state == RUNNING) && frame_done && (settle == 3'd0));
@@ -919,7 +934,7 @@ module vcat_align #(
   assign untracked_boundary = (state == RUNNING) && frame_done && (settle == 3'd0) && (tracked == '0);
   assign untracked_step = untracked_boundary && !map_empty;
   assign untracked_stop = untracked_boundary && map_empty;
-  assign frame_starting = ((((state == WAIT_COMMON) || ((state == RUNNING) && frame_done)) && all_started
+  assign frame_starting = ((((state == WAIT_COMMON) || ((state == RUNNING) && near_end)) && all_started
                             && records_in) || untracked_step) && !stream_abort;
   assign next_mfi = target_mfi;
   assign aligned = (state == STARTING) || (state == RUNNING);
@@ -931,15 +946,24 @@ module vcat_align #(
       rd_mfi <= '0;
       settle <= '0;
       release_pulse <= 1'b0;
+      reload <= '0;
       stream_abort <= 1'b0;
       ev_loa <= 1'b0;
       quiet_scans <= '0;
+      map_switch <= 1'b0;
+      read_frame_start <= 1'b0;
     end else begin
       release_pulse <= 1'b0;
+      reload <= '0;
       stream_abort <= 1'b0;
       ev_loa <= 1'b0;
+      map_switch <= frame_begin;
+      read_frame_start <= map_switch;
       if (settle != 3'd0) begin
         settle <= settle - 3'd1;
+      end
+      if (frame_begin) begin
+        settle <= 3'd5;
       end
       case (state)
         SEARCH: begin
@@ -964,19 +988,21 @@ module vcat_align #(
             state <= STARTING;
           end
         end
-        STARTING: begin
-          release_pulse <= 1'b1;
-          rd_mfi <= target_mfi;
-          target_mfi <= target_mfi + 8'd1;
-          settle <= 3'd5;
-          state <= RUNNING;
-        end
         default: begin
           if (any_overrun && !release_pulse) begin
             ev_loa <= 1'b1;
             stream_abort <= 1'b1;
             quiet_scans <= '0;
             state <= SEARCH;
+          end else if (state == STARTING) begin
+            if (frame_done || seamless) begin
+              release_pulse <= 1'b1;
+              reload <= frame_done ? '1 : ~(active_mask & ~slice_filler);
+              rd_mfi <= target_mfi;
+              target_mfi <= target_mfi + 8'd1;
+              settle <= 3'd5;
+              state <= RUNNING;
+            end
           end else if (untracked_stop) begin
             quiet_scans <= '0;
             state <= SEARCH;

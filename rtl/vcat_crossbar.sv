@@ -5,14 +5,15 @@ module vcat_crossbar #(
   input  logic                   clk,
   input  logic                   rst,
 
-  input  logic                   release_pulse,
+  input  logic                   release_pulse,    // the next read frame is released
   input  logic                   stream_abort,
 
-  input  logic [4*MEMBERS-1:0]   active_map,
-  input  logic [3:0]             active_count,
-  input  logic [MEMBERS-1:0]     active_mask,
-  input  logic [4*MEMBERS-1:0]   active_sequence,
+  input  logic [4*MEMBERS-1:0]   active_map,       // lane map, two cycles behind the decisions
   input  logic                   map_epoch,
+  input  logic [3:0]             staged_count,     // map of the read frame that starts next
+  input  logic [MEMBERS-1:0]     staged_mask,
+  input  logic [4*MEMBERS-1:0]   staged_sequence,
+  input  logic                   staged_epoch,
 
   input  logic [MEMBERS-1:0]     slice_ready,
   input  logic [64*MEMBERS-1:0]  head,
@@ -23,6 +24,10 @@ module vcat_crossbar #(
   output logic [1:0]             width_code,
   output logic                   read_hold,
   output logic                   frame_done,
+  output logic                   near_end,         // three decisions or fewer left, none released
+  output logic                   seamless,         // the staged frame can follow with no reload
+  output logic                   frame_begin,      // the first decision of a read frame is made now
+  output logic [MEMBERS-1:0]     frame_mask,       // members of the frame that the sequencer reads
   output logic                   stream_waiting,
 
   output logic                   word_valid,
@@ -55,8 +60,24 @@ module vcat_crossbar #(
     end
   endfunction
 
+  function automatic logic [1:0] width_of(input logic [3:0] count);
+    case (count)
+      4'd1:    return 2'd2;
+      4'd2:    return 2'd1;
+      default: return 2'd0;
+    endcase
+  endfunction
+
   // FRAME STATE
+  // A released frame starts in the cycle of the old frame's last decision, so that its first
+  // decision follows at once. Whether the next decision ends the frame is known from the
+  // registers, so the decision itself only enables the step, as it does within a frame.
   logic               in_frame;
+  logic               armed;               // released, waiting for the last decision
+  logic               start_idle;          // released while no frame is read
+  logic               start_next;          // released, and the next decision is the last
+  logic               begin_frame;
+  logic               frame_epoch;
   logic [13:0]        decisions_left;
   logic [3:0]         count;
   logic [4:0]         bytes;
@@ -74,8 +95,11 @@ module vcat_crossbar #(
   logic [MEMBERS-1:0][3:0] distance;       // sequence index less base, modulo X
   logic [MEMBERS-1:0]      two_bytes;
 
-  assign all_ready = &(slice_ready | ~active_mask);
+  assign all_ready = &(slice_ready | ~frame_mask);
   assign decide = in_frame && credit_ok && all_ready;
+  assign start_idle = (release_pulse || armed) && !in_frame;
+  assign start_next = (release_pulse || armed) && (decisions_left == 14'd1);
+  assign begin_frame = start_idle || (decide && start_next);
   assign lane_sum = {1'b0, lane_start} + bytes;
   assign completes = lane_sum[4];
 
@@ -89,6 +113,7 @@ module vcat_crossbar #(
   always_ff @(posedge clk) begin
     if (rst) begin
       in_frame <= 1'b0;
+      armed <= 1'b0;
       decisions_left <= '0;
       count <= '0;
       bytes <= 5'd8;
@@ -97,49 +122,64 @@ module vcat_crossbar #(
       rotation <= '0;
       first_word <= 1'b0;
       width_code <= '0;
-    end else if (release_pulse) begin
-      in_frame <= (active_count != 4'd0);
-      decisions_left <= frame_decisions(active_count);
-      count <= active_count;
-      bytes <= decision_bytes(active_count);
-      lane_start <= '0;
-      base <= '0;
-      rotation <= 4'd0 - active_count;
-      first_word <= 1'b1;
-      if (active_count == 4'd1) begin
-        width_code <= 2'd2;
-      end else if (active_count == 4'd2) begin
-        width_code <= 2'd1;
-      end else begin
-        width_code <= 2'd0;
-      end
+      frame_mask <= '0;
+      frame_epoch <= 1'b0;
     end else if (stream_abort) begin
       in_frame <= 1'b0;
-    end else if (decide) begin
-      decisions_left <= decisions_left - 14'd1;
-      if (decisions_left == 14'd1) begin
-        in_frame <= 1'b0;
+      armed <= 1'b0;
+      frame_mask <= '0;
+    end else if (decide || start_idle) begin
+      if (start_next || start_idle) begin
+        in_frame <= (staged_count != 4'd0);
+        armed <= 1'b0;
+        decisions_left <= frame_decisions(staged_count);
+        count <= staged_count;
+        bytes <= decision_bytes(staged_count);
+        lane_start <= '0;
+        base <= '0;
+        rotation <= 4'd0 - staged_count;
+        first_word <= 1'b1;
+        width_code <= width_of(staged_count);
+        frame_mask <= staged_mask;
+        frame_epoch <= staged_epoch;
+      end else begin
+        armed <= armed || release_pulse;
+        decisions_left <= decisions_left - 14'd1;
+        if (decisions_left == 14'd1) begin
+          in_frame <= 1'b0;
+        end
+        lane_start <= lane_sum[3:0];
+        if (count >= 4'd9) begin
+          base <= base_step;
+        end
+        if (completes) begin
+          first_word <= 1'b0;
+        end
       end
-      lane_start <= lane_sum[3:0];
-      if (count >= 4'd9) begin
-        base <= base_step;
-      end
-      if (completes) begin
-        first_word <= 1'b0;
-      end
+    end else if (release_pulse) begin
+      armed <= 1'b1;
     end
   end
 
   assign read_hold = !in_frame;
   assign frame_done = !in_frame;
+  assign near_end = !armed && (!in_frame || (decisions_left <= 14'd3));
+  assign seamless = in_frame && (width_of(staged_count) == width_code);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_begin <= 1'b0;
+    end else begin
+      frame_begin <= begin_frame && !stream_abort;
+    end
+  end
 
   // Each member's distance from the base decides whether it gives one byte or two when X is
   // 9 or more. It is stepped here rather than derived from the base, to keep the decision short.
-  logic [3:0] rotation_now;
-  logic [3:0] count_now;
+  // The start values of the next frame are worked out ahead, so that the decision only picks them.
+  logic [3:0] staged_rotation;
 
-  assign rotation_now = release_pulse ? 4'd0 - active_count : rotation;
-  assign count_now = release_pulse ? active_count : count;
+  assign staged_rotation = 4'd0 - staged_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -147,16 +187,16 @@ module vcat_crossbar #(
       two_bytes <= '0;
     end else begin
       for (int m = 0; m < MEMBERS; m++) begin
-        logic [3:0] current;
         logic [3:0] moved;
-        current = release_pulse ? active_sequence[4*m +: 4] : distance[m];
-        moved = (current >= rotation_now) ? current - rotation_now : current - rotation_now + count_now;
-        if (release_pulse || !decide) begin
-          distance[m] <= current;
-          two_bytes[m] <= current < rotation_now;
-        end else begin
-          distance[m] <= moved;
-          two_bytes[m] <= moved < rotation_now;
+        moved = (distance[m] >= rotation) ? distance[m] - rotation : distance[m] - rotation + count;
+        if (decide || start_idle) begin
+          if (start_next || start_idle) begin
+            distance[m] <= staged_sequence[4*m +: 4];
+            two_bytes[m] <= staged_sequence[4*m +: 4] < staged_rotation;
+          end else begin
+            distance[m] <= moved;
+            two_bytes[m] <= moved < rotation;
+          end
         end
       end
     end
@@ -192,7 +232,7 @@ module vcat_crossbar #(
     if (rst) begin
       stream_waiting <= 1'b0;
     end else begin
-      stream_waiting <= in_frame && credit_ok && !all_ready && !release_pulse;
+      stream_waiting <= in_frame && credit_ok && !all_ready;
     end
   end
 
@@ -202,7 +242,7 @@ module vcat_crossbar #(
       advance <= '0;
     end else begin
       for (int m = 0; m < MEMBERS; m++) begin
-        if (!decide || !active_mask[m]) begin
+        if (!decide || !frame_mask[m]) begin
           advance[4*m +: 4] <= 4'd0;
         end else if (count == 4'd1) begin
           advance[4*m +: 4] <= 4'd8;
@@ -244,7 +284,7 @@ module vcat_crossbar #(
     bytes_1 <= bytes;
     done_1 <= completes;
     sof_1 <= first_word;
-    epoch_1 <= map_epoch;
+    epoch_1 <= frame_epoch;
   end
 
   // LANE PLAN
@@ -307,8 +347,9 @@ module vcat_crossbar #(
 
   // LANE SELECTS AND CROSSBAR INPUTS
   // Every lane looks up the same registered map, which holds the decision's map because a new
-  // map is loaded only between frames. The wide bytes of sequence indexes 0 and 1 are picked
-  // once here for X of 1 and 2, so that each lane chooses among the narrow inputs and one more.
+  // map is loaded two cycles after the first decision of its frame. The wide bytes of sequence
+  // indexes 0 and 1 are picked once here for X of 1 and 2, so that each lane chooses among the
+  // narrow inputs and one more.
   logic                  fire_3;
   logic                  done_3;
   logic                  sof_3;

@@ -12,7 +12,8 @@ module vcat_member_slice #(
   input  logic [7:0]   beat_address,
   input  logic [127:0] beat_data,
 
-  input  logic         reload,           // the read frame starts; read from start_address
+  input  logic         reload,           // read the released frame from start_address
+  input  logic         frame_begin,      // advances from the next cycle on belong to the released frame
   input  logic [8:0]   start_address,    // first word of the next read frame
   input  logic         start_found,      // a frame start with that MFI is on record
   input  logic         read_hold,        // no prefetch; the frame's decisions are complete
@@ -24,6 +25,7 @@ module vcat_member_slice #(
   output logic         ready,
   output logic         next_ready,       // the first word of the next read frame is written
   output logic         overrun,
+  output logic         filler,
   output logic         word_arrived
 );
 
@@ -141,7 +143,9 @@ module vcat_member_slice #(
 
   // READ BUFFERS
   // The current word feeds the head window and the next word waits behind it. A read that was
-  // in the SRAM when the frame restarted is dropped.
+  // in the SRAM when the frame restarted is dropped. A slice reloaded before the old frame's last
+  // decision holds its words until the first advance of the new frame.
+  logic         parked;
   logic         returning;
   logic         arrival;
   logic         current_valid;
@@ -162,7 +166,7 @@ module vcat_member_slice #(
   logic [2:0]   words_owned;
 
   assign arrival = returning && !reload;
-  assign taking = (advance != 4'd0) && !reload;
+  assign taking = (advance != 4'd0) && !reload && !parked;
   assign position_sum = position + {1'b0, advance};
   assign exhaust = taking && (((advance == 4'd1) && (position == 5'd31))
                               || ((advance == 4'd2) && (position[4:1] == 4'hF))
@@ -207,7 +211,9 @@ module vcat_member_slice #(
       current_valid <= 1'b0;
       next_valid <= 1'b0;
       position <= '0;
+      parked <= 1'b0;
     end else begin
+      parked <= reload || (parked && !frame_begin);
       returning <= sram_reading && !reload;
       current_valid <= current_valid_new;
       next_valid <= next_valid_new;
@@ -243,7 +249,6 @@ module vcat_member_slice #(
   // The window is taken from one 8-byte group of the current word. Only a two-byte window at
   // X of 9 or more can cross into the next group. Straight after a reload the word is taken
   // from the SRAM output, which is what keeps the first decision of a frame on time.
-  logic         filler;
   logic         bypass;
   logic [1:0]   group;
   logic [2:0]   offset;
@@ -306,16 +311,16 @@ module vcat_member_slice #(
   logic [6:0] threshold;
   logic [8:0] written_new;
   logic [8:0] past_end;
-  logic [8:0] unread;
+  logic [8:0] read_base;              // the overrun count runs from here
 
   assign written_new = written + 9'(sram_enable && sram_write);
 
-  // Words read past the end of the read frame are read again at the reload, so the overrun
-  // count runs from the next frame's first word once the read pointer has passed it. A member
-  // that joins the map at a reload has a stale count until then, so the count of the reload
-  // cycle raises no overrun.
+  // While the sequencer waits at a frame boundary, the words read past the end of the frame are
+  // read again at the reload, so the overrun count runs from the next frame's first word once the
+  // read pointer has passed it. A member that joins the map at a reload has a stale count until
+  // then, so the count of the reload cycle raises no overrun.
   assign past_end = read_pointer - start_address;
-  assign unread = written - ((start_found && (past_end[8:2] == 7'd0)) ? start_address : read_pointer);
+  assign read_base = (read_hold && start_found && (past_end < 9'd4)) ? start_address : read_pointer;
 
   always_comb begin
     present = '0;
@@ -347,7 +352,7 @@ module vcat_member_slice #(
       filler <= reload ? !member_ok : (filler || !member_ok);
       ready <= reload || reload_delayed || filler || !member_ok || (present >= threshold);
       next_ready <= start_found && (written_new != start_address);
-      overrun <= unread[8] && !reload;
+      overrun <= ((written - read_base) >= 9'd256) && !reload;
     end
   end
 

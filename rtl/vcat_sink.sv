@@ -113,6 +113,9 @@ module vcat_sink #(
 
   // MEMBER SLICES
   logic                  release_pulse;
+  logic [MEMBERS-1:0]    reload;
+  logic                  frame_begin;
+  logic [MEMBERS-1:0]    slice_filler;
   logic [9*MEMBERS-1:0]  start_address;
   logic [MEMBERS-1:0]    start_found;
   logic                  read_hold;
@@ -137,7 +140,8 @@ module vcat_sink #(
       .beat_last     (beat_last),
       .beat_address  (beat_address[7:0]),
       .beat_data     (beat_data),
-      .reload        (release_pulse),
+      .reload        (reload[i]),
+      .frame_begin   (frame_begin),
       .start_address (start_address[9*i +: 9]),
       .start_found   (start_found[i]),
       .read_hold     (read_hold),
@@ -148,14 +152,19 @@ module vcat_sink #(
       .ready         (slice_ready[i]),
       .next_ready    (next_ready[i]),
       .overrun       (overrun[i]),
+      .filler        (slice_filler[i]),
       .word_arrived  (word_arrived[i])
     );
   end
 
   // ALIGNMENT
   logic                  frame_done;
+  logic                  near_end;
+  logic                  seamless;
   logic                  stream_waiting;
   logic                  frame_starting;
+  logic                  map_switch;
+  logic                  read_frame_start;
   logic [7:0]            next_mfi;
   logic                  stream_abort;
   logic [7:0]            rd_mfi;
@@ -172,9 +181,13 @@ module vcat_sink #(
   logic [4*MEMBERS-1:0]  active_map;
   logic [3:0]            active_count;
   logic [MEMBERS-1:0]    active_mask;
-  logic [4*MEMBERS-1:0]  active_sequence;
   logic                  map_epoch;
+  logic [3:0]            staged_count;
+  logic [MEMBERS-1:0]    staged_mask;
+  logic [4*MEMBERS-1:0]  staged_sequence;
+  logic                  staged_epoch;
   logic [MEMBERS-1:0]    upcoming_mask;
+  logic [MEMBERS-1:0]    read_mask;
   logic                  ev_swap;
   logic [MEMBERS-1:0]    payload_ctrl;
 
@@ -201,11 +214,20 @@ module vcat_sink #(
     .payload_ctrl   (payload_ctrl),
     .active_mask    (active_mask),
     .upcoming_mask  (upcoming_mask),
+    .staged_mask    (staged_mask),
+    .read_mask      (read_mask),
+    .slice_filler   (slice_filler),
     .frame_done     (frame_done),
+    .near_end       (near_end),
+    .seamless       (seamless),
+    .frame_begin    (frame_begin),
     .stream_waiting (stream_waiting),
     .frame_starting (frame_starting),
     .next_mfi       (next_mfi),
     .release_pulse  (release_pulse),
+    .reload         (reload),
+    .map_switch     (map_switch),
+    .read_frame_start (read_frame_start),
     .stream_abort   (stream_abort),
     .rd_mfi         (rd_mfi),
     .aligned        (aligned),
@@ -247,7 +269,7 @@ module vcat_sink #(
     .member_en      (member_en),
     .member_ok      (member_ok),
     .member_present (member_present),
-    .rd_frame_start (release_pulse),
+    .rd_frame_start (read_frame_start),
     .rd_mfi         (rd_mfi),
     .active_mask    (active_mask),
     .next_valid     (lcas_valid),
@@ -284,10 +306,14 @@ module vcat_sink #(
     .next_mfi        (lcas_mfi),
     .frame_starting  (frame_starting),
     .frame_mfi       (next_mfi),
+    .map_switch      (map_switch),
+    .staged_count    (staged_count),
+    .staged_mask     (staged_mask),
+    .staged_sequence (staged_sequence),
+    .staged_epoch    (staged_epoch),
     .active_map      (active_map),
     .active_count    (active_count),
     .active_mask     (active_mask),
-    .active_sequence (active_sequence),
     .map_epoch       (map_epoch),
     .upcoming_mask   (upcoming_mask),
     .ev_swap         (ev_swap)
@@ -307,10 +333,11 @@ module vcat_sink #(
     .release_pulse   (release_pulse),
     .stream_abort    (stream_abort),
     .active_map      (active_map),
-    .active_count    (active_count),
-    .active_mask     (active_mask),
-    .active_sequence (active_sequence),
     .map_epoch       (map_epoch),
+    .staged_count    (staged_count),
+    .staged_mask     (staged_mask),
+    .staged_sequence (staged_sequence),
+    .staged_epoch    (staged_epoch),
     .slice_ready     (slice_ready),
     .head            (head),
     .word_taken      (word_taken),
@@ -319,6 +346,10 @@ module vcat_sink #(
     .width_code      (width_code),
     .read_hold       (read_hold),
     .frame_done      (frame_done),
+    .near_end        (near_end),
+    .seamless        (seamless),
+    .frame_begin     (frame_begin),
+    .frame_mask      (read_mask),
     .stream_waiting  (stream_waiting),
     .word_valid      (word_valid),
     .word_sof        (word_sof),
@@ -432,9 +463,9 @@ module vcat_sink #(
     checks_armed <= reset_seen;
   end
 
-  // A frame that starts with members and an empty FIFO has its first word at dout within
-  // eight cycles of the release, the SRAM read and the registered ports included. The age
-  // counter only serves the check and is removed by synthesis.
+  // A frame that is released with members while the sequencer is idle and the FIFO is empty has
+  // its first word at dout within eight cycles of the release, the SRAM read and the registered
+  // ports included. The age counter only serves the check and is removed by synthesis.
   logic       awaiting_word;
   logic [3:0] release_age;
 
@@ -442,7 +473,7 @@ module vcat_sink #(
     if (core_rst) begin
       awaiting_word <= 1'b0;
       release_age <= '0;
-    end else if (release_pulse && (active_count != 4'd0) && fifo_empty && !dout_valid) begin
+    end else if (release_pulse && frame_done && (staged_count != 4'd0) && fifo_empty && !dout_valid) begin
       awaiting_word <= 1'b1;
       release_age <= '0;
     end else if (dout_valid) begin

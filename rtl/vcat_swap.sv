@@ -13,11 +13,15 @@ module vcat_swap #(
 
   input  logic                   frame_starting,
   input  logic [7:0]             frame_mfi,        // MFI of the read frame that starts next
+  input  logic                   map_switch,       // two cycles after the first decision of a frame
 
+  output logic [3:0]             staged_count,     // map of the read frame that starts next
+  output logic [MEMBERS-1:0]     staged_mask,
+  output logic [4*MEMBERS-1:0]   staged_sequence,
+  output logic                   staged_epoch,
   output logic [4*MEMBERS-1:0]   active_map,
   output logic [3:0]             active_count,
   output logic [MEMBERS-1:0]     active_mask,
-  output logic [4*MEMBERS-1:0]   active_sequence,  // sequence index of each slot
   output logic                   map_epoch,        // toggles with every load
   output logic [MEMBERS-1:0]     upcoming_mask,
   output logic                   ev_swap
@@ -82,6 +86,54 @@ module vcat_swap #(
     end
   end
 
+  // STAGED MAP
+  // The map taken for the next read frame waits here until its frame has started. The
+  // sequencer starts the frame from it, and the lanes take it two cycles later.
+  logic                   staged_valid;
+  logic [4*MEMBERS-1:0]   staged_map;
+  logic [3:0]             staged_count_held;
+  logic [MEMBERS-1:0]     staged_mask_held;
+  logic [4*MEMBERS-1:0]   staged_sequence_held;
+  logic [4*MEMBERS-1:0]   active_sequence;         // sequence index of each slot
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged_valid <= 1'b0;
+    end else if (swap_load) begin
+      staged_valid <= 1'b1;
+    end else if (map_switch) begin
+      staged_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (swap_load) begin
+      staged_map <= pending_map;
+      staged_count_held <= pending_count;
+      staged_mask_held <= pending_mask;
+      staged_sequence_held <= pending_sequence;
+    end
+  end
+
+  // The map is already given in the cycle of the load, so that a frame can be released then.
+  always_comb begin
+    if (swap_load) begin
+      staged_count = pending_count;
+      staged_mask = pending_mask;
+      staged_sequence = pending_sequence;
+    end else if (staged_valid) begin
+      staged_count = staged_count_held;
+      staged_mask = staged_mask_held;
+      staged_sequence = staged_sequence_held;
+    end else begin
+      staged_count = active_count;
+      staged_mask = active_mask;
+      staged_sequence = active_sequence;
+    end
+  end
+
+  assign staged_epoch = (swap_load || staged_valid) ? !map_epoch : map_epoch;
+
   // ACTIVE MAP
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -93,14 +145,14 @@ module vcat_swap #(
       ev_swap <= 1'b0;
     end else begin
       ev_swap <= 1'b0;
-      if (swap_load) begin
-        active_map <= pending_map;
-        active_count <= pending_count;
-        active_mask <= pending_mask;
-        active_sequence <= pending_sequence;
+      if (map_switch && staged_valid) begin
+        active_map <= staged_map;
+        active_count <= staged_count_held;
+        active_mask <= staged_mask_held;
+        active_sequence <= staged_sequence_held;
         map_epoch <= !map_epoch;
-        ev_swap <= (pending_map != active_map) || (pending_count != active_count)
-                   || (pending_mask != active_mask);
+        ev_swap <= (staged_map != active_map) || (staged_count_held != active_count)
+                   || (staged_mask_held != active_mask);
       end
     end
   end
