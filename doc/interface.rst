@@ -503,7 +503,9 @@ side still steps from frame to frame, so that members can join at any frame.
 
 ``dout_valid`` and ``dout_data`` hold until the word is taken in a cycle with
 ``dout_ready`` high. With ``dout_ready`` high and all ``MEMBERS`` members at
-full bus occupancy the block delivers a word in every cycle once aligned.
+full bus occupancy the block delivers a word in every cycle once aligned. A
+read frame boundary costs no cycle, the first word of a frame following the
+last word of the frame before in the next cycle.
 
 ``dout_ready`` may be low for any number of cycles, and the delay margin of
 the SRAMs then sets how long before a loss of alignment. With the members
@@ -632,8 +634,12 @@ it is OK (see Member status) and in the lane map of the frame being read, the
 block raises LOA (loss of alignment), stops the stream after the current
 word, and aligns again as after reset. The lane map, the changes that wait,
 the accepted CTRL and SQ and the status of every member and every hold-out
-are kept, and the search judges the held-out members again. The stream
-restarts with ``dout_sof`` on a frame boundary. A
+are kept, and the search judges the held-out members again. When the block
+pauses at a read frame boundary, the words of the next frame that it has
+already read count as unread, because it reads them again when that frame
+starts. An overrun found at a read frame start stops the stream before the
+first word of that frame is offered. The stream restarts with ``dout_sof``
+on a frame boundary. A
 member that is not in the lane map, such as one that joins at the next
 boundary, never raises LOA. In revision B a member that becomes OK while it
 is in the map counts only from the next read frame start.
