@@ -567,6 +567,11 @@ The limit is ``DELAY_LIMIT`` (195 words, 5.0 us, by default, and at most
   each other. When their range exceeds the limit, the member at the end of the
   range that lies further from its nearest neighbour is held out and raises
   DELAY, the later one when both gaps are equal.
+- With no active member, once the set is chosen its members take the place
+  of the active members in the rule above until the candidates or their
+  CTRLs change and a set is chosen again. A member within the limit of every
+  kept member is therefore not held out when one of them slows or catches
+  up within the rules of the payload bus.
 - A held-out member is tried again at every read frame boundary, and
   released if it lies within the limit. A member that is still in the lane
   map of the read frame that starts there is released only if its

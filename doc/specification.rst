@@ -336,7 +336,9 @@ design:
   members, chosen after reset before any packet, would hold out the payload
   members and keep the group at X = 0.
 - A running group is measured only against itself. An active member that
-  drifts beyond the limit from the others is held out.
+  drifts beyond the limit from the others is held out. With no active member
+  the members kept by the chosen window stand in for the group once the
+  window has judged.
 - Members that are not active are let in one at a time, in slot order. The
   judging scan starts from the delay range of the active members and widens
   it by each member that it lets in, and a member, early or late, is held out
@@ -403,6 +405,17 @@ payload keep the first payload member's window as wide as it was, so members
 level with it are not held out meanwhile. Because the leads are sampled up to
 MEMBERS cycles apart, a member up to 6 words ahead of the anchor counts as
 level with it.
+
+The chosen window judges every candidate in the first pair after the round
+that chose it on a changed set. From the next pair on, the candidates that
+are not held out form the measured range in place of the group, and the
+rules of a running group apply: a kept member is held out only as the
+outlier of a range wider than the limit, and a held-out member is let in
+when it fits the range. The anchor's lead moves with its own traffic, so a
+member level with it would otherwise be held out whenever the anchor slowed
+within the legal gaps of the payload bus or was overtaken. A pair measures
+the kept members only when no candidate is active and not held out as its
+measuring scan starts, and both of its scans use the same set.
 
 Leads more than 2,047 words (about 4.3 frames) from the reference are
 clamped, and a clamped lead tells only on which side of the reference the

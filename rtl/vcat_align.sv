@@ -265,6 +265,7 @@ module vcat_align #(
   logic [MEMBERS-1:0] candidate;
   logic [MEMBERS-1:0] group;
   logic [MEMBERS-1:0] window_set;        // members that the window search counts
+  logic               kept_scan;         // the pair measures the kept members, as no member is active
 
   always_comb begin
     valid_view = '0;
@@ -420,7 +421,7 @@ module vcat_align #(
   always_comb begin
     for (int m = 0; m < MEMBERS; m++) begin
       candidate[m] = member_en[m] && !failed[m] && mfi_ok[m];
-      group[m] = candidate[m] && active_mask[m] && !held[m];
+      group[m] = candidate[m] && !held[m] && (active_mask[m] || kept_scan);
     end
 
     // Once a candidate has a payload CTRL, only such members count in a window, so that a larger
@@ -490,6 +491,16 @@ module vcat_align #(
   logic               in_group;
   logic               in_candidates;
   logic               is_tracked;
+
+  // With no active member the members kept by the window search stand in for the group. The
+  // choice is made once a pair, as its measuring scan starts, so that both scans see one set.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kept_scan <= 1'b1;
+    end else if ((index_4 == 4'd0) && !phase_4) begin
+      kept_scan <= (candidate & active_mask & ~held) == '0;
+    end
+  end
 
   assign member_slot = valid_5 && (index_5 < 4'(MEMBERS));
   assign in_group = member_slot && group_view[index_5];
@@ -623,6 +634,7 @@ module vcat_align #(
   logic [2*MEMBERS-1:0] round_candidates;
   logic               round_dirty;
   logic               window_ready;       // a whole round ran on the present candidates
+  logic               round_done;
   logic               pair_end;
   logic               in_anchor_window;
   logic               in_window_set;
@@ -645,6 +657,8 @@ module vcat_align #(
                                 || (!clamped_5 && !anchor_clamped && in_reach(anchor_lead, lead_5, limit)));
   assign better = anchor_seen && (!best_valid || (window_count > best_count)
                                   || ((window_count == best_count) && (anchor_lead > best_lead)));
+  assign round_done = pair_end && !round_dirty && ({window_set, candidate} == round_candidates)
+                      && (anchor == 4'(MEMBERS - 1));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -744,9 +758,9 @@ module vcat_align #(
 
   // HOLD-OUT
   // Active members are measured only against each other. A member outside the group is held
-  // out while it would stretch the range of the group and the members let in beyond the limit,
-  // and with no group the chosen window sets the measure. A member with a clamped lead is always
-  // beyond the limit. A hold is lifted only at a read frame boundary.
+  // out while it would stretch the range of the group and the members let in beyond the limit.
+  // With no group the members kept by the window search stand in for it. A member with a clamped
+  // lead is always beyond the limit. A hold is lifted only at a read frame boundary.
   logic signed [12:0] spread;
   logic signed [12:0] gap_high;
   logic signed [12:0] gap_low;
@@ -774,10 +788,28 @@ module vcat_align #(
   assign behind = 13'(range_earliest) - 13'(lead_5);
   assign member_in_group = group_view[index_5] && measured_view[index_5];
 
+  // With no active member the chosen window judges only in the first pair after a round on a
+  // changed set. The kept members are then measured like a group, because the anchor's lead moves
+  // with its traffic, and a member level with a slowed anchor would be held out.
+  logic window_fresh;                     // the window of a changed set has not judged yet
+  logic window_rule;                      // the judging scan uses the chosen window
+  logic group_judges;                     // the pair measured an active group
+
+  // Both are set as the measuring scan ends, so that the judging scan selects its rule from flops.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_rule <= 1'b1;
+      group_judges <= 1'b0;
+    end else if ((index_5 == 4'(MEMBERS)) && !phase_5) begin
+      window_rule <= (group_count == 2'd0) || (kept_scan && window_fresh);
+      group_judges <= (group_count != 2'd0) && !kept_scan;
+    end
+  end
+
   always_comb begin
     hold_eval = 1'b0;
     if (in_candidates) begin
-      if (range_count != 2'd0) begin
+      if (!window_rule) begin
         if (member_in_group) begin
           hold_eval = (spread > limit) && (outlier == index_5);
         end else begin
@@ -801,7 +833,18 @@ module vcat_align #(
   logic window_current;
 
   assign window_current = window_ready && ({window_set, candidate} == round_candidates);
-  assign judging = member_slot && phase_5 && !measured_lost && ((range_count != 2'd0) || window_current);
+  assign judging = member_slot && phase_5 && !measured_lost && (window_current || group_judges);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_fresh <= 1'b0;
+    end else if (round_done && !window_ready) begin
+      window_fresh <= 1'b1;
+    end else if (pair_end && (window_current || group_judges)) begin
+      window_fresh <= 1'b0;
+    end
+  end
+
   assign hold_set = judging && in_candidates && hold_eval && !held_view[index_5];
 
   // RANGE OF THE CARRYING MEMBERS
