@@ -3937,26 +3937,152 @@ module vcat_tb;
     end
   endtask
 
+  // CASES AFTER A TEST
+  // The cases below start from power-up, so each runs after quiet_bench() in its host run, or alone with
+  // +case=NAME. full_stream rides on the stimulus of test=workload instead.
+
+  // words that member m wrote and the stream has not yet taken
+  function automatic int backlog_of(input int m);
+    int x;
+    x = u_model.count_of(u_model.frame);
+    if (x <= 0)
+      return 0;
+    return next_send[m] / 2 - (u_model.frame * (BEATS / 2) + u_model.word / (2 * x));
+  endfunction
+
+  // OVERRUN AT A READ FRAME START
+  // Every member sends at full bus occupancy, with leads of up to 200 words under a limit of 240. Once the group
+  // reads, dout_ready is low in every second cycle until the leading member, member 0, holds OVERRUN_BACKLOG words
+  // that the stream has not yet taken. Near the end of the read frame dout_ready drops once more, so that member 0
+  // writes word 256 of the next frame, over that frame's first word, just before the frame starts. The block must
+  // raise LOA before it offers any overwritten word, so LOA is allowed here and any wrong byte is not.
+  localparam int OVERRUN_BACKLOG = 256;
+  localparam int OVERRUN_NEAR    = 200;      // words before the end of the frame at which the reload is aimed
+  localparam int OVERRUN_AIM     = 8;        // cycles low beyond the foreseen lead, for the pipeline to the write
+  localparam int OVERRUN_TRIES   = 3;
+
+  int overrun_watch = -1;                    // the attempt whose boundary is watched
+
+  task automatic overrun_at_start();
+    int lag_words [12] = '{0, 200, 37, 121, 88, 160, 12, 59, 143, 101, 176, 25};
+    int f;
+    int target;
+    int lead;
+    int drop;
+    int stream_errors;
+    bit loss;
+    longint last_cycle;
+    logic [31:0] status;
+    deadline_ns = $realtime + real'(SWAP_DELAY + OVERRUN_TRIES + 4) * BEATS * MEMBERS * period_ns;
+    power_up(100.0);
+    for (int m = 0; m < MEMBERS; m++) begin
+      full_rate(m);
+      first_frame[m] = 0;
+      lag[m] = 2 * lag_words[m];
+      send_packets(m, 0, shuffled(m, MEMBERS) == MEMBERS - 1 ? EOS : NORM, shuffled(m, MEMBERS));
+    end
+    reg_write(REG_DELAY_LIMIT, LIMIT_MOST);
+    start_group(0);
+    while (u_model.frame < SWAP_DELAY)
+      @(posedge core_clk);
+
+    // back-pressure up to the backlog
+    u_model.allow_restart(1'b1);
+    expect_interrupts(7'd0, 7'b0000010, "before back-pressure");
+    while (backlog_of(0) < OVERRUN_BACKLOG) begin
+      ready_level = cycle % 2 == 1;
+      @(posedge core_clk);
+    end
+    ready_level = 1'b1;
+    f = u_model.in_frame && u_model.frame_words - u_model.word > 2 * OVERRUN_NEAR ? u_model.frame : u_model.frame + 1;
+    $display("%0t member 0 holds %0d words not yet taken, %0d words into read frame %0d", $realtime, backlog_of(0),
+             u_model.word, u_model.frame);
+
+    // The words of read frame f leave one a cycle, and member 0 sends a beat every MEMBERS cycles, so both the
+    // last word of f and the beat that completes word 256 of frame f + 1 can be foreseen. dout_ready drops for
+    // as many cycles as put that word's write just before the next read frame starts. The write misses by a
+    // cycle or two either way, so a boundary with neither LOA nor a wrong word is followed by another, aimed
+    // two cycles later.
+    loss = 1'b0;
+    stream_errors = u_model.errors;
+    for (int attempt = 0; attempt < OVERRUN_TRIES && !loss && u_model.errors == stream_errors; attempt++) begin
+      while (!(u_model.frame == f && u_model.in_frame && u_model.frame_words - u_model.word <= OVERRUN_NEAR))
+        @(posedge core_clk);
+      target = (f + 1) * BEATS + BEATS / 2 + 37;
+      lead = int'(last_beat[0] + longint'(target - next_send[0] + 1) * MEMBERS
+                  - (cycle + u_model.frame_words - u_model.word));
+      drop = lead + OVERRUN_AIM + 2 * attempt;
+      $display("%0t beat %0d of member 0 due %0d cycles after the last word of read frame %0d, dout_ready low for %0d cycles",
+               $realtime, target % BEATS, lead, f, drop);
+      ready_level = 1'b0;
+      wait_cycles(drop > 0 ? drop : 0);
+      ready_level = 1'b1;
+
+      // The model reports a wrong word at once, and the run stops 20 errors later, so the rule is named here first.
+      overrun_watch = attempt;
+      fork
+        automatic int next = f + 1;
+        automatic int mine = attempt;
+        begin
+          while (overrun_watch == mine && u_model.errors == stream_errors)
+            @(posedge core_clk);
+          if (overrun_watch == mine)
+            fail($sformatf("read frame %0d started with a word overwritten in the SRAM of member 0, and no LOA before it",
+                           next));
+        end
+      join_none
+
+      // the next read frame start, or LOA
+      last_cycle = cycle + 2 * BEATS * MEMBERS;
+      while (!loss && u_model.errors == stream_errors && (u_model.frame <= f || u_model.word < 64) && cycle < last_cycle) begin
+        wait_cycles(100);
+        reg_read(REG_IRQ_STATUS, status);
+        loss = status[IRQ_LOA];
+      end
+      overrun_watch = -1;
+      $display("%0t read frame %0d, %0d words taken, LOA %s", $realtime, u_model.frame, u_model.word,
+               loss ? "raised" : "not raised");
+      if (!loss && u_model.frame <= f) begin
+        fail($sformatf("read frame %0d never started and no LOA was raised", f + 1));
+        break;
+      end
+      f++;
+    end
+  endtask
+
   // RUN
+  string case_name = "";
+
+  task automatic run_case(input string name);
+    $display("case %s", name);
+    case (name)
+      "overrun_at_start":       overrun_at_start();
+      default:                  fail($sformatf("no case named %s", name));
+    endcase
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     $display("test %s, core clock %0.3f ns", test_name, period_ns);
-    case (test_name)
-      "workload":       test_workload();
-      "late_sideband":  test_late_sideband();
-      "lcas":           test_lcas();
-      "narrow":         test_narrow();
-      "latency":        test_latency();
-      "outages":        test_outages();
-      "resets":         begin test_resets(); quiet_bench(); test_counters(); end
-      "lcas_ack":       begin test_lcas_ack(); quiet_bench(); far_close_between(); end
-      "lcas_fail":      test_lcas_fail();
-      "lcas_fixed":     test_lcas_fixed();
-      "delay_join":     begin test_delay_join(); quiet_bench(); af2_case(); end
-      "counters":       test_counters();
-      "frame_shifts":   test_frame_shifts();
-      default:          fail($sformatf("no test named %s", test_name));
-    endcase
+    if ($value$plusargs("case=%s", case_name))
+      run_case(case_name);
+    else
+      case (test_name)
+        "workload":       test_workload();
+        "late_sideband":  begin test_late_sideband(); quiet_bench(); overrun_at_start(); end
+        "lcas":           test_lcas();
+        "narrow":         test_narrow();
+        "latency":        test_latency();
+        "outages":        test_outages();
+        "resets":         begin test_resets(); quiet_bench(); test_counters(); end
+        "lcas_ack":       begin test_lcas_ack(); quiet_bench(); far_close_between(); end
+        "lcas_fail":      test_lcas_fail();
+        "lcas_fixed":     test_lcas_fixed();
+        "delay_join":     begin test_delay_join(); quiet_bench(); af2_case(); end
+        "counters":       test_counters();
+        "frame_shifts":   test_frame_shifts();
+        default:          fail($sformatf("no test named %s", test_name));
+      endcase
     finish_run();
   end
 
