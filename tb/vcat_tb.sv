@@ -4050,6 +4050,42 @@ module vcat_tb;
     end
   endtask
 
+  // EVERY CYCLE AT FULL OCCUPANCY
+  // In the figure window of test=workload every member sends at full bus occupancy and dout_ready is high, so a
+  // word must leave in every cycle from the end of the window's first read frame on, across the two boundaries
+  // that the window spans. Sampled on the falling edge, when the model has taken the word of the rising edge before.
+  int gap_cycles = 0;
+  int gaps_seen = 0;
+  int gap_frame = -1;                        // the first read frame of the window, whose end the check starts at
+
+  always @(negedge core_clk)
+    if (figure_open && figure_first >= 0 && core_rst_n) begin
+      if (gap_frame < 0)
+        gap_frame = u_model.frame;
+      if (u_model.last_done < gap_frame)
+        gap_cycles = 0;
+      else if (dout_valid !== 1'b1 || dout_ready !== 1'b1)
+        gap_cycles++;
+      else if (gap_cycles > 0) begin
+        gaps_seen++;
+        fail($sformatf("no word for %0d cycles %s read frame %0d, with every member at full bus occupancy and dout_ready high",
+                       gap_cycles, dout_sof ? "before the first word of" : "inside", dout_sof ? u_model.last_done + 1 : u_model.frame));
+        gap_cycles = 0;
+      end
+    end else begin
+      gap_cycles = 0;
+      gap_frame = -1;
+    end
+
+  task automatic full_stream();
+    fork
+      test_workload();
+    join_none
+    wait (figure_first >= 0);
+    wait (!figure_open);
+    $display("%0t %0d gaps in the stream of the figure window", $realtime, gaps_seen);
+  endtask
+
   // RUN
   string case_name = "";
 
@@ -4057,6 +4093,7 @@ module vcat_tb;
     $display("case %s", name);
     case (name)
       "overrun_at_start":       overrun_at_start();
+      "full_stream":            full_stream();
       default:                  fail($sformatf("no case named %s", name));
     endcase
   endtask
