@@ -4086,6 +4086,81 @@ module vcat_tb;
     $display("%0t %0d gaps in the stream of the figure window", $realtime, gaps_seen);
   endtask
 
+  // A SLOW LEADER WITH NO GROUP
+  // Three IDLE members send at full bus occupancy, member 0 leading the others by 4 and 8 words, and the block
+  // aligns with X = 0. Member 0 then sends SLOW_BEATS beats SLOW_GAP cycles apart, within the bus rules, and drops
+  // behind the others by about 25 words, far inside the limit. With no active member only a member outside the
+  // largest set within the limit of each other may be held out, so all three must stay OK and DELAY stays clear.
+  localparam int SLOW_BEATS = 6;
+  localparam int SLOW_GAP   = 118;
+
+  // Polls STATUS until the block is aligned.
+  task automatic wait_aligned(input longint last_cycle);
+    logic [31:0] status;
+    status = '0;
+    while (!status[0] && cycle < last_cycle) begin
+      wait_cycles(200);
+      reg_read(REG_STATUS, status);
+    end
+    if (!status[0])
+      fail($sformatf("the block was not aligned by cycle %0d", last_cycle));
+  endtask
+
+  task automatic slow_leader();
+    int first;
+    int spread;
+    int most;
+    longint last_cycle;
+    bit held [3];
+    deadline_ns = $realtime + 8.0 * BEATS * MEMBERS * period_ns;
+    power_up(100.0);
+    for (int m = 0; m < 3; m++) begin
+      full_rate(m);
+      first_frame[m] = 0;
+      lag[m] = 2 * 4 * m;
+      held[m] = 1'b0;
+    end
+    use_members(32'h7);
+    start_group(0);
+    wait_aligned(cycle + 5 * BEATS * MEMBERS);
+    wait_cycles(2 * PAIR * MEMBERS);
+    for (int m = 0; m < 3; m++)
+      if (stat_mst[m] !== 1'b0)
+        fail($sformatf("member %0d reports FAIL once aligned, with all three members within 8 words", m));
+    clear_interrupts();
+
+    // the slow beats, and two window rounds after them
+    first = next_send[0];
+    rate_num[0] = 1;
+    rate_den[0] = SLOW_GAP;
+    accumulator[0] = 0;
+    most = 0;
+    last_cycle = -1;
+    while (last_cycle < 0 || cycle < last_cycle) begin
+      @(posedge core_clk);
+      if (last_cycle < 0 && next_send[0] >= first + SLOW_BEATS) begin
+        full_rate(0);
+        accumulator[0] = 0;
+        last_cycle = cycle + 2 * PAIR * MEMBERS;
+      end
+      spread = 0;
+      for (int a = 0; a < 3; a++)
+        for (int b = 0; b < 3; b++)
+          if ((next_send[a] - next_send[b]) / 2 > spread)
+            spread = (next_send[a] - next_send[b]) / 2;
+      most = spread > most ? spread : most;
+      for (int m = 0; m < 3; m++)
+        if (stat_mst[m] === 1'b1 && !held[m]) begin
+          held[m] = 1'b1;
+          fail($sformatf("member %0d is held out with no active member, while the three members lie within %0d words of each other (limit 195)",
+                         m, spread));
+        end
+    end
+    $display("%0t member 0 sent %0d beats %0d cycles apart, the members were at most %0d words apart", $realtime,
+             SLOW_BEATS, SLOW_GAP, most);
+    expect_interrupts(7'd0, 7'b0000001, "after a slow leader with no active member");
+  endtask
+
   // RUN
   string case_name = "";
 
@@ -4094,6 +4169,7 @@ module vcat_tb;
     case (name)
       "overrun_at_start":       overrun_at_start();
       "full_stream":            full_stream();
+      "slow_leader":            slow_leader();
       default:                  fail($sformatf("no case named %s", name));
     endcase
   endtask
@@ -4107,7 +4183,7 @@ module vcat_tb;
       case (test_name)
         "workload":       test_workload();
         "late_sideband":  begin test_late_sideband(); quiet_bench(); overrun_at_start(); end
-        "lcas":           test_lcas();
+        "lcas":           begin test_lcas(); quiet_bench(); slow_leader(); end
         "narrow":         test_narrow();
         "latency":        test_latency();
         "outages":        test_outages();
