@@ -4161,6 +4161,78 @@ module vcat_tb;
     expect_interrupts(7'd0, 7'b0000001, "after a slow leader with no active member");
   endtask
 
+  // A NEWCOMER CONFIRMED AFTER A DISABLE
+  // Members 0 to 3 form a group within 9 words. Member LATE_NEWCOMER, which sends IDLE 230 words behind the latest
+  // of them, is enabled while the group reads, so that its next record sets its MFI and the one after confirms it.
+  // An active member is disabled DISABLE_LEAD cycles before that confirming record. The newcomer would stretch
+  // the range beyond the limit, and the decisions start again within 26 cycles of the change, so it must be held
+  // out within NEWCOMER_WAIT cycles of its record.
+  localparam int LATE_NEWCOMER = 4;
+  localparam int DISABLED      = 1;
+  localparam int DISABLE_LEAD  = 60;
+  localparam int NEWCOMER_WAIT = 100;
+
+  task automatic newcomer_after_disable();
+    int f;
+    int r;
+    longint confirm_at;
+    longint ok_until;
+    deadline_ns = $realtime + real'(SWAP_DELAY + 5) * BEATS * MEMBERS * period_ns;
+    power_up(100.0);
+    for (int m = 0; m < 5; m++) begin
+      full_rate(m);
+      lag[m] = 2 * (m == LATE_NEWCOMER ? 239 : 3 * m);
+      if (m != LATE_NEWCOMER)
+        send_packets(m, 0, m == 3 ? EOS : NORM, m);
+    end
+    use_members(32'hF);
+    for (int m = 0; m < 5; m++)
+      first_frame[m] = 0;
+    record_mode[LATE_NEWCOMER] = AT_BEAT;
+    record_beat[LATE_NEWCOMER] = BEATS / 2;
+    start_group(0);
+    while (u_model.frame < SWAP_DELAY || u_model.word < 64)
+      @(posedge core_clk);
+
+    // enabled just after a record, so that the next one sets its MFI
+    while (record_due[LATE_NEWCOMER])
+      @(posedge core_clk);
+    f = record_frame[LATE_NEWCOMER];
+    expect_mst(LATE_NEWCOMER, ANY);
+    reg_write(REG_MEMBER_EN, member_enabled | 32'd1 << LATE_NEWCOMER);
+    hold_next_record(LATE_NEWCOMER, f + 1);
+    while (!(record_due[LATE_NEWCOMER] && next_send[LATE_NEWCOMER] >= (f + 2) * BEATS + 200))
+      @(posedge core_clk);
+
+    // the disable, and the confirming record after it
+    r = u_model.frame;
+    u_model.mark_undefined(DISABLED, r, FRAMES - 1);
+    expect_mst(DISABLED, ANY);
+    expect_failed[DISABLED] = ANY;
+    expect_held[DISABLED] = ANY;
+    expect_confirmed[DISABLED] = ANY;
+    reg_write(REG_MEMBER_EN, member_enabled & ~(32'd1 << DISABLED));
+
+    // The model reads MEMBER_EN as presence in the map, and the case ends before the member leaves it.
+    member_enabled[DISABLED] = 1'b1;
+    record_time[LATE_NEWCOMER] = cycle + DISABLE_LEAD;
+    while (record_due[LATE_NEWCOMER])
+      @(posedge core_clk);
+    confirm_at = record_sent[LATE_NEWCOMER];
+    ok_until = -1;
+    while (cycle < confirm_at + 4 * NEWCOMER_WAIT) begin
+      @(posedge core_clk);
+      if (stat_mst[LATE_NEWCOMER] === 1'b0)
+        ok_until = cycle;
+    end
+    $display("%0t member %0d confirmed at cycle %0d, %0d words behind the latest member of the group, %s", $realtime,
+             LATE_NEWCOMER, confirm_at, (next_send[3] - next_send[LATE_NEWCOMER]) / 2,
+             ok_until < 0 ? "never OK" : $sformatf("OK until cycle %0d", ok_until));
+    if (ok_until >= confirm_at + NEWCOMER_WAIT)
+      fail($sformatf("member %0d, %0d words behind the group (limit 195), still reports OK %0d cycles after its confirming record, with member %0d disabled before it",
+                     LATE_NEWCOMER, (next_send[3] - next_send[LATE_NEWCOMER]) / 2, ok_until - confirm_at, DISABLED));
+  endtask
+
   // RUN
   string case_name = "";
 
@@ -4170,6 +4242,7 @@ module vcat_tb;
       "overrun_at_start":       overrun_at_start();
       "full_stream":            full_stream();
       "slow_leader":            slow_leader();
+      "newcomer_after_disable": newcomer_after_disable();
       default:                  fail($sformatf("no case named %s", name));
     endcase
   endtask
@@ -4186,7 +4259,7 @@ module vcat_tb;
         "lcas":           begin test_lcas(); quiet_bench(); slow_leader(); end
         "narrow":         test_narrow();
         "latency":        test_latency();
-        "outages":        test_outages();
+        "outages":        begin test_outages(); quiet_bench(); newcomer_after_disable(); end
         "resets":         begin test_resets(); quiet_bench(); test_counters(); end
         "lcas_ack":       begin test_lcas_ack(); quiet_bench(); far_close_between(); end
         "lcas_fail":      test_lcas_fail();
