@@ -4233,6 +4233,62 @@ module vcat_tb;
                      LATE_NEWCOMER, (next_send[3] - next_send[LATE_NEWCOMER]) / 2, ok_until - confirm_at, DISABLED));
   endtask
 
+  // A HOLD-OUT THROUGH A LOSS OF ALIGNMENT
+  // Members 0 to 2 form a group within 8 words. Member HELD_BEHIND, with NORM accepted, trails them by 340 words
+  // and is held out. dout_ready then stays low for about 300 words of the group, so the group's earliest member
+  // overruns and the block raises LOA. A loss of alignment keeps every hold-out for the search to judge again, so
+  // the trailing member must report FAIL throughout.
+  localparam int HELD_BEHIND = 3;
+
+  task automatic held_through_loss();
+    longint ready_at;
+    longint ok_at;
+    logic [31:0] status;
+    deadline_ns = $realtime + real'(SWAP_DELAY + 4) * BEATS * MEMBERS * period_ns;
+    power_up(100.0);
+    for (int m = 0; m < 4; m++) begin
+      full_rate(m);
+      first_frame[m] = 0;
+      lag[m] = 2 * (m == HELD_BEHIND ? 348 : 4 * m);
+      send_packets(m, 0, m == 2 ? EOS : NORM, m);
+    end
+    u_model.hold_out(HELD_BEHIND, 0, FRAMES - 1);
+    use_members(32'hF);
+    start_group(0);
+    while (u_model.frame < SWAP_DELAY || u_model.word < 64)
+      @(posedge core_clk);
+    if (stat_mst[HELD_BEHIND] !== 1'b1)
+      fail($sformatf("member %0d, 340 words behind the group, is not held out in read frame %0d", HELD_BEHIND,
+                     u_model.frame));
+
+    // back-pressure until LOA, then a while for the search
+    for (int m = 0; m < 4; m++)
+      expect_mst(m, ANY);
+    u_model.allow_restart(1'b1);
+    clear_interrupts();
+    ok_at = -1;
+    ready_level = 1'b0;
+    ready_at = cycle + 300 * 2 * MEMBERS;
+    while (cycle < ready_at + 3000) begin
+      @(posedge core_clk);
+      if (cycle == ready_at) begin
+        words_after_hold = 0;
+        count_after_hold = 1'b1;
+        ready_level = 1'b1;
+      end
+      if (stat_mst[HELD_BEHIND] === 1'b0 && ok_at < 0) begin
+        ok_at = cycle;
+        fail($sformatf("member %0d, held out 340 words behind the group, reports OK %0d cycles after dout_ready fell",
+                       HELD_BEHIND, cycle - (ready_at - 300 * 2 * MEMBERS)));
+      end
+    end
+    reg_read(REG_IRQ_STATUS, status);
+    $display("%0t LOA %s, member %0d %s", $realtime, status[IRQ_LOA] ? "raised" : "not raised", HELD_BEHIND,
+             ok_at < 0 ? "held out throughout" : $sformatf("reported OK from cycle %0d", ok_at));
+    if (!status[IRQ_LOA])
+      fail("stimulus: dout_ready low for 300 words of the group raised no LOA");
+  endtask
+
   // RUN
   string case_name = "";
 
@@ -4243,6 +4299,7 @@ module vcat_tb;
       "full_stream":            full_stream();
       "slow_leader":            slow_leader();
       "newcomer_after_disable": newcomer_after_disable();
+      "held_through_loss":      held_through_loss();
       default:                  fail($sformatf("no case named %s", name));
     endcase
   endtask
@@ -4257,7 +4314,7 @@ module vcat_tb;
         "workload":       test_workload();
         "late_sideband":  begin test_late_sideband(); quiet_bench(); overrun_at_start(); end
         "lcas":           begin test_lcas(); quiet_bench(); slow_leader(); end
-        "narrow":         test_narrow();
+        "narrow":         begin test_narrow(); quiet_bench(); held_through_loss(); end
         "latency":        test_latency();
         "outages":        begin test_outages(); quiet_bench(); newcomer_after_disable(); end
         "resets":         begin test_resets(); quiet_bench(); test_counters(); end
