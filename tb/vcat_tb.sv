@@ -4289,6 +4289,54 @@ module vcat_tb;
       fail("stimulus: dout_ready low for 300 words of the group raised no LOA");
   endtask
 
+  // AN OUTLIER'S PACKET CLOSES FIRST
+  // After power-up five IDLE members are aligned with no group. Member FAR_FIRST leads the other four, which lie
+  // within 9 words of each other, by 600 words, so the largest set within the limit is the four and the outlier
+  // is held out. In the first packet period the four send NORM with SQ 0 to 3 and the outlier EOS with SQ 4, and
+  // the outlier's packet closes first. The four must still form the group, and the outlier must stay held out.
+  localparam int FAR_FIRST = 4;
+
+  task automatic far_packet_first();
+    bit kept;
+    bit held [4];
+    deadline_ns = $realtime + real'(SWAP_DELAY + 4) * BEATS * MEMBERS * period_ns;
+    power_up(100.0);
+    for (int m = 0; m < 5; m++) begin
+      full_rate(m);
+      first_frame[m] = 0;
+      lag[m] = m == FAR_FIRST ? 0 : 2 * (600 + 3 * m);
+      send_packets(m, 0, m == FAR_FIRST ? EOS : NORM, m);
+    end
+    u_model.hold_out(FAR_FIRST, 0, FRAMES - 1);
+    use_members(32'h1F);
+    start_group(0);
+
+    // the IDLE window holds the outlier out
+    while (stat_mst[FAR_FIRST] !== 1'b1 || stat_mst[3:0] !== 4'b0000)
+      @(posedge core_clk);
+    $display("%0t member %0d is held out and the other four are OK, before any packet", $realtime, FAR_FIRST);
+    kept = 1'b0;
+    for (int m = 0; m < 4; m++)
+      held[m] = 1'b0;
+
+    // through both closes and into the first read frame with members
+    while (u_model.frame < SWAP_DELAY || u_model.word < 64) begin
+      @(posedge core_clk);
+      for (int m = 0; m < 4; m++)
+        if (stat_mst[m] === 1'b1 && !held[m]) begin
+          held[m] = 1'b1;
+          fail($sformatf("member %0d, within 9 words of three other members, is held out after the packet of member %0d, 600 words ahead, closed first",
+                         m, FAR_FIRST));
+        end
+      if (stat_mst[FAR_FIRST] === 1'b0 && !kept) begin
+        kept = 1'b1;
+        fail($sformatf("member %0d, 600 words ahead of four members within the limit of each other, reports OK once its packet closed first",
+                       FAR_FIRST));
+      end
+    end
+    expect_map(SWAP_DELAY, '{0, 1, 2, 3});
+  endtask
+
   // RUN
   string case_name = "";
 
@@ -4300,6 +4348,7 @@ module vcat_tb;
       "slow_leader":            slow_leader();
       "newcomer_after_disable": newcomer_after_disable();
       "held_through_loss":      held_through_loss();
+      "far_packet_first":       far_packet_first();
       default:                  fail($sformatf("no case named %s", name));
     endcase
   endtask
@@ -4315,7 +4364,7 @@ module vcat_tb;
         "late_sideband":  begin test_late_sideband(); quiet_bench(); overrun_at_start(); end
         "lcas":           begin test_lcas(); quiet_bench(); slow_leader(); end
         "narrow":         begin test_narrow(); quiet_bench(); held_through_loss(); end
-        "latency":        test_latency();
+        "latency":        begin test_latency(); quiet_bench(); far_packet_first(); end
         "outages":        begin test_outages(); quiet_bench(); newcomer_after_disable(); end
         "resets":         begin test_resets(); quiet_bench(); test_counters(); end
         "lcas_ack":       begin test_lcas_ack(); quiet_bench(); far_close_between(); end
