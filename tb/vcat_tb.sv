@@ -3938,8 +3938,8 @@ module vcat_tb;
   endtask
 
   // CASES AFTER A TEST
-  // The cases below start from power-up, so each runs after quiet_bench() in its host run, or alone with
-  // +case=NAME. full_stream rides on the stimulus of test=workload instead.
+  // Each case runs in its host run, and alone with +case=NAME. Most start from power-up after quiet_bench(),
+  // and full_stream, newcomer_after_disable and held_through_loss ride on the stimulus of their host test.
 
   // words that member m wrote and the stream has not yet taken
   function automatic int backlog_of(input int m);
@@ -4162,131 +4162,111 @@ module vcat_tb;
   endtask
 
   // A NEWCOMER CONFIRMED AFTER A DISABLE
-  // Members 0 to 3 form a group within 9 words. Member LATE_NEWCOMER, which sends IDLE 230 words behind the latest
-  // of them, is enabled while the group reads, so that its next record sets its MFI and the one after confirms it.
-  // An active member is disabled DISABLE_LEAD cycles before that confirming record. The newcomer would stretch
-  // the range beyond the limit, and the decisions start again within 26 cycles of the change, so it must be held
-  // out within NEWCOMER_WAIT cycles of its record.
-  localparam int LATE_NEWCOMER = 4;
-  localparam int DISABLED      = 1;
+  // test=lcas_fail ends with members 0 and 2 active, 100 words apart, and member 1 in IDLE between them. A
+  // silent, disabled member starts to send IDLE behind member 0 and is enabled just after its first record, so
+  // that its next record sets its MFI and the one after confirms it. An active member is disabled DISABLE_LEAD
+  // cycles before that confirming record. The newcomer would stretch the range beyond the limit, and the
+  // decisions start again within 26 cycles of the change, so it must be held out within NEWCOMER_WAIT cycles
+  // of its record.
   localparam int DISABLE_LEAD  = 60;
   localparam int NEWCOMER_WAIT = 100;
 
-  task automatic newcomer_after_disable();
+  task automatic newcomer_after_disable(input int newcomer, input int disabled, input int behind);
     int f;
-    int r;
+    int range;
     longint confirm_at;
     longint ok_until;
-    deadline_ns = $realtime + real'(SWAP_DELAY + 5) * BEATS * MEMBERS * period_ns;
-    power_up(100.0);
-    for (int m = 0; m < 5; m++) begin
-      full_rate(m);
-      lag[m] = 2 * (m == LATE_NEWCOMER ? 239 : 3 * m);
-      if (m != LATE_NEWCOMER)
-        send_packets(m, 0, m == 3 ? EOS : NORM, m);
-    end
-    use_members(32'hF);
-    for (int m = 0; m < 5; m++)
-      first_frame[m] = 0;
-    record_mode[LATE_NEWCOMER] = AT_BEAT;
-    record_beat[LATE_NEWCOMER] = BEATS / 2;
-    start_group(0);
-    while (u_model.frame < SWAP_DELAY || u_model.word < 64)
-      @(posedge core_clk);
+    deadline_ns = $realtime + 6.0 * BEATS * MEMBERS * period_ns;
 
-    // enabled just after a record, so that the next one sets its MFI
-    while (record_due[LATE_NEWCOMER])
+    // traffic from its next frame on, enabled after that frame's record
+    next_token[newcomer] = next_token[0] - 2 * behind;
+    next_send[newcomer] = next_token[newcomer];
+    pending[newcomer] = 0;
+    first_frame[newcomer] = next_token[newcomer] / BEATS + 1;
+    record_mode[newcomer] = AT_BEAT;
+    record_beat[newcomer] = BEATS / 2;
+    while (next_send[newcomer] <= first_frame[newcomer] * BEATS + BEATS / 2 || record_due[newcomer])
       @(posedge core_clk);
-    f = record_frame[LATE_NEWCOMER];
-    expect_mst(LATE_NEWCOMER, ANY);
-    reg_write(REG_MEMBER_EN, member_enabled | 32'd1 << LATE_NEWCOMER);
-    hold_next_record(LATE_NEWCOMER, f + 1);
-    while (!(record_due[LATE_NEWCOMER] && next_send[LATE_NEWCOMER] >= (f + 2) * BEATS + 200))
+    f = record_frame[newcomer];
+    expect_mst(newcomer, ANY);
+    reg_write(REG_MEMBER_EN, member_enabled | 32'd1 << newcomer);
+    hold_next_record(newcomer, f + 1);
+    while (!(record_due[newcomer] && next_send[newcomer] >= (f + 2) * BEATS + 200))
       @(posedge core_clk);
 
     // the disable, and the confirming record after it
-    r = u_model.frame;
-    u_model.mark_undefined(DISABLED, r, FRAMES - 1);
-    expect_mst(DISABLED, ANY);
-    expect_failed[DISABLED] = ANY;
-    expect_held[DISABLED] = ANY;
-    expect_confirmed[DISABLED] = ANY;
-    reg_write(REG_MEMBER_EN, member_enabled & ~(32'd1 << DISABLED));
+    u_model.mark_undefined(disabled, u_model.frame, FRAMES - 1);
+    expect_mst(disabled, ANY);
+    expect_failed[disabled] = ANY;
+    expect_held[disabled] = ANY;
+    expect_confirmed[disabled] = ANY;
+    reg_write(REG_MEMBER_EN, member_enabled & ~(32'd1 << disabled));
 
     // The model reads MEMBER_EN as presence in the map, and the case ends before the member leaves it.
-    member_enabled[DISABLED] = 1'b1;
-    record_time[LATE_NEWCOMER] = cycle + DISABLE_LEAD;
-    while (record_due[LATE_NEWCOMER])
+    member_enabled[disabled] = 1'b1;
+    record_time[newcomer] = cycle + DISABLE_LEAD;
+    while (record_due[newcomer])
       @(posedge core_clk);
-    confirm_at = record_sent[LATE_NEWCOMER];
+    confirm_at = record_sent[newcomer];
     ok_until = -1;
     while (cycle < confirm_at + 4 * NEWCOMER_WAIT) begin
       @(posedge core_clk);
-      if (stat_mst[LATE_NEWCOMER] === 1'b0)
+      if (stat_mst[newcomer] === 1'b0)
         ok_until = cycle;
     end
-    $display("%0t member %0d confirmed at cycle %0d, %0d words behind the latest member of the group, %s", $realtime,
-             LATE_NEWCOMER, confirm_at, (next_send[3] - next_send[LATE_NEWCOMER]) / 2,
-             ok_until < 0 ? "never OK" : $sformatf("OK until cycle %0d", ok_until));
+    range = (next_send[0] - next_send[newcomer]) / 2;
+    $display("%0t member %0d confirmed at cycle %0d, %0d words behind member 0, %s", $realtime, newcomer, confirm_at,
+             range, ok_until < 0 ? "never OK" : $sformatf("OK until cycle %0d", ok_until));
     if (ok_until >= confirm_at + NEWCOMER_WAIT)
-      fail($sformatf("member %0d, %0d words behind the group (limit 195), still reports OK %0d cycles after its confirming record, with member %0d disabled before it",
-                     LATE_NEWCOMER, (next_send[3] - next_send[LATE_NEWCOMER]) / 2, ok_until - confirm_at, DISABLED));
+      fail($sformatf("member %0d, %0d words behind member 0 (limit 195), still reports OK %0d cycles after its confirming record, with member %0d disabled before it",
+                     newcomer, range, ok_until - confirm_at, disabled));
   endtask
 
-  // A HOLD-OUT THROUGH A LOSS OF ALIGNMENT
-  // Members 0 to 2 form a group within 8 words. Member HELD_BEHIND, with NORM accepted, trails them by 340 words
-  // and is held out. dout_ready then stays low for about 300 words of the group, so the group's earliest member
-  // overruns and the block raises LOA. A loss of alignment keeps every hold-out for the search to judge again, so
-  // the trailing member must report FAIL throughout.
-  localparam int HELD_BEHIND = 3;
+  // HOLD-OUTS THROUGH A LOSS OF ALIGNMENT
+  // test=narrow ends with its group reading and two members held out: slot 3, with NORM accepted, 480 words
+  // behind the earliest member, and slot MEMBERS - 1 ahead of the group. dout_ready then stays low until the
+  // earliest member's SRAM is full, so the block raises LOA, and goes high for 3,000 cycles more. A loss of
+  // alignment keeps every hold-out for the search to judge again, so both must report FAIL throughout.
+  localparam int LOSS_LOW = 256 * 2 * 13;    // cycles in which a member at line rate writes 256 words
 
-  task automatic held_through_loss();
-    longint ready_at;
-    longint ok_at;
+  task automatic held_through_loss(input int first, input int second);
+    int held [2];
+    longint low_at;
+    bit reported [2];
     logic [31:0] status;
-    deadline_ns = $realtime + real'(SWAP_DELAY + 4) * BEATS * MEMBERS * period_ns;
-    power_up(100.0);
-    for (int m = 0; m < 4; m++) begin
-      full_rate(m);
-      first_frame[m] = 0;
-      lag[m] = 2 * (m == HELD_BEHIND ? 348 : 4 * m);
-      send_packets(m, 0, m == 2 ? EOS : NORM, m);
+    deadline_ns = $realtime + real'(LOSS_LOW + 6000) * period_ns;
+    held[0] = first;
+    held[1] = second;
+    for (int i = 0; i < 2; i++) begin
+      reported[i] = 1'b0;
+      if (stat_mst[held[i]] !== 1'b1)
+        fail($sformatf("member %0d is not held out at the end of test=narrow", held[i]));
     end
-    u_model.hold_out(HELD_BEHIND, 0, FRAMES - 1);
-    use_members(32'hF);
-    start_group(0);
-    while (u_model.frame < SWAP_DELAY || u_model.word < 64)
-      @(posedge core_clk);
-    if (stat_mst[HELD_BEHIND] !== 1'b1)
-      fail($sformatf("member %0d, 340 words behind the group, is not held out in read frame %0d", HELD_BEHIND,
-                     u_model.frame));
-
-    // back-pressure until LOA, then a while for the search
-    for (int m = 0; m < 4; m++)
+    for (int m = 0; m < MEMBERS; m++)
       expect_mst(m, ANY);
     u_model.allow_restart(1'b1);
     clear_interrupts();
-    ok_at = -1;
     ready_level = 1'b0;
-    ready_at = cycle + 300 * 2 * MEMBERS;
-    while (cycle < ready_at + 3000) begin
+    low_at = cycle;
+    while (cycle < low_at + LOSS_LOW + 3000) begin
       @(posedge core_clk);
-      if (cycle == ready_at) begin
+      if (cycle == low_at + LOSS_LOW) begin
         words_after_hold = 0;
         count_after_hold = 1'b1;
         ready_level = 1'b1;
       end
-      if (stat_mst[HELD_BEHIND] === 1'b0 && ok_at < 0) begin
-        ok_at = cycle;
-        fail($sformatf("member %0d, held out 340 words behind the group, reports OK %0d cycles after dout_ready fell",
-                       HELD_BEHIND, cycle - (ready_at - 300 * 2 * MEMBERS)));
-      end
+      for (int i = 0; i < 2; i++)
+        if (stat_mst[held[i]] === 1'b0 && !reported[i]) begin
+          reported[i] = 1'b1;
+          fail($sformatf("member %0d, held out, reports OK %0d cycles after dout_ready fell, at the loss of alignment",
+                         held[i], cycle - low_at));
+        end
     end
     reg_read(REG_IRQ_STATUS, status);
-    $display("%0t LOA %s, member %0d %s", $realtime, status[IRQ_LOA] ? "raised" : "not raised", HELD_BEHIND,
-             ok_at < 0 ? "held out throughout" : $sformatf("reported OK from cycle %0d", ok_at));
+    $display("%0t LOA %s, members %0d and %0d %s", $realtime, status[IRQ_LOA] ? "raised" : "not raised", first, second,
+             reported[0] || reported[1] ? "not held out throughout" : "held out throughout");
     if (!status[IRQ_LOA])
-      fail("stimulus: dout_ready low for 300 words of the group raised no LOA");
+      fail($sformatf("stimulus: dout_ready low for %0d cycles raised no LOA", LOSS_LOW));
   endtask
 
   // AN OUTLIER'S PACKET CLOSES FIRST
@@ -4346,8 +4326,8 @@ module vcat_tb;
       "overrun_at_start":       overrun_at_start();
       "full_stream":            full_stream();
       "slow_leader":            slow_leader();
-      "newcomer_after_disable": newcomer_after_disable();
-      "held_through_loss":      held_through_loss();
+      "newcomer_after_disable": begin test_lcas_fail(); newcomer_after_disable(3, 0, 340); end
+      "held_through_loss":      begin test_narrow(); held_through_loss(3, MEMBERS - 1); end
       "far_packet_first":       far_packet_first();
       default:                  fail($sformatf("no case named %s", name));
     endcase
@@ -4356,19 +4336,20 @@ module vcat_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     $display("test %s, core clock %0.3f ns", test_name, period_ns);
-    if ($value$plusargs("case=%s", case_name))
+    if ($value$plusargs("case=%s", case_name)) begin
+      test_name = case_name;
       run_case(case_name);
-    else
+    end else
       case (test_name)
         "workload":       test_workload();
         "late_sideband":  begin test_late_sideband(); quiet_bench(); overrun_at_start(); end
         "lcas":           begin test_lcas(); quiet_bench(); slow_leader(); end
-        "narrow":         begin test_narrow(); quiet_bench(); held_through_loss(); end
+        "narrow":         begin test_narrow(); held_through_loss(3, MEMBERS - 1); end
         "latency":        begin test_latency(); quiet_bench(); far_packet_first(); end
-        "outages":        begin test_outages(); quiet_bench(); newcomer_after_disable(); end
+        "outages":        test_outages();
         "resets":         begin test_resets(); quiet_bench(); test_counters(); end
         "lcas_ack":       begin test_lcas_ack(); quiet_bench(); far_close_between(); end
-        "lcas_fail":      test_lcas_fail();
+        "lcas_fail":      begin test_lcas_fail(); newcomer_after_disable(3, 0, 340); end
         "lcas_fixed":     test_lcas_fixed();
         "delay_join":     begin test_delay_join(); quiet_bench(); af2_case(); end
         "counters":       test_counters();
