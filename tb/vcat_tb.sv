@@ -3937,26 +3937,425 @@ module vcat_tb;
     end
   endtask
 
+  // CASES AFTER A TEST
+  // Each case runs in its host run, and alone with +case=NAME. Most start from power-up after quiet_bench(),
+  // and full_stream, newcomer_after_disable and held_through_loss ride on the stimulus of their host test.
+
+  // words that member m wrote and the stream has not yet taken
+  function automatic int backlog_of(input int m);
+    int x;
+    x = u_model.count_of(u_model.frame);
+    if (x <= 0)
+      return 0;
+    return next_send[m] / 2 - (u_model.frame * (BEATS / 2) + u_model.word / (2 * x));
+  endfunction
+
+  // OVERRUN AT A READ FRAME START
+  // Every member sends at full bus occupancy, with leads of up to 200 words under a limit of 240. Once the group
+  // reads, dout_ready is low in every second cycle until the leading member, member 0, holds OVERRUN_BACKLOG words
+  // that the stream has not yet taken. Near the end of the read frame dout_ready drops once more, so that member 0
+  // writes word 256 of the next frame, over that frame's first word, just before the frame starts. The block must
+  // raise LOA before it offers any overwritten word, so LOA is allowed here and any wrong byte is not.
+  localparam int OVERRUN_BACKLOG = 256;
+  localparam int OVERRUN_NEAR    = 200;      // words before the end of the frame at which the reload is aimed
+  localparam int OVERRUN_AIM     = 8;        // cycles low beyond the foreseen lead, for the pipeline to the write
+  localparam int OVERRUN_TRIES   = 3;
+
+  int overrun_watch = -1;                    // the attempt whose boundary is watched
+
+  task automatic overrun_at_start();
+    int lag_words [12] = '{0, 200, 37, 121, 88, 160, 12, 59, 143, 101, 176, 25};
+    int f;
+    int target;
+    int lead;
+    int drop;
+    int stream_errors;
+    bit loss;
+    longint last_cycle;
+    logic [31:0] status;
+    deadline_ns = $realtime + real'(SWAP_DELAY + OVERRUN_TRIES + 4) * BEATS * MEMBERS * period_ns;
+    power_up(100.0);
+    for (int m = 0; m < MEMBERS; m++) begin
+      full_rate(m);
+      first_frame[m] = 0;
+      lag[m] = 2 * lag_words[m];
+      send_packets(m, 0, shuffled(m, MEMBERS) == MEMBERS - 1 ? EOS : NORM, shuffled(m, MEMBERS));
+    end
+    reg_write(REG_DELAY_LIMIT, LIMIT_MOST);
+    start_group(0);
+    while (u_model.frame < SWAP_DELAY)
+      @(posedge core_clk);
+
+    // back-pressure up to the backlog
+    u_model.allow_restart(1'b1);
+    expect_interrupts(7'd0, 7'b0000010, "before back-pressure");
+    while (backlog_of(0) < OVERRUN_BACKLOG) begin
+      ready_level = cycle % 2 == 1;
+      @(posedge core_clk);
+    end
+    ready_level = 1'b1;
+    f = u_model.in_frame && u_model.frame_words - u_model.word > 2 * OVERRUN_NEAR ? u_model.frame : u_model.frame + 1;
+    $display("%0t member 0 holds %0d words not yet taken, %0d words into read frame %0d", $realtime, backlog_of(0),
+             u_model.word, u_model.frame);
+
+    // The words of read frame f leave one a cycle, and member 0 sends a beat every MEMBERS cycles, so both the
+    // last word of f and the beat that completes word 256 of frame f + 1 can be foreseen. dout_ready drops for
+    // as many cycles as put that word's write just before the next read frame starts. The write misses by a
+    // cycle or two either way, so a boundary with neither LOA nor a wrong word is followed by another, aimed
+    // two cycles later.
+    loss = 1'b0;
+    stream_errors = u_model.errors;
+    for (int attempt = 0; attempt < OVERRUN_TRIES && !loss && u_model.errors == stream_errors; attempt++) begin
+      while (!(u_model.frame == f && u_model.in_frame && u_model.frame_words - u_model.word <= OVERRUN_NEAR))
+        @(posedge core_clk);
+      target = (f + 1) * BEATS + BEATS / 2 + 37;
+      lead = int'(last_beat[0] + longint'(target - next_send[0] + 1) * MEMBERS
+                  - (cycle + u_model.frame_words - u_model.word));
+      drop = lead + OVERRUN_AIM + 2 * attempt;
+      $display("%0t beat %0d of member 0 due %0d cycles after the last word of read frame %0d, dout_ready low for %0d cycles",
+               $realtime, target % BEATS, lead, f, drop);
+      ready_level = 1'b0;
+      wait_cycles(drop > 0 ? drop : 0);
+      ready_level = 1'b1;
+
+      // The model reports a wrong word at once, and the run stops 20 errors later, so the rule is named here first.
+      overrun_watch = attempt;
+      fork
+        automatic int next = f + 1;
+        automatic int mine = attempt;
+        begin
+          while (overrun_watch == mine && u_model.errors == stream_errors)
+            @(posedge core_clk);
+          if (overrun_watch == mine)
+            fail($sformatf("read frame %0d started with a word overwritten in the SRAM of member 0, and no LOA before it",
+                           next));
+        end
+      join_none
+
+      // the next read frame start, or LOA
+      last_cycle = cycle + 2 * BEATS * MEMBERS;
+      while (!loss && u_model.errors == stream_errors && (u_model.frame <= f || u_model.word < 64) && cycle < last_cycle) begin
+        wait_cycles(100);
+        reg_read(REG_IRQ_STATUS, status);
+        loss = status[IRQ_LOA];
+      end
+      overrun_watch = -1;
+      $display("%0t read frame %0d, %0d words taken, LOA %s", $realtime, u_model.frame, u_model.word,
+               loss ? "raised" : "not raised");
+      if (!loss && u_model.frame <= f) begin
+        fail($sformatf("read frame %0d never started and no LOA was raised", f + 1));
+        break;
+      end
+      f++;
+    end
+  endtask
+
+  // EVERY CYCLE AT FULL OCCUPANCY
+  // In the figure window of test=workload every member sends at full bus occupancy and dout_ready is high, so a
+  // word must leave in every cycle from the end of the window's first read frame on, across the two boundaries
+  // that the window spans. Sampled on the falling edge, when the model has taken the word of the rising edge before.
+  int gap_cycles = 0;
+  int gaps_seen = 0;
+  int gap_frame = -1;                        // the first read frame of the window, whose end the check starts at
+
+  always @(negedge core_clk)
+    if (figure_open && figure_first >= 0 && core_rst_n) begin
+      if (gap_frame < 0)
+        gap_frame = u_model.frame;
+      if (u_model.last_done < gap_frame)
+        gap_cycles = 0;
+      else if (dout_valid !== 1'b1 || dout_ready !== 1'b1)
+        gap_cycles++;
+      else if (gap_cycles > 0) begin
+        gaps_seen++;
+        fail($sformatf("no word for %0d cycles %s read frame %0d, with every member at full bus occupancy and dout_ready high",
+                       gap_cycles, dout_sof ? "before the first word of" : "inside", dout_sof ? u_model.last_done + 1 : u_model.frame));
+        gap_cycles = 0;
+      end
+    end else begin
+      gap_cycles = 0;
+      gap_frame = -1;
+    end
+
+  task automatic full_stream();
+    fork
+      test_workload();
+    join_none
+    wait (figure_first >= 0);
+    wait (!figure_open);
+    $display("%0t %0d gaps in the stream of the figure window", $realtime, gaps_seen);
+  endtask
+
+  // A SLOW LEADER WITH NO GROUP
+  // Three IDLE members send at full bus occupancy, member 0 leading the others by 4 and 8 words, and the block
+  // aligns with X = 0. Member 0 then sends SLOW_BEATS beats SLOW_GAP cycles apart, within the bus rules, and drops
+  // behind the others by about 25 words, far inside the limit. With no active member only a member outside the
+  // largest set within the limit of each other may be held out, so all three must stay OK and DELAY stays clear.
+  localparam int SLOW_BEATS = 6;
+  localparam int SLOW_GAP   = 118;
+
+  // Polls STATUS until the block is aligned.
+  task automatic wait_aligned(input longint last_cycle);
+    logic [31:0] status;
+    status = '0;
+    while (!status[0] && cycle < last_cycle) begin
+      wait_cycles(200);
+      reg_read(REG_STATUS, status);
+    end
+    if (!status[0])
+      fail($sformatf("the block was not aligned by cycle %0d", last_cycle));
+  endtask
+
+  task automatic slow_leader();
+    int first;
+    int spread;
+    int most;
+    longint last_cycle;
+    bit held [3];
+    deadline_ns = $realtime + 8.0 * BEATS * MEMBERS * period_ns;
+    power_up(100.0);
+    for (int m = 0; m < 3; m++) begin
+      full_rate(m);
+      first_frame[m] = 0;
+      lag[m] = 2 * 4 * m;
+      held[m] = 1'b0;
+    end
+    use_members(32'h7);
+    start_group(0);
+    wait_aligned(cycle + 5 * BEATS * MEMBERS);
+    wait_cycles(2 * PAIR * MEMBERS);
+    for (int m = 0; m < 3; m++)
+      if (stat_mst[m] !== 1'b0)
+        fail($sformatf("member %0d reports FAIL once aligned, with all three members within 8 words", m));
+    clear_interrupts();
+
+    // the slow beats, and two window rounds after them
+    first = next_send[0];
+    rate_num[0] = 1;
+    rate_den[0] = SLOW_GAP;
+    accumulator[0] = 0;
+    most = 0;
+    last_cycle = -1;
+    while (last_cycle < 0 || cycle < last_cycle) begin
+      @(posedge core_clk);
+      if (last_cycle < 0 && next_send[0] >= first + SLOW_BEATS) begin
+        full_rate(0);
+        accumulator[0] = 0;
+        last_cycle = cycle + 2 * PAIR * MEMBERS;
+      end
+      spread = 0;
+      for (int a = 0; a < 3; a++)
+        for (int b = 0; b < 3; b++)
+          if ((next_send[a] - next_send[b]) / 2 > spread)
+            spread = (next_send[a] - next_send[b]) / 2;
+      most = spread > most ? spread : most;
+      for (int m = 0; m < 3; m++)
+        if (stat_mst[m] === 1'b1 && !held[m]) begin
+          held[m] = 1'b1;
+          fail($sformatf("member %0d is held out with no active member, while the three members lie within %0d words of each other (limit 195)",
+                         m, spread));
+        end
+    end
+    $display("%0t member 0 sent %0d beats %0d cycles apart, the members were at most %0d words apart", $realtime,
+             SLOW_BEATS, SLOW_GAP, most);
+    expect_interrupts(7'd0, 7'b0000001, "after a slow leader with no active member");
+  endtask
+
+  // A NEWCOMER CONFIRMED AFTER A DISABLE
+  // test=lcas_fail ends with members 0 and 2 active, 100 words apart, and member 1 in IDLE between them. A
+  // silent, disabled member starts to send IDLE behind member 0 and is enabled just after its first record, so
+  // that its next record sets its MFI and the one after confirms it. An active member is disabled DISABLE_LEAD
+  // cycles before that confirming record. The newcomer would stretch the range beyond the limit, and the
+  // decisions start again within 26 cycles of the change, so it must be held out within NEWCOMER_WAIT cycles
+  // of its record.
+  localparam int DISABLE_LEAD  = 60;
+  localparam int NEWCOMER_WAIT = 100;
+
+  task automatic newcomer_after_disable(input int newcomer, input int disabled, input int behind);
+    int f;
+    int range;
+    longint confirm_at;
+    longint ok_until;
+    deadline_ns = $realtime + 6.0 * BEATS * MEMBERS * period_ns;
+
+    // traffic from its next frame on, enabled after that frame's record
+    next_token[newcomer] = next_token[0] - 2 * behind;
+    next_send[newcomer] = next_token[newcomer];
+    pending[newcomer] = 0;
+    first_frame[newcomer] = next_token[newcomer] / BEATS + 1;
+    record_mode[newcomer] = AT_BEAT;
+    record_beat[newcomer] = BEATS / 2;
+    while (next_send[newcomer] <= first_frame[newcomer] * BEATS + BEATS / 2 || record_due[newcomer])
+      @(posedge core_clk);
+    f = record_frame[newcomer];
+    expect_mst(newcomer, ANY);
+    reg_write(REG_MEMBER_EN, member_enabled | 32'd1 << newcomer);
+    hold_next_record(newcomer, f + 1);
+    while (!(record_due[newcomer] && next_send[newcomer] >= (f + 2) * BEATS + 200))
+      @(posedge core_clk);
+
+    // the disable, and the confirming record after it
+    u_model.mark_undefined(disabled, u_model.frame, FRAMES - 1);
+    expect_mst(disabled, ANY);
+    expect_failed[disabled] = ANY;
+    expect_held[disabled] = ANY;
+    expect_confirmed[disabled] = ANY;
+    reg_write(REG_MEMBER_EN, member_enabled & ~(32'd1 << disabled));
+
+    // The model reads MEMBER_EN as presence in the map, and the case ends before the member leaves it.
+    member_enabled[disabled] = 1'b1;
+    record_time[newcomer] = cycle + DISABLE_LEAD;
+    while (record_due[newcomer])
+      @(posedge core_clk);
+    confirm_at = record_sent[newcomer];
+    ok_until = -1;
+    while (cycle < confirm_at + 4 * NEWCOMER_WAIT) begin
+      @(posedge core_clk);
+      if (stat_mst[newcomer] === 1'b0)
+        ok_until = cycle;
+    end
+    range = (next_send[0] - next_send[newcomer]) / 2;
+    $display("%0t member %0d confirmed at cycle %0d, %0d words behind member 0, %s", $realtime, newcomer, confirm_at,
+             range, ok_until < 0 ? "never OK" : $sformatf("OK until cycle %0d", ok_until));
+    if (ok_until >= confirm_at + NEWCOMER_WAIT)
+      fail($sformatf("member %0d, %0d words behind member 0 (limit 195), still reports OK %0d cycles after its confirming record, with member %0d disabled before it",
+                     newcomer, range, ok_until - confirm_at, disabled));
+  endtask
+
+  // HOLD-OUTS THROUGH A LOSS OF ALIGNMENT
+  // test=narrow ends with its group reading and two members held out: slot 3, with NORM accepted, 480 words
+  // behind the earliest member, and slot MEMBERS - 1 ahead of the group. dout_ready then stays low until the
+  // earliest member's SRAM is full, so the block raises LOA, and goes high for 3,000 cycles more. A loss of
+  // alignment keeps every hold-out for the search to judge again, so both must report FAIL throughout.
+  localparam int LOSS_LOW = 256 * 2 * 13;    // cycles in which a member at line rate writes 256 words
+
+  task automatic held_through_loss(input int first, input int second);
+    int held [2];
+    longint low_at;
+    bit reported [2];
+    logic [31:0] status;
+    deadline_ns = $realtime + real'(LOSS_LOW + 6000) * period_ns;
+    held[0] = first;
+    held[1] = second;
+    for (int i = 0; i < 2; i++) begin
+      reported[i] = 1'b0;
+      if (stat_mst[held[i]] !== 1'b1)
+        fail($sformatf("member %0d is not held out at the end of test=narrow", held[i]));
+    end
+    for (int m = 0; m < MEMBERS; m++)
+      expect_mst(m, ANY);
+    u_model.allow_restart(1'b1);
+    clear_interrupts();
+    ready_level = 1'b0;
+    low_at = cycle;
+    while (cycle < low_at + LOSS_LOW + 3000) begin
+      @(posedge core_clk);
+      if (cycle == low_at + LOSS_LOW) begin
+        words_after_hold = 0;
+        count_after_hold = 1'b1;
+        ready_level = 1'b1;
+      end
+      for (int i = 0; i < 2; i++)
+        if (stat_mst[held[i]] === 1'b0 && !reported[i]) begin
+          reported[i] = 1'b1;
+          fail($sformatf("member %0d, held out, reports OK %0d cycles after dout_ready fell, at the loss of alignment",
+                         held[i], cycle - low_at));
+        end
+    end
+    reg_read(REG_IRQ_STATUS, status);
+    $display("%0t LOA %s, members %0d and %0d %s", $realtime, status[IRQ_LOA] ? "raised" : "not raised", first, second,
+             reported[0] || reported[1] ? "not held out throughout" : "held out throughout");
+    if (!status[IRQ_LOA])
+      fail($sformatf("stimulus: dout_ready low for %0d cycles raised no LOA", LOSS_LOW));
+  endtask
+
+  // AN OUTLIER'S PACKET CLOSES FIRST
+  // After power-up five IDLE members are aligned with no group. Member FAR_FIRST leads the other four, which lie
+  // within 9 words of each other, by 600 words, so the largest set within the limit is the four and the outlier
+  // is held out. In the first packet period the four send NORM with SQ 0 to 3 and the outlier EOS with SQ 4, and
+  // the outlier's packet closes first. The four must still form the group, and the outlier must stay held out.
+  localparam int FAR_FIRST = 4;
+
+  task automatic far_packet_first();
+    bit kept;
+    bit held [4];
+    deadline_ns = $realtime + real'(SWAP_DELAY + 4) * BEATS * MEMBERS * period_ns;
+    power_up(100.0);
+    for (int m = 0; m < 5; m++) begin
+      full_rate(m);
+      first_frame[m] = 0;
+      lag[m] = m == FAR_FIRST ? 0 : 2 * (600 + 3 * m);
+      send_packets(m, 0, m == FAR_FIRST ? EOS : NORM, m);
+    end
+    u_model.hold_out(FAR_FIRST, 0, FRAMES - 1);
+    use_members(32'h1F);
+    start_group(0);
+
+    // the IDLE window holds the outlier out
+    while (stat_mst[FAR_FIRST] !== 1'b1 || stat_mst[3:0] !== 4'b0000)
+      @(posedge core_clk);
+    $display("%0t member %0d is held out and the other four are OK, before any packet", $realtime, FAR_FIRST);
+    kept = 1'b0;
+    for (int m = 0; m < 4; m++)
+      held[m] = 1'b0;
+
+    // through both closes and into the first read frame with members
+    while (u_model.frame < SWAP_DELAY || u_model.word < 64) begin
+      @(posedge core_clk);
+      for (int m = 0; m < 4; m++)
+        if (stat_mst[m] === 1'b1 && !held[m]) begin
+          held[m] = 1'b1;
+          fail($sformatf("member %0d, within 9 words of three other members, is held out after the packet of member %0d, 600 words ahead, closed first",
+                         m, FAR_FIRST));
+        end
+      if (stat_mst[FAR_FIRST] === 1'b0 && !kept) begin
+        kept = 1'b1;
+        fail($sformatf("member %0d, 600 words ahead of four members within the limit of each other, reports OK once its packet closed first",
+                       FAR_FIRST));
+      end
+    end
+    expect_map(SWAP_DELAY, '{0, 1, 2, 3});
+  endtask
+
   // RUN
+  string case_name = "";
+
+  task automatic run_case(input string name);
+    $display("case %s", name);
+    case (name)
+      "overrun_at_start":       overrun_at_start();
+      "full_stream":            full_stream();
+      "slow_leader":            slow_leader();
+      "newcomer_after_disable": begin test_lcas_fail(); newcomer_after_disable(3, 0, 340); end
+      "held_through_loss":      begin test_narrow(); held_through_loss(3, MEMBERS - 1); end
+      "far_packet_first":       far_packet_first();
+      default:                  fail($sformatf("no case named %s", name));
+    endcase
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     $display("test %s, core clock %0.3f ns", test_name, period_ns);
-    case (test_name)
-      "workload":       test_workload();
-      "late_sideband":  test_late_sideband();
-      "lcas":           test_lcas();
-      "narrow":         test_narrow();
-      "latency":        test_latency();
-      "outages":        test_outages();
-      "resets":         begin test_resets(); quiet_bench(); test_counters(); end
-      "lcas_ack":       begin test_lcas_ack(); quiet_bench(); far_close_between(); end
-      "lcas_fail":      test_lcas_fail();
-      "lcas_fixed":     test_lcas_fixed();
-      "delay_join":     begin test_delay_join(); quiet_bench(); af2_case(); end
-      "counters":       test_counters();
-      "frame_shifts":   test_frame_shifts();
-      default:          fail($sformatf("no test named %s", test_name));
-    endcase
+    if ($value$plusargs("case=%s", case_name)) begin
+      test_name = case_name;
+      run_case(case_name);
+    end else
+      case (test_name)
+        "workload":       test_workload();
+        "late_sideband":  begin test_late_sideband(); quiet_bench(); overrun_at_start(); end
+        "lcas":           begin test_lcas(); quiet_bench(); slow_leader(); end
+        "narrow":         begin test_narrow(); held_through_loss(3, MEMBERS - 1); end
+        "latency":        begin test_latency(); quiet_bench(); far_packet_first(); end
+        "outages":        test_outages();
+        "resets":         begin test_resets(); quiet_bench(); test_counters(); end
+        "lcas_ack":       begin test_lcas_ack(); quiet_bench(); far_close_between(); end
+        "lcas_fail":      begin test_lcas_fail(); newcomer_after_disable(3, 0, 340); end
+        "lcas_fixed":     test_lcas_fixed();
+        "delay_join":     begin test_delay_join(); quiet_bench(); af2_case(); end
+        "counters":       test_counters();
+        "frame_shifts":   test_frame_shifts();
+        default:          fail($sformatf("no test named %s", test_name));
+      endcase
     finish_run();
   end
 
