@@ -488,17 +488,20 @@ module vcat_sink #(
     awaiting_word |-> (release_age < 4'd8)
   );
 
-  // A held-out member is released, and stat_mst shows it OK, within the first 32 cycles of a
-  // read frame, the cycle of the decision that starts the frame being the first. Twelve members
-  // take two cycles more for each scan of the pair, so the bound is 36 cycles there. A member that
-  // becomes a candidate, fails or is disabled restarts the judgements, so a release may also come
-  // up to 60 cycles after the last such change. While the block is not aligned there is no read
-  // frame, and the search may release a member at any time, so those releases are not checked.
+  // A held-out member is released, and stat_mst shows it OK, within the first 2 x MEMBERS + 11
+  // cycles of a read frame (33 at eleven members, 35 at twelve), the cycle of the decision that
+  // starts the frame being the first. A change of the candidates delays it to the next scan pair,
+  // at most 60 cycles after the change, or with no active member to the pair after a new window
+  // round, at most 400 cycles after it. While the block is not aligned there is no read frame, and
+  // the search may release a member at any time, so those releases are not checked.
+  localparam logic [5:0] RELEASE_BOUND = 6'(2 * MEMBERS + 11);
+
   logic [MEMBERS-1:0] hold_shown;        // stat_mst shows FAIL because of a hold-out
   logic [MEMBERS-1:0] present_seen;
   logic [5:0]         frame_age;
   logic [5:0]         frame_age_now;
-  logic [5:0]         change_age;
+  logic [8:0]         change_age;
+  logic               change_groupless;  // the last change came with no active member
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -506,6 +509,7 @@ module vcat_sink #(
       present_seen <= '0;
       frame_age <= '1;
       change_age <= '1;
+      change_groupless <= 1'b0;
     end else begin
       hold_shown <= member_held | (hold_shown & member_present & stat_mst);
       present_seen <= member_present;
@@ -515,21 +519,22 @@ module vcat_sink #(
         frame_age <= frame_age + 6'd1;
       end
       if (member_present != present_seen) begin
-        change_age <= 6'd0;
+        change_age <= 9'd0;
+        change_groupless <= active_mask == '0;
       end else if (change_age != '1) begin
-        change_age <= change_age + 6'd1;
+        change_age <= change_age + 9'd1;
       end
     end
   end
 
   assign frame_age_now = frame_begin ? 6'd0 : frame_age;
 
-  localparam logic [5:0] RELEASE_BOUND = (MEMBERS > 11) ? 6'd36 : 6'd32;
-
   for (genvar i = 0; i < MEMBERS; i++) begin : g_release_check
     release_early_in_frame: assert property (
       @(posedge core_clk) disable iff ((core_rst !== 1'b0) || !checks_armed)
-      (aligned && hold_shown[i] && $fell(stat_mst[i])) |-> ((frame_age_now < RELEASE_BOUND) || (change_age < 6'd60))
+      (aligned && hold_shown[i] && $fell(stat_mst[i]))
+        |-> ((frame_age_now < RELEASE_BOUND) || (change_age < 9'd60)
+             || (change_groupless && (change_age < 9'd400)))
     );
   end
 
