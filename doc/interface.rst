@@ -348,19 +348,26 @@ frame is offered leaves. Between the two either outcome is allowed, but a
 member that has left never comes back without a packet.
 
 A member that leaves the map because it failed, lost its MFI or was disabled
-rejoins only through an accepted packet of its own that carries FIXED, NORM
-or EOS and was accepted after it lost its place (see below). A member that
-leaves it only because it was held out needs no new packet. When it is
-released (its MST turns OK) with an accepted CTRL of FIXED, NORM or EOS, it
-rejoins at the next read frame boundary after the release, or with a change
-already pending for a later frame. The release comes within the first 32
-cycles of a read frame r, so the member is in the map from read frame r+1
-on. A held-out member that is released while it is still in the map stays in it.
-If it failed, lost its MFI or was disabled while it was held out, it needs
-a packet as above. The text of *Link capacity adjustment scheme (LCAS) for
+rejoins only through an accepted packet of its own that carries FIXED, NORM or
+EOS and was accepted after it lost its place (see below). A member that leaves
+it only because it was held out needs no new packet. When it is released (its
+MST turns OK) with an accepted CTRL of FIXED, NORM or EOS, it rejoins at the
+next read frame boundary after the release, or with a change already pending
+for a later frame. The release comes in the first scan pair of a read frame r
+(see Alignment and the delay check), and ``stat_mst`` of the member in slot m
+shows it MEMBERS + m + 11 cycles after the decision that starts r. That is
+within the first 2 x MEMBERS + 11 cycles of r, counting the decision as the
+first (33 at eleven, 35 at twelve). A measured member that fails, is disabled
+or loses its MFI in that pair delays the release to the next pair, at most 60
+cycles after the change. With no active member any change of the candidates
+delays it until a new set is chosen. Either way the member is in the map from
+read frame r+1 on.
+A held-out member that is released while it is still in the map stays in it.
+If it failed, lost its MFI or was disabled while it was held out, it needs a
+packet as above. The text of *Link capacity adjustment scheme (LCAS) for
 virtual concatenated signals* (ITU-T G.7042/Y.1305) on a member whose delay
-comes back within range was not available when this rule was set, so the
-rule rests on the meaning of the CTRL codes in its clause 6: a member whose
+comes back within range was not available when this rule was set, so the rule
+rests on the meaning of the CTRL codes in its clause 6: a member whose
 accepted CTRL is FIXED, NORM or EOS carries payload.
 
 A member holds its place from an accepted packet until it stops being
@@ -463,17 +470,25 @@ a confirmed MFI and is not held out. In revision B
 a member that joins at m+17 is therefore waited for from the boundary of
 m+17 on, and not at m+16.
 
-A declared change reaches the swap control 8 cycles later, and the block
-takes a new read frame as R only 4 cycles after its boundary. A change
-declared in the last 8 cycles before a boundary is therefore named as in R
-but misses that boundary. It does not take effect with a change that the
-boundary loads or starts to hold, and the member leaves as in the second row
-(R+2 in revision A, R+3 in revision B). With ``dout_ready`` high, a change
-for which ``stat_mst`` shows the new value 32 or more cycles before the last
-word of read frame R is offered follows the table, and one that shows it
-after the first word of R+1 is offered counts as declared in R+1. Between
-the two, the table for R, its second row, or the table for a change declared
-in R+1 applies.
+A change reaches swap control 4 cycles after ``stat_mst`` shows it. The
+block takes a new read frame as R 4 cycles after its boundary, so a change
+that ``stat_mst`` shows in the first 5 cycles of a frame, the boundary's
+cycle included, counts as declared in the frame before. Swap control takes
+the map of the next frame when the read side decides that frame, once at
+most three decisions of the current frame are left. This is 3 cycles before
+the boundary when those three decisions follow one another, as they do at
+full bus occupancy with ``dout_ready`` high, and earlier by every cycle in
+which they wait. A change that ``stat_mst`` shows less than 4 cycles before
+that decision, at full occupancy in the last 6 cycles before the boundary,
+is therefore named as in R but misses that boundary. It does not take effect
+with a change that the boundary loads or starts to hold, and the member
+leaves as in the second row (R+2 in revision A, R+3 in revision B).
+
+With ``dout_ready`` held high, a change for which ``stat_mst`` shows the new
+value 11 or more cycles before the last word of read frame R is offered
+follows the table, and one that shows it after the first word of R+1 is
+offered counts as declared in R+1. Between the two, the table for R, its
+second row, or the table for a change declared in R+1 applies.
 
 A member that is OK again before the read frame from which it would leave
 has started stays in the map, in revision B as in revision A, with the
@@ -607,14 +622,22 @@ The limit is ``DELAY_LIMIT`` (195 words, 5.0 us, by default, and at most
   lane map).
 
 Positions are sampled one member a cycle, so a delay within 6 words of the
-limit may be judged either way. The sampling starts again at each read frame
-boundary, and a member that joins the lane map there is measured with the
-members already active before any held-out member is tried against them. A
-member that becomes a candidate, and a member that fails or is disabled,
-stops the decisions in progress, which are then made again within 26 cycles
-against the changed set. No member is held out or released against a window
-or range that was measured without a member that is a candidate at the time
-of the decision.
+limit may be judged either way. They are taken in pairs of scans of
+MEMBERS + 1 cycles each (24 cycles a pair at eleven members, 26 at twelve).
+The first scan of a pair measures, and the second judges the members in slot
+order. The sampling starts again with a new pair at the decision that starts
+each read frame, and a member that joins the lane map there is measured with
+the members already active before any held-out member is tried against them.
+With active members, a member that was measured in the scan pair in progress
+and then fails, is disabled or loses its MFI stops the judgements of that
+pair, and the next pair makes them against the changed set. A member that
+becomes a candidate is judged in its own slot, in the pair in progress or the
+next one. Either way the judgement comes within 60 cycles of the change. With
+no active member, a change of the candidates, or of which of them have a
+payload CTRL, stops every judgement until a new set is chosen, after a round
+of MEMBERS scan pairs (264 cycles at eleven members, 312 at twelve). No
+member is held out or released against a window or range that was measured
+without a member that is a candidate at the time of the decision.
 
 Read frame f starts only when every enabled member that has not failed, has a
 confirmed MFI and is not held out has delivered its sideband record of frame
@@ -865,8 +888,9 @@ Where requests meet
        map with no SWAP event; after it the member leaves and rejoins only
        through a packet (see Membership and the lane map)
    * - a member failure in the frame in which revision B holds a change
-     - the failed member leaves with the held change, unless the failure is
-       declared in the last 8 cycles of the frame (see Revision B timing)
+     - the failed member leaves with the held change, unless ``stat_mst``
+       shows the failure too late for the decision of the next frame (see
+       Revision B timing)
    * - ``din`` beat and sideband record of the same member in one cycle
      - both are taken
 
