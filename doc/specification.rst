@@ -96,7 +96,9 @@ Units
      - 4,000
    * - swap control
      - ``vcat_swap``
-     - pending map, one registered swap enable into the active map
+     - pending map, one registered swap enable into the staged map of the
+       next read frame, active map loaded from the staged map two cycles
+       after the frame's first decision
      - beside the lane select registers
      - 400
    * - crossbar
@@ -219,16 +221,20 @@ for all sixteen lane selects together. The selects reach the lanes with that
 frame's first word, in one cycle.
 
 The read side decides the next frame once at most three decisions of the
-current one are left, and releases it two cycles later. Swap control then
-holds the map of the released frame as the staged map. The sequencer starts
-the released frame in the cycle of the old frame's last decision d, taking X,
-the sequence indexes and the member mask from the staged map, so the first
-decision of the new frame follows at d+1. The lane selects and the wide
-window's slots read the active map at the end of cycle d+2, so the active map
-takes the staged map at the end of d+2, in one register load for all sixteen
-lanes. The assertion ``lane_map_matches_decision`` compares the map of every
-decision with the map seen at d+2. The LCAS unit takes the new frame as the
-read frame at d+3.
+current one are left and the frame's wait conditions are met (see `Read
+frame start`_), and releases it two cycles later. Swap control takes the map
+of the next frame at that decision and holds it as the staged map, and the
+read frame's MFI, which STATUS shows, changes at the release. The sequencer
+starts the released frame in the cycle of the old frame's last decision d,
+or at once when it is idle, taking X, the sequence indexes and the member
+mask from the staged map, so the first decision of the new frame follows at
+d+1. The lane selects and the wide window's slots of decision d read the
+active map in cycle d+2, so the active map takes the staged map at the end
+of d+2, in one register load for all sixteen lanes, and the first decision
+of the new frame reads it in d+3. The assertion
+``lane_map_matches_decision`` compares the map of every decision with the
+map seen at d+2. The alignment unit passes the new frame to the LCAS unit as
+the read frame at d+3, and the LCAS unit names changes by it from d+5.
 
 A member's frame starts in its SRAM where the one before ends, so at a
 release a slice that reads the old frame with its own data carries on into
@@ -362,18 +368,18 @@ design:
 
 A held-out member raises DELAY and is tried again at every read frame
 boundary, in the first scan pair of the new frame. A member that is still in
-the map of that frame had its slice reloaded when the frame started, from the
-record of the frame's start, or from a stale address when the member had not
-started the frame yet. Released in that state it would be tracked with a fill
-count that can pass 256 at once, and the block would raise LOA (row TR2 of
-*Cromarty-VCAT design review*). Such a member is therefore released only if
-the start of the frame was on record when the frame started. Otherwise it
+the map of that frame had its slice reloaded when the frame was released, from
+the record of the frame's start, or from a stale address when the member had
+not started the frame yet. Released in that state it would be tracked with a
+fill count that can pass 256 at once, and the block would raise LOA (row TR2
+of *Cromarty-VCAT design review*). Such a member is therefore released only if
+the start of the frame was on record when the frame was released. Otherwise it
 stays held out and is tried again at the next boundary, by which time it has
-normally left the map. A member outside the map of the new frame needs no
-such record, because the read side waits for its first word at the boundary
-where it joins. A rule that asked every member for the record would never
-release a member that lags the group, since the read frames start without
-waiting for a held-out member.
+normally left the map. A member outside the map of the new frame needs no such
+record, because the read side waits for its first word at the boundary where
+it joins. A rule that asked every member for the record would never release a
+member that lags the group, since the read frames start without waiting for a
+held-out member.
 
 The positions are compared by one scan that takes a member a cycle,
 MEMBERS + 1 cycles for the members and the read frame (12 at eleven, 13 at
@@ -455,7 +461,7 @@ common frame is taken without it, in whatever slot the far member sits.
 Read frame start
 ~~~~~~~~~~~~~~~~
 
-The read side starts read frame f only when every tracked member (enabled,
+The read side decides read frame f only when every tracked member (enabled,
 not failed, MFI confirmed, not held out) has delivered its record of frame
 f-1, and 24 cycles after the latest of these records. The rule at the ports
 is in *Cromarty-VCAT interface*, section Alignment and the delay check.
@@ -551,20 +557,20 @@ the packet as a sequence error.
 The active members, ranked by SQ with ties broken by slot number, form the
 next lane map. The rank is computed from the MEMBERS x (MEMBERS - 1) / 2
 pairwise SQ comparisons, 55 at eleven members and 66 at twelve. The pending
-map must be in the swap control before the decision that starts the target
-frame. The read side waits 24 cycles after
-the last record of the previous frame from every tracked member (see
-`Read frame start`_), so the CRC check, state update and rank must deliver
-the map within 22 cycles. They take 8.
+map must be in the swap control by the read side's decision of the target
+frame, up to three crossbar decisions before that frame starts. The read side
+waits 24 cycles after the last record of the previous frame from every tracked
+member (see `Read frame start`_), so the CRC check, state update and rank must
+deliver the map within 22 cycles. They take 8.
 
 A packet accepted at the end of frame m+15 (m a multiple of 16) changes the
 map from read frame m+16 in revision A and from m+17 in revision B. The LCAS
 unit passes the new map with its target MFI, which is the same in both
-revisions, to the swap control. Revision A loads the map at the decision that
-starts the target frame, and revision B at the decision that starts the frame
-after it (see `Revision B`_). Two packets that change the map for the same
-frame are merged into one pending map. The SEQ check runs at the start of read
-frame m+16 in both revisions.
+revisions, to the swap control. Revision A applies the map from the decision
+that starts the target frame, and revision B from the decision that starts the
+frame after it (see `Revision B`_). Two packets that change the map for the
+same frame are merged into one pending map. The SEQ check runs at the start of
+read frame m+16 in both revisions.
 
 MST and RS-Ack leave on the stat ports. A member reports MST FAIL while it is
 disabled, failed, unconfirmed or held out.
@@ -572,23 +578,28 @@ disabled, failed, unconfirmed or held out.
 Rejoin after a hold-out
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The alignment unit gives the LCAS unit two flags per member: OK (enabled,
-not failed, MFI confirmed, not held out) and the same flag without the
-hold-out. A member loses its place only when it stops being enabled, not
-failed and MFI-confirmed, whether it is held out or not, and it then
-rejoins only through a new accepted packet. A hold-out alone keeps the
-place. A failure of a member whose MFI is not yet confirmed keeps the
-place of a packet accepted earlier as well. When the member is released
-its MST turns OK, and if its accepted CTRL is FIXED, NORM or EOS it
-rejoins through swap control, in the way a
-failed member leaves. A release comes in the first judging scan after the
-boundary, within a pair of scans (24 or 26 cycles) and the few cycles to
-``stat_mst``, which keeps it within the first 32 cycles of a read frame. This
-change is therefore named for the next frame rather than the second,
-unless it joins a change already pending for a later one. With one OK flag
-per member a hold-out looked like a failure, and a released member waited
-for its next accepted packet, up to 16 frames (row TR7 of *Cromarty-VCAT
-design review*).
+The alignment unit gives the LCAS unit two flags per member: OK (enabled, not
+failed, MFI confirmed, not held out) and the same flag without the hold-out. A
+member loses its place only when it stops being enabled, not failed and
+MFI-confirmed, whether it is held out or not, and it then rejoins only through
+a new accepted packet. A hold-out alone keeps the place. A failure of a member
+whose MFI is not yet confirmed keeps the place of a packet accepted earlier as
+well. When the member is released its MST turns OK, and if its accepted CTRL
+is FIXED, NORM or EOS it rejoins through swap control, in the way a failed
+member leaves. A release comes in the first judging scan of the read frame.
+The pair starts again at the decision that starts the frame, and with the
+scan's five stages and the four registers from the hold to ``stat_mst``,
+``stat_mst`` of the member in slot m shows the release MEMBERS + m + 11 cycles
+after that decision. That is within the first 33 cycles of the frame at eleven
+members and 35 at twelve, counting the decision as the first. A measured
+member that leaves the candidates in that pair stops its judgements, and the
+release then comes in the next pair, at most 60 cycles after the change. With
+no active member any change of the candidates holds the release until a new
+window is chosen (see `Alignment`_). Either way the rejoin is named for the
+next frame rather than the second, unless it joins a change already pending
+for a later one. With one OK flag per member a
+hold-out looked like a failure, and a released member waited for its next
+accepted packet, up to 16 frames (row TR7 of *Cromarty-VCAT design review*).
 
 A source that answers MST FAIL with DNU, and MST OK with NORM or EOS, as
 the source of *Cromarty-VCAT model checking* does, still works: its DNU
@@ -1249,7 +1260,9 @@ for any other change the second read frame boundary after it is seen, or the
 frame of the latest map that it sent if that frame has not started. In
 revision B it also sends a packet flag with every map, set when the map
 carries an accepted packet, and the swap enable in ``vcat_swap`` gains one
-flop that holds a map for one frame:
+flop that holds a map for one frame. In the table the decision of a frame is
+the read side's decision to start it, at which swap control loads the
+frame's map into the staged map (see `Pipeline`_):
 
 .. list-table::
    :header-rows: 1
@@ -1257,10 +1270,10 @@ flop that holds a map for one frame:
 
    * - case
      - swap control in revision B
-   * - the decision that starts the named frame
-     - holds the map through that frame and loads it at the decision that
-       starts the next one
-   * - the first decision after the map arrives starts a later frame, after a
+   * - the decision of the named frame
+     - holds the map through that frame and loads it at the decision of the
+       next one
+   * - the first decision after the map arrives is of a later frame, after a
        realignment or for a map that came after its own decision
      - loads the map at that decision, with no hold
    * - a new map arrives while a map is held, up to and including the cycle
@@ -1274,7 +1287,7 @@ flop that holds a map for one frame:
        included
      - the new map replaces the pending one and is judged on its own frame
    * - a core reset
-     - clears the pending map, the hold and the active map
+     - clears the pending map, the hold, the staged map and the active map
    * - an APB reset
      - none
 
@@ -1442,13 +1455,47 @@ the alignment wait. The figure counts the payload bits delivered from the
 first output word to the end of the window, divided by that time at the run's
 period.
 
-The release latency and the one-cycle swap are assertions in the RTL
-(``first_word_on_time`` in ``vcat_sink`` and ``lane_map_matches_decision`` in
-``vcat_crossbar``), which every testbench run evaluates. So is the rule that
-no member is counted in a window with a clamped lead on either side
-(``window_within_clamp`` in ``vcat_align``). Port budgets and the
-skew of the port registers are checked by the sign-off command. The project's
-own checks cover the rest, each as a make target:
+Six rules are assertions in the RTL, which every testbench run evaluates
+and synthesis drops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - module
+     - rule
+   * - ``first_word_on_time``
+     - ``vcat_sink``
+     - the first word of a frame released with members while the sequencer
+       is idle and the output FIFO empty raises ``dout_valid`` within 8
+       cycles of the release
+   * - ``release_early_in_frame``
+     - ``vcat_sink``
+     - while aligned, ``stat_mst`` shows the release of a held-out member
+       within the first 32 cycles of the read frame at eleven members and
+       36 at twelve, counting the decision that starts the frame as the
+       first, or within 60 cycles of the last change of the candidates
+   * - ``lane_map_matches_decision``
+     - ``vcat_crossbar``
+     - every lane of a decision uses that decision's map
+   * - ``window_within_clamp``
+     - ``vcat_align``
+     - no member is counted in a window with a clamped lead on either side
+   * - ``write_buffer_free``
+     - ``vcat_member_slice``
+     - no word completes while the write buffer still waits for the port
+   * - ``fifo_never_overflows``
+     - ``vcat_egress``
+     - no word is pushed into a full output FIFO
+
+The release assertion allows 32 cycles at eleven members, one less than the
+scan timing gives for slot 10 (see `Rejoin after a hold-out`_), so a release
+of slot 10 in the first scan pair fails it. With no active member a change of
+the candidates stops the judgements for a round of scan pairs, so a release
+that waits for that round fails it as well.
+
+Port budgets and the skew of the port registers are checked by the sign-off
+command. The project's own checks cover the rest, each as a make target:
 
 .. list-table::
    :header-rows: 1
