@@ -68,6 +68,14 @@ twelve-member revision B failed from one random start. The bench had left
 one member's lag to that start; the design fault that it showed is fixed in
 the RTL of both sizes, and its directed case runs at both.
 
+Rows RF1 to RF6 are faults of the read side and the alignment unit, each
+shown by a directed case at the ports that failed on the RTL at both sizes
+and in both revisions. RF1, RF2 and RF4 to RF6 are fixed in the RTL of both
+sizes, which revision B takes with its patch. RF3 is open. Row RF7 is the
+release bound of a held-out member, which the targets table of
+*Cromarty-VCAT*, section Targets, gave as checked by RTL assertions in every
+run while no assertion covered it.
+
 The cases were worked for the twelve members of the plan. Where a figure
 depends on the member count it is given here for the eleven members that the
 block now has. The LCAS and swap rules were settled later by model checking,
@@ -525,11 +533,10 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
      - moderate
      - None in the RTL. A change reaches swap control 8 cycles after it is
        declared (one cycle to the failed flag, one to the status, one into
-       the LCAS unit, four through its map pipeline, one to send), and the
-       LCAS unit takes the new read frame 4 cycles after the decision. The
-       interface now states that a change declared in the last 8 cycles
-       before a boundary leaves as though nothing waited, and gives the
-       window at the ports as 32 cycles before the last word of the frame.
+       the LCAS unit, four through its map pipeline, one to send), 4 cycles
+       after ``stat_mst`` shows it. *Cromarty-VCAT interface*, section
+       Revision B timing, gives the changes that miss a boundary and leave
+       as though nothing waited, and the window at the ports.
      - test=workload, a failure a few cycles before the boundary that ends a
        held frame (directed case, both revisions)
    * - TD1
@@ -588,7 +595,8 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        release of a held-out member might pass the 32 cycles of a read frame
        that the interface promises. No run measured it.
      - moderate
-     - None in the RTL. The bound holds at both sizes.
+     - None in the RTL. The bound of the present RTL, which twelve members
+       miss, is in row RF7.
      - test=delay_join, test=lcas and test=lcas_fixed measure the release
        from the frame's first word at the ports and fail above 32 cycles:
        3, 10 and 20 cycles at eleven members, 16, 20 and 22 at twelve
@@ -796,3 +804,124 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        the fix at eleven members) at both sizes and in both revisions;
        test=resets from random start 2 at twelve members in revision B
        (the release run's failure)
+   * - RF1
+     - Every member at full bus occupancy, the leading member up to 200
+       words ahead under a limit of 240, and ``dout_ready`` low in single
+       cycles until the leading member holds 256 unread words. The slice
+       had read the next frame's first words past the end of the frame, and
+       its fill count took them as read, so it showed 255 when the member
+       overwrote the next frame's first word. The reload read the
+       overwritten word, the overrun that it revealed was ignored in the
+       settle cycles after the release, and the word left as data with no
+       LOA.
+     - serious
+     - Fixed in the RTL. While the sequencer waits at a boundary, the fill
+       count runs from the next frame's start once it is on record and the
+       read pointer has passed it. LOA is taken in every running cycle but
+       the release, so an overrun found at a reload stops the stream before
+       the frame's first word reaches dout.
+     - test=late_sideband, case overrun_at_start, which failed on the RTL
+       before the fix at both sizes and in both revisions: the first word
+       of read frame 17 (18 in revision B) carried member 0's word 256 of
+       that frame, with no LOA before it
+   * - RF2
+     - The next read frame was decided only after the frame's last decision
+       d, and the alignment unit passed a starting state before the release,
+       so the first decision of the new frame came at d+4. At full bus
+       occupancy with ``dout_ready`` high, ``dout_valid`` was low for three
+       cycles before the first word of every read frame. With the members
+       up to 234 words apart under a limit of 240, the leading member's
+       unread words passed 256 after 150 to 170 frames.
+     - serious
+     - Fixed in the RTL. The read side decides the next frame while at most
+       three decisions are left, swap control keeps its map as the staged
+       map, and the sequencer starts the frame from it in the cycle of the
+       old frame's last decision. Slices that read the old frame with their
+       own data carry on without a reload (*Cromarty-VCAT specification*,
+       section Pipeline).
+     - test=workload, case full_stream, a word in every cycle across the
+       two boundaries of the measuring window, which failed on the RTL
+       before the fix at both sizes and in both revisions with no word for
+       3 cycles before the first word of read frames 33 and 34 (34 and 35
+       in revision B)
+   * - RF3
+     - Five IDLE members after power-up. Member 4 leads the other four,
+       which lie within 9 words of each other, by 600 words and is held out
+       by the IDLE window. In the first packet period the four send NORM
+       with SQ 0 to 3 and member 4 sends EOS with SQ 4, and member 4's
+       packet closes first. The window search then counts only member 4 as
+       a payload member, holds out the four with DELAY and lets member 4
+       in. Once member 4 is active, the four are judged against it and stay
+       held out when their packets close, so the map is member 4 alone.
+     - serious
+     - Open. The window search has no rule for the packets of one period
+       that close in turn, and the fix of RF4 does not change this case.
+     - test=latency, case far_packet_first, which failed on the RTL at both
+       sizes and in both revisions when it was written
+   * - RF4
+     - Three IDLE members at full bus occupancy, member 0 4 and 8 words
+       ahead of members 1 and 2, aligned with X = 0. Member 0 then sends six
+       beats 118 cycles apart, which the 128-cycle gap rule allows, and
+       falls about 25 words behind. With no active member every candidate
+       was judged against the chosen window's anchor, with only 6 words
+       ahead of it counted as inside, while the anchor's lead moved with its
+       own traffic. Members 1 and 2 were held out with DELAY while the three
+       lay within 12 words of each other.
+     - moderate
+     - Fixed in the RTL. The chosen window judges only in the first pair
+       after the round that chose it. From the next pair on, the kept
+       members are measured as a range, like a running group, and a kept
+       member is held out only as the outlier of a range wider than the
+       limit.
+     - test=lcas, case slow_leader, which failed on the RTL before the fix
+       at both sizes and in both revisions
+   * - RF5
+     - Members 0 and 2 are active, 100 words apart. Member 3 starts to send
+       340 words behind member 0 and is enabled after its first record, and
+       member 0 is disabled 60 cycles before member 3's confirming record.
+       The measured flag of a member was updated only at a valid measuring
+       slot. The disable dropped member 0's frame-start records, so its flag
+       stayed set and every judgement stopped until the next read frame
+       start, while member 3 showed OK.
+     - moderate
+     - Fixed in the RTL. Every measuring slot updates the flag, valid or
+       not, so a member that leaves the candidates by a disable, a failure
+       or a lost MFI stops the judgements only for the rest of its pair.
+     - test=lcas_fail, case newcomer_after_disable, which failed on the RTL
+       before the fix at both sizes and in both revisions: member 3 still
+       showed OK 400 cycles after its confirming record
+   * - RF6
+     - Slot 3 (NORM, 480 words behind) and slot MEMBERS - 1 (ahead of the
+       group) are held out, and ``dout_ready`` stays low until the earliest
+       member overruns. The loss of alignment cleared every hold, so both
+       showed OK on ``stat_mst`` at the LOA until the search held them out
+       again.
+     - moderate
+     - Fixed in the RTL. A loss of alignment keeps every hold-out, and the
+       search judges the held-out members again and releases only those
+       within the limit.
+     - test=narrow, case held_through_loss, which failed on the RTL before
+       the fix at both sizes and in both revisions: both members showed OK
+       4,138 cycles after ``dout_ready`` fell at eleven members (4,140 at
+       twelve), at the LOA
+   * - RF7
+     - The targets table of *Cromarty-VCAT* gave RTL assertions in every
+       run as the evidence for the release of a held-out member within the
+       first 32 cycles of a read frame, but no assertion concerned the
+       release. Three directed
+       cases measured it, each for one member, so a late release of any
+       other member or in any other run failed nothing.
+     - moderate
+     - The assertion ``release_early_in_frame`` in ``vcat_sink`` checks
+       every release while the block is aligned: within the first 32
+       cycles of the read frame at eleven members and 36 at twelve, or
+       within 60 cycles of the last change of the candidates. The bound of
+       32 cycles is missed at twelve members, where the first pair reaches
+       slot 11 in the 35th cycle, and after such a change, when the release
+       waits for the next pair. At eleven members a release of slot 10 in
+       the first pair comes in the 33rd cycle and fails the assertion.
+     - every run, through the assertion; test=delay_join, a retried member
+       released 56 cycles after the decision that starts the frame at
+       eleven members and 60 at twelve, 39 and 43 cycles after a measured
+       member failed, and test=latency at twelve members, slot 9 released
+       32 cycles after that decision
