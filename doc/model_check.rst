@@ -137,6 +137,28 @@ offered only just before a frame start, because one that arrives earlier in
 the frame reaches the sequencer at the same frame start. The slots are a
 symmetric set, so that rumur reduces states that differ only by slot names.
 
+The model's frame start is one decision, at which swap control loads the map
+and the frame starts with it. The RTL decides the next read frame while at
+most three decisions of the old frame are left, keeps the map taken there as
+a staged map, makes the frame's first decision from it in the cycle after
+the old frame's last decision, and loads the active map two cycles after
+that first decision (*Cromarty-VCAT specification*, section Pipeline). These
+statements of this section describe a one-decision frame start and are not
+re-checked against the RTL:
+
+- the pipeline table at a frame start, where one decision starts the frame
+  and loads its map
+- the loads of the pending map by vcat_swap, at the decision that starts its
+  frame in revision A and at the decision that ends a hold in revision B
+- the map that reaches swap control after the decision and is sent again,
+  and the 15 cycles within which the RTL does that
+- changes and failures offered only just before a frame start
+
+The model does not cover the staged map, the frame decision ahead of the
+boundary, the slices that carry on into the next frame without a reload, or
+a frame released before the old frame's last decision. The swap pipeline
+results below are of the model as described here and were not run again.
+
 Results
 -------
 
