@@ -1472,9 +1472,10 @@ and synthesis drops:
    * - ``release_early_in_frame``
      - ``vcat_sink``
      - while aligned, ``stat_mst`` shows the release of a held-out member
-       within the first 32 cycles of the read frame at eleven members and
-       36 at twelve, counting the decision that starts the frame as the
-       first, or within 60 cycles of the last change of the candidates
+       within the first 2 x MEMBERS + 11 cycles of the read frame (33 at
+       eleven members, 35 at twelve), counting the decision that starts the
+       frame as the first, or within 60 cycles of the last change of the
+       candidates, 400 when that change came with no active member
    * - ``lane_map_matches_decision``
      - ``vcat_crossbar``
      - every lane of a decision uses that decision's map
@@ -1487,12 +1488,6 @@ and synthesis drops:
    * - ``fifo_never_overflows``
      - ``vcat_egress``
      - no word is pushed into a full output FIFO
-
-The release assertion allows 32 cycles at eleven members, one less than the
-scan timing gives for slot 10 (see `Rejoin after a hold-out`_), so a release
-of slot 10 in the first scan pair fails it. With no active member a change of
-the candidates stops the judgements for a round of scan pairs, so a release
-that waits for that round fails it as well.
 
 Port budgets and the skew of the port registers are checked by the sign-off
 command. The project's own checks cover the rest, each as a make target:
