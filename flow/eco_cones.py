@@ -345,6 +345,47 @@ DECOMPOSE = {
 }
 
 
+# The kit writes AO and OA functions as sums of products, which a product of
+# sums such as OA33 would spread over nine AND gates and two OR5. Their pin
+# groups are taken from the name instead: OA33 is the AND of two OR3.
+def grouped_tree(master, inputs):
+    match = re.match(r"(AO|OA)(\d+)x", master)
+    if not match:
+        return None
+    outer, inner = ("or", "and") if match.group(1) == "AO" else ("and", "or")
+    groups = []
+    for letter, size in zip("ABCDE", match.group(2)):
+        pins = [letter] if size == "1" else [f"{letter}{index}" for index in range(1, int(size) + 1)]
+        if any(pin not in inputs for pin in pins):
+            return None
+        node = ("pin", pins[0])
+        for pin in pins[1:]:
+            node = (inner, node, ("pin", pin))
+        groups.append(node)
+    if sorted(pin for group in groups for pin in flatten_pins(group)) != sorted(inputs):
+        return None
+    tree = groups[0]
+    for group in groups[1:]:
+        tree = (outer, tree, group)
+    return tree
+
+
+def same_function(first, second, inputs):
+    names = sorted(inputs)
+    rows = 1 << len(names)
+    mask = (1 << rows) - 1
+    values = {}
+    for bit, name in enumerate(names):
+        values[name] = sum(1 << row for row in range(rows) if row >> bit & 1)
+    return evaluate(first, values, mask) == evaluate(second, values, mask)
+
+
+def flatten_pins(tree):
+    if tree[0] == "pin":
+        return [tree[1]]
+    return [pin for node in tree[1:] for pin in flatten_pins(node)]
+
+
 def flatten(tree, kind):
     if tree[0] == kind:
         return flatten(tree[1], kind) + flatten(tree[2], kind)
@@ -390,11 +431,62 @@ class Patch:
         self.renamed = {}
         self.resolved = {}
         self.cells = []
+        self.factored = []
 
     def new_net(self, net):
         if net not in self.renamed:
             self.renamed[net] = new_name(net, self.net_names)
         return "new " + self.renamed[net]
+
+    def factor(self, net, layout_inst, pin):
+        # A register whose new next state is its old one gated by a signal
+        # that the base already carries takes one gate on its old input net,
+        # and an inverter where the signal is inverted, rather than a copy
+        # of its whole new cone.
+        mask = (1 << PATTERN_BITS) - 1
+        old_net = self.layout.insts[layout_inst][1].get(pin)
+        old = self.layout.values.get(old_net)
+        new = self.revised.values.get(net)
+        if old is None or new is None or old == new:
+            return None
+        seen = {net}
+        frontier = [net]
+        for _ in range(6):
+            following = []
+            for current in frontier:
+                driver = self.revised.driver.get(current)
+                if driver is None or driver[0] in self.revised.state:
+                    continue
+                for name in self.revised.inputs(driver[0]):
+                    if name not in seen:
+                        seen.add(name)
+                        following.append(name)
+            frontier = following
+        support = self.revised.support(net)
+        for candidate in sorted(seen - {net}):
+            found = self.existing(candidate)
+            signal = self.revised.values.get(candidate)
+            if found is None or signal is None:
+                continue
+            if support != self.layout.support(old_net) | self.revised.support(candidate):
+                continue
+            for kind, inverted in (("and", False), ("and", True), ("or", False), ("or", True)):
+                other = (~signal & mask) if inverted else signal
+                if new != ((old & other) if kind == "and" else (old | other)):
+                    continue
+                reference = self.resolve(candidate)
+                if inverted:
+                    inverter = new_name(f"{layout_inst}_gate_inv", self.inst_names)
+                    inverted_net = self.new_net(f"{layout_inst}_gate_inv_y")
+                    self.cells.append((inverter, "INVx1_ASAP7_75t_R", {"A": reference, "Y": inverted_net}))
+                    reference = inverted_net
+                master = "AND2x2_ASAP7_75t_R" if kind == "and" else "OR2x2_ASAP7_75t_R"
+                gate = new_name(f"{layout_inst}_gate", self.inst_names)
+                output = self.new_net(f"{layout_inst}_gate_y")
+                self.cells.append((gate, master, {"A": "net " + tcl_word(old_net), "B": reference, "Y": output}))
+                self.factored.append((layout_inst, pin, kind, inverted))
+                return output
+        return None
 
     def layout_rank(self, net):
         # Ports are read behind their buffers, and a signal is taken where it
@@ -460,6 +552,9 @@ class Patch:
         (output, function), = outputs.items()
         inputs = self.revised.cells[master]["inputs"]
         tree = compile_function(function, inputs)
+        grouped = grouped_tree(master, inputs)
+        if grouped and same_function(grouped, tree, inputs):
+            tree = grouped
         made = []
 
         def gate(master_name, connections):
@@ -554,6 +649,10 @@ def main():
                 continue
         elif register in layout_registers:
             inst = layout_registers[register]
+            factored = patch.factor(revised_points[point][0], inst, pin)
+            if factored is not None:
+                loads.append((inst, pin, factored))
+                continue
         else:
             sys.exit(f"eco: {register} is not in the routed base")
         loads.append((inst, pin, patch.resolve(revised_points[point][0])))
@@ -578,6 +677,8 @@ def main():
     print(f"eco: {len(changed)} register inputs changed:")
     for point in changed:
         print(f"eco:   {point[1]}/{point[2]}")
+    for inst, pin, kind, inverted in patch.factored:
+        print(f"eco: {inst}/{pin} keeps its old input behind one {kind.upper()}{' with an inverted signal' if inverted else ''}")
     for inst, master, made in patch.decomposed:
         print(f"eco: {inst} ({master}) has no spare type and becomes {' '.join(made)}")
     print(f"eco: {len(patch.cells)} gates copied from the new netlist, reading {len(taken)} nets of the base")
