@@ -584,9 +584,19 @@ The limit is ``DELAY_LIMIT`` (195 words, 5.0 us, by default, and at most
   kept member starts as the common frame, and releases reading once that
   member's first word of the frame is in its SRAM.
 - Once any of these members has an accepted CTRL of FIXED, NORM or EOS,
-  only such members count in the size of a set. The sets are formed again
-  whenever a member gains or loses such a CTRL, so IDLE members kept after a
-  reset give way to the payload members once their packets are accepted.
+  only such members count in the size of a set. When such a CTRL is
+  accepted, every other member still in that packet period or an earlier one
+  counts as well while its packet of the period can still close with FIXED,
+  NORM or EOS. It stops counting when that packet is accepted, when the
+  packet carries another CTRL or lacks the record of its first frame, and
+  when the member starts a frame of a later period. The sets are formed again whenever the
+  members that count change, so IDLE members kept after a reset give way to
+  the payload members once their packets are accepted, and the group formed
+  by the packets of one period is the largest set of its payload members
+  within the limit of each other, whatever the order in which their packets
+  close. For example, of five members after a reset, one 600 words ahead of
+  four that lie within 9 words of each other stays held out although its
+  packet closes first, and the four form the group.
 - A member more than 2,047 words from the members that are kept is never
   kept, in whatever slot it sits. With no active member it is held out with
   DELAY at the latest when the set is chosen, and the set is chosen among
@@ -633,9 +643,9 @@ and then fails, is disabled or loses its MFI stops the judgements of that
 pair, and the next pair makes them against the changed set. A member that
 becomes a candidate is judged in its own slot, in the pair in progress or the
 next one. Either way the judgement comes within 60 cycles of the change. With
-no active member, a change of the candidates, or of which of them have a
-payload CTRL, stops every judgement until a new set is chosen, after a round
-of MEMBERS scan pairs (264 cycles at eleven members, 312 at twelve). No
+no active member, a change of the candidates, or of which of them count in
+the size of a set, stops every judgement until a new set is chosen, after a
+round of MEMBERS scan pairs (264 cycles at eleven members, 312 at twelve). No
 member is held out or released against a window or range that was measured
 without a member that is a candidate at the time of the decision.
 

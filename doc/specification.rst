@@ -337,7 +337,7 @@ Hold-out rules
 ~~~~~~~~~~~~~~
 
 The rules for holding a member out are given at the ports in *Cromarty-VCAT
-interface*, section Alignment and the delay check. Four of them shape the
+interface*, section Alignment and the delay check. Five of them shape the
 design:
 
 - A new group is aligned by its largest window. With no active member,
@@ -353,6 +353,18 @@ design:
   alignment this flag for every member. Without it a larger window of IDLE
   members, chosen after reset before any packet, would hold out the payload
   members and keep the group at X = 0.
+- A member whose packet of the same period is still open counts as a payload
+  member. When a payload CTRL is accepted, alignment marks every other
+  candidate that is still in that packet period or an earlier one, unless
+  its packet of the period already shows a CTRL without payload or cannot
+  close because it lacks the record of its first frame. The LCAS unit gives both facts
+  of the packet in progress for every member. The mark is cleared when the
+  member's payload CTRL is accepted, when its packet shows another CTRL, and
+  at its first frame start of a later period. Every member that can still
+  close a payload packet of the period is thus counted, and the order in
+  which the packets close does not change the set. Without the mark a member
+  more than the limit ahead of the others, whose packet closes first, would
+  be kept alone, join as X = 1 and then hold out every member behind it.
 - A running group is measured only against itself. An active member that
   drifts beyond the limit from the others is held out. With no active member
   the members kept by the chosen window stand in for the group once the
@@ -418,11 +430,12 @@ member that becomes a candidate in the cycle of its own judging slot is not
 judged against a window chosen without it (row TW2 of *Cromarty-VCAT design
 review*). A change of the counted set, such as a
 packet that gives a member a payload CTRL, starts a new round. The packets of
-a group are accepted one by one, and windows anchored at members without
-payload keep the first payload member's window as wide as it was, so members
-level with it are not held out meanwhile. Because the leads are sampled up to
-MEMBERS cycles apart, a member up to 6 words ahead of the anchor counts as
-level with it.
+a group are accepted one by one, and the members whose packets are still open
+count meanwhile, so the set changes only by members that leave it. Windows
+anchored at members without payload keep the window as wide as it was, so
+members level with it are not held out meanwhile. Because the leads are
+sampled up to MEMBERS cycles apart, a member up to 6 words ahead of the
+anchor counts as level with it.
 
 The chosen window judges every candidate in the first pair after the round
 that chose it on a changed set. From the next pair on, the candidates that

@@ -24,6 +24,8 @@ module vcat_align #(
   input  logic [MEMBERS-1:0]     overrun,
   input  logic [MEMBERS-1:0]     word_arrived,
   input  logic [MEMBERS-1:0]     payload_ctrl,     // accepted CTRL is FIXED, NORM or EOS
+  input  logic [MEMBERS-1:0]     packet_live,      // a packet is in progress from its first record
+  input  logic [MEMBERS-1:0]     packet_idle,      // its CTRL is known and is not FIXED, NORM or EOS
 
   input  logic [MEMBERS-1:0]     active_mask,
   input  logic [MEMBERS-1:0]     upcoming_mask,    // map of the frame that starts next
@@ -274,6 +276,12 @@ module vcat_align #(
   logic [MEMBERS-1:0] candidate;
   logic [MEMBERS-1:0] group;
   logic [MEMBERS-1:0] window_set;        // members that the window search counts
+  logic [MEMBERS-1:0] window_payload;    // payload CTRL accepted or a packet of the period open
+  logic [MEMBERS-1:0] payload_1;
+  logic [MEMBERS-1:0] payload_2;
+  logic [MEMBERS-1:0] packet_open;
+  logic               close_seen;
+  logic [3:0]         close_period;      // packet period of the latest payload CTRL accepted
   logic               kept_scan;         // the pair measures the kept members, as no member is active
 
   always_comb begin
@@ -436,7 +444,51 @@ module vcat_align #(
     // Once a candidate has a payload CTRL, only such members count in a window, so that a larger
     // window of IDLE members cannot hold the group at X = 0. Every candidate still anchors one,
     // so a window of the first accepted payload member does not hold out those level with it.
-    window_set = ((candidate & payload_ctrl) != '0) ? (candidate & payload_ctrl) : candidate;
+    // A member whose packet of the period can still close with a payload CTRL counts as one too,
+    // so that the first packet of the period to close does not decide the set alone.
+    window_set = ((candidate & window_payload) != '0) ? (candidate & window_payload) : candidate;
+  end
+
+  // PACKETS STILL OPEN
+  // When a candidate's payload CTRL is accepted, every other candidate still in that packet period
+  // or an earlier one is marked open while its packet of the period can still close with a payload
+  // CTRL. The mark goes once that CTRL is accepted, once the packet shows another CTRL or has lost
+  // its first record, and at the member's first frame start of a later period. The payload flags
+  // are delayed to line up with the open flags, so window_set is taken from flops alone.
+  assign window_payload = payload_2 | packet_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      payload_1 <= '0;
+      payload_2 <= '0;
+      packet_open <= '0;
+      close_seen <= 1'b0;
+      close_period <= '0;
+    end else begin
+      payload_1 <= payload_ctrl;
+      payload_2 <= payload_1;
+      close_seen <= (candidate & payload_ctrl & ~payload_1) != '0;
+      for (int m = 0; m < MEMBERS; m++) begin
+        if (candidate[m] && payload_ctrl[m] && !payload_1[m]) begin
+          close_period <= newest_mfi[m][7:4];
+        end
+      end
+      for (int m = 0; m < MEMBERS; m++) begin
+        logic [3:0] periods_behind;
+        logic [3:0] periods_past;
+        logic       closing;
+        periods_behind = close_period - newest_mfi[m][7:4];
+        periods_past = expected_mfi[m][7:4] - close_period;
+        closing = (periods_behind != 4'd0) || (packet_live[m] && !packet_idle[m]);
+        if (!candidate[m] || payload_1[m] || !closing) begin
+          packet_open[m] <= 1'b0;
+        end else if (close_seen && !periods_behind[3]) begin
+          packet_open[m] <= 1'b1;
+        end else if (sof_hit[m] && (periods_past != 4'd0) && !periods_past[3]) begin
+          packet_open[m] <= 1'b0;
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -28,6 +28,8 @@ module vcat_lcas #(
 
   output logic [4*MEMBERS-1:0]   member_ctrl,
   output logic [8*MEMBERS-1:0]   member_sq,
+  output logic [MEMBERS-1:0]     packet_live,      // a packet is in progress from its first record
+  output logic [MEMBERS-1:0]     packet_idle,      // and its CTRL carries no payload
   output logic                   ev_crc,
   output logic                   ev_seq,
 
@@ -122,6 +124,7 @@ module vcat_lcas #(
   logic [MEMBERS-1:0][7:0]       crc;
   logic [MEMBERS-1:0][3:0]       packet_ctrl;
   logic [MEMBERS-1:0][7:0]       packet_sq;
+  logic [MEMBERS-1:0]            ctrl_seen;        // the packet in progress has passed its CTRL record
 
   always_comb begin
     for (int member = 0; member < MEMBERS; member++) begin
@@ -136,17 +139,27 @@ module vcat_lcas #(
     if (rst) begin
       in_packet <= '0;
       expected_mfas <= '0;
+      ctrl_seen <= '0;
     end else begin
       for (int member = 0; member < MEMBERS; member++) begin
         if (hit[member]) begin
           expected_mfas[member] <= record_mfas_after;
           in_packet[member] <= record_first || (in_packet[member] && consecutive[member]);
+          ctrl_seen[member] <= record_ctrl || (ctrl_seen[member] && !record_first);
         end else if (drop[member]) begin
           in_packet[member] <= 1'b0;
         end
       end
     end
   end
+
+  always_comb begin
+    for (int member = 0; member < MEMBERS; member++) begin
+      packet_idle[member] = in_packet[member] && ctrl_seen[member] && !carries_payload(packet_ctrl[member]);
+    end
+  end
+
+  assign packet_live = in_packet;
 
   always_ff @(posedge clk) begin
     for (int member = 0; member < MEMBERS; member++) begin

@@ -190,6 +190,8 @@ module vcat_sink #(
   logic [MEMBERS-1:0]    read_mask;
   logic                  ev_swap;
   logic [MEMBERS-1:0]    payload_ctrl;
+  logic [MEMBERS-1:0]    packet_live;
+  logic [MEMBERS-1:0]    packet_idle;
 
   vcat_align #(
     .MEMBERS (MEMBERS)
@@ -212,6 +214,8 @@ module vcat_sink #(
     .overrun        (overrun),
     .word_arrived   (word_arrived),
     .payload_ctrl   (payload_ctrl),
+    .packet_live    (packet_live),
+    .packet_idle    (packet_idle),
     .active_mask    (active_mask),
     .upcoming_mask  (upcoming_mask),
     .staged_mask    (staged_mask),
@@ -272,6 +276,8 @@ module vcat_sink #(
     .rd_frame_start (read_frame_start),
     .rd_mfi         (rd_mfi),
     .active_mask    (active_mask),
+    .packet_live    (packet_live),
+    .packet_idle    (packet_idle),
     .next_valid     (lcas_valid),
     .next_map       (lcas_map),
     .next_count     (lcas_count),
