@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 # slices' fill comparisons map onto MAJ. The
 # swap group holds twice what revision B's cones use of each type at either
 # size (for the RTL with the read frame decided ahead: AO32 27, INV 21, OAI22 12,
-# AND3 11, NOR2 7, AND2 7, OR3 6, XOR2 6, AND4 5, OA332 4, NAND2 3), every
+# AND3 15, OR3 8, NOR2 7, XOR2 6, AND4 5, OA332 4, OR5 3, NAND2 3), every
 # simple gate, the AND and OR gates that a cone gate of another function is
 # rebuilt from, and buffers for slew and hold repair.
 # The APB group takes its flops on pclk.
@@ -18,7 +18,7 @@ set spread_set {
 }
 set swap_set {
   SDFHx1 4 INVx1 42 AO32x1 54 AND3x1 40 OAI22x1 24 XNOR2x1 8 OA332x1 8 AO221x1 6 AND2x2 14
-  OR3x1 12 AND4x1 10 AND5x1 6 OR5x1 2 OA331x1 2 OA222x2 4 NAND2x1 6 AO21x1 4 NOR2x1 14
+  OR3x1 12 AND4x1 10 AND5x1 6 OR5x1 6 OA331x1 2 OA222x2 4 NAND2x1 6 AO21x1 4 NOR2x1 14
   AOI21x1 2 OAI21x1 2 AOI22x1 2 AO22x1 2 OR2x2 4 XOR2x1 12 BUFx2 8 BUFx4 4 HB1xp67 8
 }
 set apb_set {
