@@ -565,6 +565,37 @@ foreach name [dict keys $::touched] {
     lappend slow_nets [list $net $driver $worst]
   }
 }
+
+# A touched net on a changed path that misses setup by the ECO's own
+# extraction, or meets it by less than 20 ps, is buffered the same way. The
+# own extraction reads up to 30 ps worse than sign-off's, so the margin only
+# covers the spread between runs.
+set setup_margin 20.0
+set slow_names [lmap entry $slow_nets { [lindex $entry 0] getName }]
+foreach entry $eco_loads {
+  lassign $entry name pin reference
+  if { [dict exists $::register_spares $name] } {
+    set name [[dict get $::register_spares $name] getName]
+  }
+  set path [find_timing_paths -to [get_pins [db_name $name]/$pin] -path_delay max -group_path_count 1]
+  if { $path == "" || [sta::time_sta_ui [get_property $path slack]] >= $setup_margin } {
+    continue
+  }
+  foreach point [get_property $path points] {
+    set net [$block findNet [get_full_name [get_nets -of_objects [get_property $point pin]]]]
+    if { $net == "NULL" || ![dict exists $::touched [$net getName]] || [$net getName] in $slow_names } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend slow_nets [list $net $iterm 0.0]
+        lappend slow_names [$net getName]
+        puts [format "eco: %s lies on a path to %s/%s with %.1f ps of setup slack" [$net getName] $name $pin \
+          [sta::time_sta_ui [get_property $path slack]]]
+      }
+    }
+  }
+}
 set ::touched {}
 global_route -start_incremental
 set slow_nets [lsort -real -decreasing -index 2 $slow_nets]
@@ -583,7 +614,7 @@ foreach entry $slow_nets {
   set load_place [median_place [lmap iterm $loads { [$iterm getInst] getLocation }]]
   lassign [take_buffer [[$driver getInst] getLocation] $load_place] buffer span
   if { $buffer == "" } {
-    puts [format "eco: %s reached %.1f ps of slew; no spare that buffers lies nearer its driver than its new loads" \
+    puts [format "eco: %s (%.1f ps of slew) keeps its loads; no spare that buffers lies nearer its driver than its new loads" \
       [$net getName] $worst]
     continue
   }
@@ -600,7 +631,7 @@ foreach entry $slow_nets {
     connect $iterm $buffered
   }
   $buffer setDoNotTouch 1
-  puts [format "eco: %s reached %.1f ps of slew; %d new loads moved behind %s, %.1f um from the driver" \
+  puts [format "eco: %s (%.1f ps of slew), %d new loads moved behind %s, %.1f um from the driver" \
     [$net getName] $worst [llength $loads] [$buffer getName] $span]
 }
 if { [dict size $::touched] > 0 } {
