@@ -52,3 +52,7 @@ final-7,52934 cells,route,42.24 (sign-off),0.00,5.50 (sign-off),0,0,41917,48,lay
 twelve-6,57541 cells,route,106.77 (sign-off),0.00,3.97 (sign-off),0,0,45774,48,layout_1_2.rst
 eco-revb-5,final-7 on 72 spares,route,42.57 (sign-off),0.00,5.53 (sign-off),0,0,41917,48,layout_1_2.rst
 eco-twelve-6,twelve-6 on 93 spares,route,24.58 (sign-off),0.00,3.97 (sign-off),0,0,45774,48,layout_1_2.rst
+final-8,54241 cells,route,121.55 (sign-off),0.00,5.84 (sign-off),0,0,42147,48,layout_1_3.rst
+twelve-7,59243 cells,route,117.62 (sign-off),0.00,4.47 (sign-off),0,0,45845,48,layout_1_3.rst
+eco-revb-6,final-8 on 92 spares,route,75.53 (sign-off),0.00,5.90 (sign-off),0,0,42147,48,layout_1_3.rst
+eco-twelve-7,twelve-7 on 120 spares,route,51.94 (sign-off),0.00,4.44 (sign-off),0,0,45845,48,layout_1_3.rst

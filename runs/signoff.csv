@@ -5,14 +5,14 @@ vcat_sink,core_area_um2,87787.9
 vcat_sink,die_area_um2,90951.2
 vcat_sink,excepted_endpoints,340
 vcat_sink,exceptions,18
-vcat_sink,hold_slack_ns,0.005497
+vcat_sink,hold_slack_ns,0.005836
 vcat_sink,max_delays_ns,1
 vcat_sink,period_ns,1
-vcat_sink,power_mw,84.7005
-vcat_sink,setup_slack_ns,0.04224
-vcat_sink,synth_cells,52934
-vcat_sink,timed_endpoints,74361
-vcat_sink,wire_length_um,810839
+vcat_sink,power_mw,85.1779
+vcat_sink,setup_slack_ns,0.121552
+vcat_sink,synth_cells,54241
+vcat_sink,timed_endpoints,75129
+vcat_sink,wire_length_um,821661
 vcat_sink_revb,bench_payload_gbps,127.97
 vcat_sink_revb,cell_area_um2,10949.9
 vcat_sink_revb,cells_moved_pct,0
@@ -20,28 +20,28 @@ vcat_sink_revb,core_area_um2,87787.9
 vcat_sink_revb,die_area_um2,90951.2
 vcat_sink_revb,excepted_endpoints,340
 vcat_sink_revb,exceptions,18
-vcat_sink_revb,hold_slack_ns,0.005528
+vcat_sink_revb,hold_slack_ns,0.005899
 vcat_sink_revb,max_delays_ns,1
 vcat_sink_revb,period_ns,1
-vcat_sink_revb,power_mw,84.5395
-vcat_sink_revb,setup_slack_ns,0.04257
-vcat_sink_revb,synth_cells,52855
-vcat_sink_revb,timed_endpoints,74365
-vcat_sink_revb,wire_length_um,814397
+vcat_sink_revb,power_mw,85.0224
+vcat_sink_revb,setup_slack_ns,0.075533
+vcat_sink_revb,synth_cells,54823
+vcat_sink_revb,timed_endpoints,75133
+vcat_sink_revb,wire_length_um,825199
 vcat_sink_twelve,bench_payload_gbps,127.97
 vcat_sink_twelve,cell_area_um2,11912
 vcat_sink_twelve,core_area_um2,95801.1
 vcat_sink_twelve,die_area_um2,99104.3
 vcat_sink_twelve,excepted_endpoints,340
 vcat_sink_twelve,exceptions,18
-vcat_sink_twelve,hold_slack_ns,0.003967
+vcat_sink_twelve,hold_slack_ns,0.004466
 vcat_sink_twelve,max_delays_ns,1
 vcat_sink_twelve,period_ns,1
-vcat_sink_twelve,power_mw,92.8278
-vcat_sink_twelve,setup_slack_ns,0.106773
-vcat_sink_twelve,synth_cells,57541
-vcat_sink_twelve,timed_endpoints,79930
-vcat_sink_twelve,wire_length_um,899750
+vcat_sink_twelve,power_mw,92.5774
+vcat_sink_twelve,setup_slack_ns,0.117619
+vcat_sink_twelve,synth_cells,59243
+vcat_sink_twelve,timed_endpoints,80762
+vcat_sink_twelve,wire_length_um,913833
 vcat_sink_twelve_revb,bench_payload_gbps,127.97
 vcat_sink_twelve_revb,cell_area_um2,11912
 vcat_sink_twelve_revb,cells_moved_pct,0
@@ -49,11 +49,11 @@ vcat_sink_twelve_revb,core_area_um2,95801.1
 vcat_sink_twelve_revb,die_area_um2,99104.3
 vcat_sink_twelve_revb,excepted_endpoints,340
 vcat_sink_twelve_revb,exceptions,18
-vcat_sink_twelve_revb,hold_slack_ns,0.003967
+vcat_sink_twelve_revb,hold_slack_ns,0.00444
 vcat_sink_twelve_revb,max_delays_ns,1
 vcat_sink_twelve_revb,period_ns,1
-vcat_sink_twelve_revb,power_mw,92.6864
-vcat_sink_twelve_revb,setup_slack_ns,0.024576
-vcat_sink_twelve_revb,synth_cells,57896
-vcat_sink_twelve_revb,timed_endpoints,79934
-vcat_sink_twelve_revb,wire_length_um,904019
+vcat_sink_twelve_revb,power_mw,92.4446
+vcat_sink_twelve_revb,setup_slack_ns,0.05194
+vcat_sink_twelve_revb,synth_cells,59162
+vcat_sink_twelve_revb,timed_endpoints,80766
+vcat_sink_twelve_revb,wire_length_um,918777
