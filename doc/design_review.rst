@@ -70,8 +70,8 @@ the RTL of both sizes, and its directed case runs at both.
 
 Rows RF1 to RF6 are faults of the read side and the alignment unit, each
 shown by a directed case at the ports that failed on the RTL at both sizes
-and in both revisions. RF1, RF2 and RF4 to RF6 are fixed in the RTL of both
-sizes, which revision B takes with its patch. RF3 is open. Row RF7 is the
+and in both revisions. RF1 to RF6 are fixed in the RTL of both
+sizes, which revision B takes with its patch. Row RF7 is the
 release bound of a held-out member, which the targets table of
 *Cromarty-VCAT*, section Targets, gave as checked by RTL assertions in every
 run while no assertion covered it.
@@ -854,8 +854,13 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        in. Once member 4 is active, the four are judged against it and stay
        held out when their packets close, so the map is member 4 alone.
      - serious
-     - Open. The window search has no rule for the packets of one period
-       that close in turn, and the fix of RF4 does not change this case.
+     - Fixed. With no active member, once a candidate's payload packet is
+       accepted, every other candidate whose packet of that period is still
+       open and can still carry FIXED, NORM or EOS counts as a payload
+       member in the window search, until its packet closes or its next
+       period starts. The four then stay the largest set and member 4 is
+       held out. A member whose packet announces a payload CTRL and then
+       fails its CRC still counts until its next period.
      - test=latency, case far_packet_first, which failed on the RTL at both
        sizes and in both revisions when it was written
    * - RF4
@@ -913,13 +918,13 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        other member or in any other run failed nothing.
      - moderate
      - The assertion ``release_early_in_frame`` in ``vcat_sink`` checks
-       every release while the block is aligned: within the first 32
-       cycles of the read frame at eleven members and 36 at twelve, or
-       within 60 cycles of the last change of the candidates. The bound of
-       32 cycles is missed at twelve members, where the first pair reaches
-       slot 11 in the 35th cycle, and after such a change, when the release
-       waits for the next pair. At eleven members a release of slot 10 in
-       the first pair comes in the 33rd cycle and fails the assertion.
+       every release while the block is aligned: within the first 2 x
+       MEMBERS + 11 cycles of the read frame (33 at eleven members, 35 at
+       twelve), or within 60 cycles of the last change of the candidates,
+       400 when that change came with no active member. The former bound
+       of 32 cycles is missed for slot 10 at eleven members and slots 9 to
+       11 at twelve, and after such a change. It failed on a scratch copy
+       of the alignment unit that sets the retry flags 32 cycles late.
      - every run, through the assertion; test=delay_join, a retried member
        released 56 cycles after the decision that starts the frame at
        eleven members and 60 at twelve, 39 and 43 cycles after a measured
