@@ -150,7 +150,14 @@ alone passed. Figures with sign-off parasitics:
 The whole command was not run on these layouts, so no configuration is
 signed off (see the README). Not run: gatesim, equiv, rtl, crossings,
 placement, macros, grid, antenna, ir, drc, lvs, corners, parasitics, clocks,
-electrical, sdc, rebuilt, levels and faults in these runs. The bench passed
+electrical, sdc, rebuilt, levels and faults in these runs. At eleven
+members, runs limited to those checks then passed lock, placement, grid,
+macros, crossings, equiv, rtl, parasitics, electrical, corners, lvs, clocks
+and sdc in both revisions. A whole run at eleven members, revision A, was
+killed by the machine's out-of-memory handler after 4.5 minutes, with
+three heavy runs side by side, and a later run of gatesim, ir, drc, levels
+and faults had not finished DRC (134 of 185 windows) or gatesim when the
+work landed. The bench passed
 in all four configurations (sign-off bench, 16 of 16 items each), and
 mutants (28 of 30, 18 of 20) and coverage (lines 99.3%, branches 99.3%)
 passed at eleven members, revision A.
