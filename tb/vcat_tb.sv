@@ -4274,7 +4274,10 @@ module vcat_tb;
   // within 9 words of each other, by 600 words, so the largest set within the limit is the four and the outlier
   // is held out. In the first packet period the four send NORM with SQ 0 to 3 and the outlier EOS with SQ 4, and
   // the outlier's packet closes first. The four must still form the group, and the outlier must stay held out.
+  // The members start at MFAS 16, so that the period is not period 0, the value that the alignment unit's record
+  // of the last closing period takes at reset.
   localparam int FAR_FIRST = 4;
+  localparam int FAR_START = 16;
 
   task automatic far_packet_first();
     bit kept;
@@ -4283,13 +4286,13 @@ module vcat_tb;
     power_up(100.0);
     for (int m = 0; m < 5; m++) begin
       full_rate(m);
-      first_frame[m] = 0;
+      first_frame[m] = FAR_START;
       lag[m] = m == FAR_FIRST ? 0 : 2 * (600 + 3 * m);
-      send_packets(m, 0, m == FAR_FIRST ? EOS : NORM, m);
+      send_packets(m, FAR_START / 16, m == FAR_FIRST ? EOS : NORM, m);
     end
     u_model.hold_out(FAR_FIRST, 0, FRAMES - 1);
     use_members(32'h1F);
-    start_group(0);
+    start_group(FAR_START);
 
     // the IDLE window holds the outlier out
     while (stat_mst[FAR_FIRST] !== 1'b1 || stat_mst[3:0] !== 4'b0000)
@@ -4300,7 +4303,7 @@ module vcat_tb;
       held[m] = 1'b0;
 
     // through both closes and into the first read frame with members
-    while (u_model.frame < SWAP_DELAY || u_model.word < 64) begin
+    while (u_model.frame < FAR_START + SWAP_DELAY || u_model.word < 64) begin
       @(posedge core_clk);
       for (int m = 0; m < 4; m++)
         if (stat_mst[m] === 1'b1 && !held[m]) begin
@@ -4314,7 +4317,7 @@ module vcat_tb;
                        FAR_FIRST));
       end
     end
-    expect_map(SWAP_DELAY, '{0, 1, 2, 3});
+    expect_map(FAR_START + SWAP_DELAY, '{0, 1, 2, 3});
   endtask
 
   // RUN
