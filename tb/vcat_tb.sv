@@ -4320,6 +4320,122 @@ module vcat_tb;
     expect_map(FAR_START + SWAP_DELAY, '{0, 1, 2, 3});
   endtask
 
+  // A FAR MEMBER BACK WITH ITS OLD FRAME COUNT
+  // Slots 0 to 3 are aligned with no group, and slot BACK_SLOT runs 2.5 frames ahead of them and is held out. It
+  // is disabled in its frame BACK_FRAME - 1 before that frame's record, sends nothing more in that frame, and is
+  // enabled again after its record of BACK_FRAME. Its next frame start is then labelled BACK_FRAME, the count from
+  // before the disable, until its record sets the MFI. From its record of BACK_FRAME + 2 it is OK until the round
+  // that the new candidate starts holds it out again. It never delivered a record of frame BACK_FRAME - 1, so read
+  // frame BACK_FRAME must not start while it is OK, although slots 0 to 3 start that frame within the round.
+  localparam int BACK_SLOT = 5;
+  localparam int BACK_FRAME = 18;
+
+  task automatic far_member_back();
+    longint ok_at;
+    longint held_at;
+    longint level_at;
+    longint last_cycle;
+    longint poll_start [$];
+    longint poll_end [$];
+    logic [7:0] poll_mfi [$];
+    int judged;
+    logic [31:0] status;
+    deadline_ns = $realtime + 80000.0;
+    power_up(100.0);
+    use_members(32'h0F | 32'd1 << BACK_SLOT);
+    for (int m = 0; m < MEMBERS; m++) begin
+      full_rate(m);
+      record_mode[m] = AT_BEAT;
+      record_beat[m] = BEATS / 2;
+      lag[m] = m == BACK_SLOT ? 0 : 2 * BEATS + BEATS / 2 + 4;
+      first_frame[m] = m == BACK_SLOT ? BACK_FRAME - 3 : BACK_FRAME - 5;
+    end
+    start_group(BACK_FRAME - 3);
+    expect_mst(BACK_SLOT, ANY);
+
+    // disabled and silent from the start of frame BACK_FRAME - 1 to the end of it
+    while (next_send[BACK_SLOT] <= (BACK_FRAME - 1) * BEATS + 8)
+      @(posedge core_clk);
+    reg_write(REG_MEMBER_EN, 32'h0F);
+    first_frame[BACK_SLOT] = BACK_FRAME;
+    record_due[BACK_SLOT] = 1'b0;
+
+    // enabled again after its record of BACK_FRAME, with slots 0 to 3 aligned
+    while (!record_out(BACK_SLOT, BACK_FRAME))
+      @(posedge core_clk);
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b1 || status[7:4] !== 4'd0) begin
+      fail($sformatf("stimulus: STATUS reads %h before slot %0d is enabled again, expected aligned with X 0", status,
+                     BACK_SLOT));
+      return;
+    end
+    reg_write(REG_MEMBER_EN, 32'h0F | 32'd1 << BACK_SLOT);
+    last_mfas[BACK_SLOT] = -1;
+
+    // STATUS read while the slot is OK
+    ok_at = -1;
+    held_at = -1;
+    level_at = -1;
+    last_cycle = cycle + 4 * BEATS * MEMBERS;
+    fork
+      begin
+        while (stat_mst[BACK_SLOT] !== 1'b0 && cycle < last_cycle)
+          @(posedge core_clk);
+        ok_at = cycle;
+        while (stat_mst[BACK_SLOT] !== 1'b1 && cycle < last_cycle)
+          @(posedge core_clk);
+        held_at = cycle;
+      end
+      begin
+        while (ok_at < 0)
+          @(posedge core_clk);
+        while (held_at < 0) begin
+          longint from;
+          from = cycle;
+          reg_read(REG_STATUS, status);
+          poll_start.push_back(from);
+          poll_end.push_back(cycle);
+          poll_mfi.push_back(status[15:8]);
+        end
+      end
+      begin
+        bit behind;
+        do begin
+          @(posedge core_clk);
+          behind = 1'b0;
+          for (int m = 0; m < 4; m++)
+            behind |= next_send[m] < BACK_FRAME * BEATS + 2;
+        end while (behind);
+        level_at = cycle;
+      end
+    join
+    if (cycle >= last_cycle) begin
+      fail($sformatf("slot %0d never reported OK and then FAIL after it was enabled again (ok at %0d, held at %0d)",
+                     BACK_SLOT, ok_at, held_at));
+      return;
+    end
+    $display("%0t slot %0d OK from cycle %0d to %0d, slots 0 to 3 have the first word of frame %0d at %0d",
+             $realtime, BACK_SLOT, ok_at, held_at, BACK_FRAME, level_at);
+    judged = 0;
+    for (int i = 0; i < poll_start.size(); i++)
+      if (poll_end[i] + 16 <= held_at) begin
+        if (poll_start[i] > level_at)
+          judged++;
+        if (poll_mfi[i] == 8'(BACK_FRAME))
+          fail($sformatf("read frame %0d started while slot %0d was OK with no record of frame %0d (STATUS read from cycle %0d to %0d, slot OK from %0d to %0d)",
+                         BACK_FRAME, BACK_SLOT, BACK_FRAME - 1, poll_start[i], poll_end[i], ok_at, held_at));
+      end
+    if (judged == 0)
+      fail($sformatf("stimulus: no STATUS read between cycle %0d, when slots 0 to 3 had the first word of frame %0d, and cycle %0d",
+                     level_at, BACK_FRAME, held_at));
+
+    // held out with DELAY, and the frame starts
+    wait_cycles(100);
+    reg_check(REG_STATUS, {16'd0, 8'(BACK_FRAME), 8'h01}, 32'h0000_FFF1, "STATUS after the slot is held out");
+    reg_check(REG_MEMBER_0 + 12'(4 * BACK_SLOT), 32'h0006_0000, 32'h0007_0000,
+              $sformatf("MEMBER_%0d after the round", BACK_SLOT));
+  endtask
+
   // RUN
   string case_name = "";
 
@@ -4332,6 +4448,7 @@ module vcat_tb;
       "newcomer_after_disable": begin test_lcas_fail(); newcomer_after_disable(3, 0, 340); end
       "held_through_loss":      begin test_narrow(); held_through_loss(3, MEMBERS - 1); end
       "far_packet_first":       far_packet_first();
+      "far_member_back":        far_member_back();
       default:                  fail($sformatf("no case named %s", name));
     endcase
   endtask
@@ -4348,7 +4465,7 @@ module vcat_tb;
         "late_sideband":  begin test_late_sideband(); quiet_bench(); overrun_at_start(); end
         "lcas":           begin test_lcas(); quiet_bench(); slow_leader(); end
         "narrow":         begin test_narrow(); held_through_loss(3, MEMBERS - 1); end
-        "latency":        begin test_latency(); quiet_bench(); far_packet_first(); end
+        "latency":        begin test_latency(); quiet_bench(); far_packet_first(); quiet_bench(); far_member_back(); end
         "outages":        test_outages();
         "resets":         begin test_resets(); quiet_bench(); test_counters(); end
         "lcas_ack":       begin test_lcas_ack(); quiet_bench(); far_close_between(); end
