@@ -92,7 +92,10 @@ gives 28 of 30 and 18 of 20.
        mutants end alike. The outlier is held out before its older record
        matters. Mutant 96 further differs only in the frame after a member's
        MFI is set, where the older record is either invalid or the true
-       one. These were 30 and 96 of the first draw.
+       one. These were 30 and 96 of the first draw. The argument misses
+       the read side's wait for a tracked member, through which a later
+       draw's mutant 94, the same load condition, is now caught (see
+       `Draw on the RTL with the open-packet marks`_).
    * - 94 (APB bridge armed flag stuck at 1)
      - test=resets, the core reset at the minimum length in every
        nanosecond of a write
@@ -522,6 +525,171 @@ these runs.
      - caught by test=counters
 
 Before this round revision B's draw gave 26 of 30 and 17 of 20. Survivors
-21, 31, 94 and 96 are the four of `Remaining survivors`_, which stay
-undecided: they were read and no input was found that shows them, but no
-proof or assertion stands for any of them.
+21, 31, 94 and 96 are the four of `Remaining survivors`_. They were read and
+no input was found that shows them, but no proof or assertion stands for
+any of them. The load condition of 96 was later reached by a new case (see
+`Draw on the RTL with the open-packet marks`_).
+
+Draw on the RTL with the open-packet marks
+------------------------------------------
+
+The mutant check on the present RTL, at eleven members and revision A,
+left four survivors. We read each against the specification and the
+interface. Two are now caught by cases inside test=latency, and the other
+two sit at sites argued above, where the arguments still hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - mutant
+     - change
+     - outcome
+   * - 22
+     - the alignment unit's record of the last closing period is loaded
+       from candidates whose payload CTRL was accepted before, instead of
+       from the one just accepted (vcat_align.sv, line 472)
+     - caught by test=latency, whose case of an outlier that closes first
+       now runs in packet period 1
+   * - 26
+     - bit 3 of the subtraction of 2X inverted for lane 7
+       (vcat_crossbar.sv, line 338)
+     - survives, the site of 21 in `Remaining survivors`_
+   * - 93
+     - APB bridge armed flag stuck at 1 (vcat_apb.sv, line 177)
+     - survives, the flag of 94 in `Remaining survivors`_
+   * - 94
+     - slot 5's older frame-start record loaded in every cycle without a
+       frame start instead of at one, so that its valid flag follows the
+       newest record's (vcat_align.sv, line 145)
+     - caught by test=latency, by a new case of a far member that comes
+       back with its old frame count
+
+Each case was run in the simulator on the RTL of both revisions at eleven
+and twelve members, where it passes, and on copies of revision A's RTL with
+the mutant written in by hand, at eleven and twelve members, where it
+fails. The lines below are those of test=latency at eleven members.
+
+Mutant 22
+~~~~~~~~~
+
+The period record resets to 0, and the case of an outlier 600 words ahead
+whose EOS packet closes first ran in period 0, so the record held the right
+period at the first payload close in the design and in the mutant alike.
+The members now start at MFAS 16 and the packets close in period 1. In the
+mutant the record still reads 0 when member 4's EOS is accepted, members 0
+to 3 are not marked open, and member 4's window wins::
+
+   ERROR 487753500: member 0, within 9 words of three other members, is held out after the packet of member 4, 600 words ahead, closed first
+   ERROR 487781500: member 4, 600 words ahead of four members within the limit of each other, reports OK once its packet closed first
+
+The case keeps its length, since only the frame numbers change.
+
+Mutant 94
+~~~~~~~~~
+
+The argument for 31 and 96 holds that the older record matters only for
+words that a member has already overwritten. The same record also decides
+whether the read side has found a tracked member's start of the next frame,
+and with no member in the map the read side waits for every tracked
+member. For one frame after a member's MFI is set the older record is
+invalid, and it carries the label that its frame start took before the
+member's record, which after a disable is the count from before it. The
+mutant takes that record as valid.
+
+The new case runs after the outlier case in test=latency. Slots 0 to 3 are
+aligned with no group, and slot 5 runs 2.5 frames ahead and is held out.
+Slot 5 is disabled in its frame 17 before that frame's record, sends
+nothing more in that frame, and is enabled again after its frame 18 record.
+Its frame 19 start is labelled 18 until its record sets the MFI, and from
+its record of frame 20 it is OK until the round that it started holds it
+out again, about 290 cycles at eleven members. Slots 0 to 3 start frame 18
+within that round. By *Cromarty-VCAT interface*, section Alignment and the
+delay check, read frame 18 may not start while slot 5 is OK, because slot 5
+never delivered a record of frame 17. The bench reads STATUS throughout and
+fails a read that shows frame 18, ended 16 cycles or more before
+``stat_mst[5]`` showed the hold-out and started after ``stat_mst[5]``
+showed OK. The design starts frame 18 only after the hold-out, while the
+mutant starts it with slots 0 to 3::
+
+   ERROR 567453300: read frame 18 started while slot 5 was OK with no record of frame 17 (STATUS read from cycle 567173 to 567243, slot OK from 567100 to 567398)
+
+Mutant 26
+~~~~~~~~~
+
+This is the site of 21 above and of 20 in the first draw, and no input was
+found that reaches it. A copy of the RTL that counts the branch was run on
+all twelve runs at eleven members. Written lanes took it 988,980 times in
+test=workload, test=late_sideband, test=lcas and test=outages, and lane 7
+never. A k-induction run on a scratch copy of the crossbar alone, outside
+the project, with free inputs and X at most MEMBERS, passed the property
+that lane 7 never takes the branch on a written lane, at eleven and twelve
+members. It needed five invariants of the sequencer as helpers. The same
+property failed at step 6 on a copy that keeps the base across a frame
+start and ends every frame after two decisions. The run covers every input
+sequence of the crossbar, so the mutant changes no written lane, but it was
+made outside the project and is not one of its checks.
+
+Mutant 93
+~~~~~~~~~
+
+The present draw's 93 is the flag of 94 above. Line 177 of vcat_apb.sv
+opens the core side's handshake registers, which hold ``armed``, and neither
+vcat_apb.sv nor vcat_reset_sync.sv changed after that argument was written.
+Its figures were checked against them: the core side is in reset from the
+second core edge after ``core_rst_n`` falls to the fourth edge after it
+rises, at least 43 ns at the minimum length, and the request toggle reaches
+the core side as 0 at most 34 ns after ``core_rst_n`` falls. With
+``presetn`` the toggle clears one pclk edge after the APB side enters
+reset, and the core side is held until two core edges after the APB side
+leaves it. The argument therefore applies to the present line. It still
+needs a shorter reset or a stopped pclk, which the interface does not
+allow, since each reset must stay low for four pclk periods.
+
+Bench time of this draw's cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only test=latency grew, by the new case: 58.4 us at eleven members and 63.7
+us at twelve, in both revisions. The outlier case keeps its length. The
+runs before are the last bench runs on the present RTL and testbench before
+this round, and the runs after are ``signoff run ... --only
+lock,design,bench`` with ``-j 2`` on commit 7642518, two at a time, while
+other jobs kept the machine at a load of about 10. The processor time is
+rtl_simulation_s as the bench check reports it, and it moves with that
+load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - runs passed
+     - test=latency, us
+     - twelve runs, us
+     - rtl_simulation_s, before / after
+   * - eleven members, revision A
+     - 12 of 12
+     - 509.3 / 567.7
+     - 11,538.0 / 11,596.4
+     - 104.2 / 109.5
+   * - twelve members, revision A
+     - 12 of 12
+     - 513.6 / 577.3
+     - 12,405.6 / 12,469.2
+     - 131.4 / 103.2
+   * - eleven members, revision B
+     - 12 of 12
+     - 519.8 / 578.2
+     - 12,258.7 / 12,317.1
+     - 98.0 / 72.6
+   * - twelve members, revision B
+     - 12 of 12
+     - 537.2 / 600.9
+     - 13,232.8 / 13,296.4
+     - 117.3 / 105.8
+
+The simulated time grows by about 0.5% in every configuration. Under this load
+three of the four runs exceed the bench's declared time (75 s at eleven
+members, 90 s at twelve), as the runs before did, and the bench check
+passed all four.
+
+The mutant check was not run with these cases.
