@@ -4,6 +4,9 @@ const
   FRAME_BYTES: 4;                        -- bytes of one member in one frame
   FIFO_DEPTH: 4;
   FRAME_TAGS: 3;                         -- frames in flight span at most three
+  NEAR_DECISIONS: 3;                     -- decisions left when the next frame may be decided
+  SETTLE_CYCLES: 5;
+  QUIET_CYCLES: 15;                      -- a map sent within these of its frame step is sent again
   REVISION: 0;                           -- 0 for revision A, 1 for revision B
   REMOVAL_STARTS: 2 + 2 * REVISION;      -- frame starts that a failed member may stay through
   ALONE_STARTS: 1 + REVISION;            -- the same while no packet change waits
@@ -18,7 +21,7 @@ type
   index_t: 0..FRAME_BYTES-1;
   frame_t: 0..FRAME_TAGS-1;
   position_t: 0..FRAME_BYTES*MEMBERS;
-  ahead_t: -1..2;                        -- named frame less the frame that the next start begins
+  ahead_t: -3..2;                        -- a frame less the target frame, the next one to start
   period_t: -3..1;                       -- the same for the latest packet frame, -3 for three or more back
   word_count_t: 0..FRAME_BYTES*MEMBERS/LANES;
 
@@ -35,7 +38,8 @@ type
 
   select_t: record
     enable: boolean;
-    slot: slot_t;                        -- undefined unless enabled
+    sequence: sequence_t;                -- undefined unless enabled
+    slot: slot_t;                        -- looked up at d+2, undefined before
     head: head_t;                        -- undefined unless enabled
   end;
 
@@ -51,21 +55,46 @@ type
   window_t: array [head_t] of byte_t;
 
 var
-  -- sequencer and swap control
-  active: lane_map_t;
-  read_frame: frame_t;
-  position: position_t;                  -- stream bytes of the read frame already decided
+  -- LCAS unit output register
+  next_valid: boolean;
+  next_map: lane_map_t;                  -- undefined unless valid
+  next_ahead: ahead_t;
+  next_packet: boolean;
+
+  -- swap control
   pending_valid: boolean;
   pending_map: lane_map_t;               -- undefined unless valid
-  pending_ahead: ahead_t;                -- undefined unless valid
-  held: boolean;                         -- revision B: loads at the next frame start
+  pending_ahead: ahead_t;                -- -1 for any frame already passed
+  swap_load: boolean;
+  swap_held: boolean;                    -- revision B
+  staged_valid: boolean;
+  staged_map: lane_map_t;                -- undefined unless valid
+  active: lane_map_t;
+
+  -- read side and sequencer
+  starting: boolean;                     -- target frame decided, not yet released
+  release_pulse: boolean;
+  settle: 0..SETTLE_CYCLES;
+  armed: boolean;
+  in_frame: boolean;
+  read_map: lane_map_t;                  -- map of the frame that the sequencer reads
+  read_frame: frame_t;
+  position: position_t;                  -- stream bytes of the read frame already decided
+  frame_begin: boolean;                  -- boundary pulses, one cycle apart
+  map_switch: boolean;
+  read_frame_start: boolean;
+  frame_start_seen: boolean;
+  frame_step: boolean;
+  middle_passed: boolean;                -- the frame has run past its middle
 
   -- LCAS unit
-  lcas_pending: boolean;                 -- last map sent, until its frame starts
+  lcas_pending: boolean;                 -- last map sent, until its frame is settled
   lcas_ahead: ahead_t;                   -- undefined unless pending
   lcas_exact: boolean;                   -- carries a packet change, undefined unless pending
+  emit_age: 0..QUIET_CYCLES;             -- cycles since the last map was sent
+  captured_ahead: ahead_t;               -- read frame taken at read_frame_start, undefined otherwise
+  read_ahead: ahead_t;                   -- read frame as the LCAS unit sees it
   period_ahead: period_t;
-  recent_failure: boolean;               -- a removal was sent just before this frame start
   failed: array [slot_t] of boolean;
 
   -- pipeline registers
@@ -85,8 +114,10 @@ var
   -- reference
   source_valid: boolean;                 -- a packet change waits for the source's frame
   source_map: lane_map_t;                -- the packet's map less failed members, undefined unless valid
-  source_ahead: ahead_t;                 -- source's frame less the next frame start, undefined unless valid
+  source_ahead: ahead_t;                 -- source's frame less the target frame, undefined unless valid
   removal_starts: array [slot_t] of 0..REMOVAL_STARTS;   -- frame starts that a failed member stayed through
+  decided_valid: boolean;
+  decided_map: lane_map_t;               -- map of the target frame as decided, undefined unless valid
   frame_map: array [frame_t] of lane_map_t;
   check_frame: frame_t;
   check_word: word_count_t;
@@ -107,6 +138,22 @@ begin
   return LANES;
 end;
 
+-- bytes per decision, 2 for X = 1, 1 for X = 2 and 0 otherwise as in the RTL
+function width_of(map: lane_map_t): 0..2;
+begin
+  if map.count = 1 then
+    return 2;
+  elsif map.count = 2 then
+    return 1;
+  endif;
+  return 0;
+end;
+
+function frame_length(map: lane_map_t): position_t;
+begin
+  return FRAME_BYTES * map.count;
+end;
+
 function in_map(map: lane_map_t; s: slot_t): boolean;
 begin
   for index: sequence_t do
@@ -122,6 +169,7 @@ end;
 procedure remove_slot(var map: lane_map_t; s: slot_t);
 var result: lane_map_t;
 begin
+  undefine result;
   result.count := 0;
   for index: sequence_t do
     if index < map.count then
@@ -134,30 +182,10 @@ begin
   map := result;
 end;
 
-procedure clear_decision(var decision: decision_t);
-begin
-  decision.valid := false;
-  decision.start := false;
-  decision.frame := 0;
-  decision.complete := false;
-  for s: slot_t do
-    decision.advance[s] := 0;
-  endfor;
-  for j: lane_t do
-    decision.select[j].enable := false;
-    undefine decision.select[j].slot;
-    undefine decision.select[j].head;
-  endfor;
-end;
-
-function frame_length(map: lane_map_t): position_t;
-begin
-  return FRAME_BYTES * map.count;
-end;
-
 procedure strip_failed(var map: lane_map_t);
 var result: lane_map_t;
 begin
+  undefine result;
   result.count := 0;
   for index: sequence_t do
     if index < map.count then
@@ -185,14 +213,87 @@ begin
   return true;
 end;
 
--- The LCAS unit always sends its whole map, so the newest map is the pending one, or the
--- active one once that is loaded.
+procedure clear_decision(var decision: decision_t);
+begin
+  decision.valid := false;
+  decision.start := false;
+  decision.frame := 0;
+  decision.complete := false;
+  for s: slot_t do
+    decision.advance[s] := 0;
+  endfor;
+  for j: lane_t do
+    decision.select[j].enable := false;
+    undefine decision.select[j].sequence;
+    undefine decision.select[j].slot;
+    undefine decision.select[j].head;
+  endfor;
+end;
+
+function later(ahead: ahead_t): ahead_t;
+begin
+  if ahead > -3 then
+    return ahead - 1;
+  endif;
+  return -3;
+end;
+
+-- The LCAS unit always sends its whole map, so the newest map is the first one found on the
+-- way from its output register to the active map.
 function newest_map(): lane_map_t;
 begin
-  if pending_valid then
+  if next_valid then
+    return next_map;
+  elsif pending_valid then
     return pending_map;
+  elsif staged_valid then
+    return staged_map;
   endif;
   return active;
+end;
+
+function newest_has(s: slot_t): boolean;
+var map: lane_map_t;
+begin
+  map := newest_map();
+  return in_map(map, s);
+end;
+
+-- map that the sequencer would start a frame with in this cycle
+function staged_view(): lane_map_t;
+begin
+  if swap_load then
+    return pending_map;
+  elsif staged_valid then
+    return staged_map;
+  endif;
+  return active;
+end;
+
+function near_end(): boolean;
+begin
+  if armed then
+    return false;
+  elsif !in_frame then
+    return true;
+  endif;
+  return frame_length(read_map) - position <= NEAR_DECISIONS * take_of(read_map);
+end;
+
+function can_decide(): boolean;
+begin
+  return !starting & settle = 0 & middle_passed & near_end();
+end;
+
+function lcas_due(): boolean;
+begin
+  return frame_step & lcas_pending & lcas_ahead = read_ahead;
+end;
+
+-- a pending map more than three frames ahead of the read frame, or behind it, is stale
+function lcas_stale(): boolean;
+begin
+  return frame_step & lcas_pending & (lcas_ahead < read_ahead | lcas_ahead > read_ahead + 3);
 end;
 
 function packet_of(size: count_t; first: slot_t; second: slot_t; third: slot_t): lane_map_t;
@@ -206,35 +307,53 @@ begin
   return map;
 end;
 
--- A map that arrives between frame starts replaces the pending one. In revision B the new
--- map stays held if a map is held, since it carries that map's change, unless it is a
--- packet change for a frame that has not started, which keeps its own frame.
-procedure send(map: lane_map_t; ahead: ahead_t; exact: boolean);
+procedure emit(map: lane_map_t; ahead: ahead_t; packet: boolean);
 begin
-  if held & exact & ahead >= 0 then
-    held := false;
-  endif;
-  pending_valid := true;
-  pending_map := map;
-  pending_ahead := ahead;
+  next_valid := true;
+  next_map := map;
+  next_ahead := ahead;
+  next_packet := packet & REVISION = 1;
+  emit_age := 0;
 end;
 
 -- START
 
 startstate "reset"
-  active.count := 0;
-  undefine active.slot;
-  read_frame := 0;
-  position := 0;
+  next_valid := false;
+  undefine next_map;
+  undefine next_ahead;
+  next_packet := false;
   pending_valid := false;
   undefine pending_map;
   undefine pending_ahead;
-  held := false;
+  swap_load := false;
+  swap_held := false;
+  staged_valid := false;
+  undefine staged_map;
+  undefine active;
+  active.count := 0;
+  starting := false;
+  release_pulse := false;
+  settle := 0;
+  armed := false;
+  in_frame := false;
+  undefine read_map;
+  read_map.count := 0;
+  read_frame := 0;
+  position := 0;
+  frame_begin := false;
+  map_switch := false;
+  read_frame_start := false;
+  frame_start_seen := false;
+  frame_step := false;
+  middle_passed := true;
   lcas_pending := false;
   undefine lcas_ahead;
   undefine lcas_exact;
+  emit_age := QUIET_CYCLES;
+  undefine captured_ahead;
+  read_ahead := -1;
   period_ahead := -3;
-  recent_failure := false;
   for s: slot_t do
     failed[s] := false;
     pointer[s] := 0;
@@ -252,13 +371,15 @@ startstate "reset"
   endfor;
   pointer_frame := 0;
   fifo_count := 0;
-  undefine frame_map;
   source_valid := false;
   undefine source_map;
   undefine source_ahead;
   for s: slot_t do
     removal_starts[s] := 0;
   endfor;
+  decided_valid := false;
+  undefine decided_map;
+  undefine frame_map;
   check_frame := 0;
   check_word := 0;
   check_words := 0;
@@ -266,20 +387,24 @@ endstartstate;
 
 -- LCAS UNIT
 
--- A packet change names the next read frame or the one after, because the packet of
--- write frame m+15 can be accepted while the read side is still in frame m+14. A second
--- packet for the same frame replaces the map, which the LCAS unit always computes over
--- every member, and a packet change of another frame waits until the first has started.
--- Packet frames are 16 frames apart. In revision B the model keeps them three apart,
--- which allows more than the interface does. Revision A needs no spacing.
+-- Each rule loads the LCAS unit's output register, which swap control sees in the next
+-- cycle, so a change can reach swap control in any cycle of a boundary.
 --
--- Changes and failures are only offered just before a frame start. One that arrives
--- earlier in the frame reaches the sequencer at the same frame start, so nothing is lost,
--- and the state count falls by the frame length.
+-- A packet change names the target frame or the one after, because the packet of write
+-- frame m+15 can be accepted while the read side is still in frame m+14. One for the target
+-- frame is sent before the middle of the frame before it, because the read side decides a
+-- frame only 24 cycles after the last record of the frame before, and the LCAS unit sends
+-- the map 8 cycles after that record, so it is old at its frame step. A second packet for
+-- the same frame replaces the map, which the LCAS unit always computes over every member,
+-- and a packet change of another frame waits until the first is settled. Packet frames are
+-- 16 frames apart. In revision B the model keeps them three apart, which allows more than the
+-- interface does. Revision A needs no spacing.
 ruleset ahead: 0..1; size: 0..MEMBERS; first: slot_t; second: slot_t; third: slot_t do
   rule "packet change"
-    position = 0
+    !next_valid
+    & !(ahead = 0 & (starting | middle_passed))
     & (!lcas_pending | !lcas_exact | lcas_ahead = ahead)
+    & (!source_valid | source_ahead = ahead + REVISION)
     & (REVISION = 0 | period_ahead = ahead | period_ahead <= ahead - 3)
     & (size < 2 | first != second)
     & (size < 3 | (first != third & second != third))
@@ -289,7 +414,7 @@ ruleset ahead: 0..1; size: 0..MEMBERS; first: slot_t; second: slot_t; third: slo
   var map: lane_map_t;
   begin
     map := packet_of(size, first, second, third);
-    send(map, ahead, true);
+    emit(map, ahead, true);
     lcas_pending := true;
     lcas_ahead := ahead;
     lcas_exact := true;
@@ -302,12 +427,11 @@ ruleset ahead: 0..1; size: 0..MEMBERS; first: slot_t; second: slot_t; third: slo
   endrule;
 endruleset;
 
--- A failed member leaves the map at the second frame start after the failure is declared,
--- or with a change that the LCAS unit has sent and whose frame has not started. A removal
--- may name a packet frame, but the LCAS unit tags only packet changes as such.
+-- Any other change joins the change that the LCAS unit has sent and not yet settled, or
+-- names the second frame after the read frame that the LCAS unit sees.
 ruleset s: slot_t do
   rule "member fails"
-    position = 0 & !failed[s]
+    !next_valid & !failed[s]
   ==>
   var map: lane_map_t;
   begin
@@ -316,14 +440,13 @@ ruleset s: slot_t do
     if in_map(map, s) then
       remove_slot(map, s);
       if lcas_pending then
-        send(map, lcas_ahead, lcas_exact);
+        emit(map, lcas_ahead, false);
       else
-        send(map, 1, false);
+        emit(map, read_ahead + 2, false);
         lcas_pending := true;
-        lcas_ahead := 1;
+        lcas_ahead := read_ahead + 2;
         lcas_exact := false;
       endif;
-      recent_failure := true;
     endif;
     if source_valid then
       remove_slot(source_map, s);
@@ -331,7 +454,7 @@ ruleset s: slot_t do
   endrule;
 
   rule "member recovers"
-    failed[s] & !pending_valid & !lcas_pending & !in_map(active, s)
+    failed[s] & !next_valid & !pending_valid & !staged_valid & !lcas_pending & !in_map(active, s)
   ==>
   begin
     failed[s] := false;
@@ -339,17 +462,27 @@ ruleset s: slot_t do
   endrule;
 endruleset;
 
+-- The model's frames are a few cycles long, where the RTL's last at least 1,904 cycles, and
+-- an empty frame waits for the first words of the next frame, which come a frame later. The
+-- middle of a frame therefore stands for that time. The next frame is decided only after it,
+-- and every map sent before it is older than QUIET_CYCLES at the next frame step.
+rule "middle of frame"
+  !middle_passed & !frame_begin & !map_switch & !read_frame_start & !frame_start_seen & !frame_step
+==>
+begin
+  middle_passed := true;
+  emit_age := QUIET_CYCLES;
+endrule;
+
 -- CYCLE
 
--- A map sent just before its frame starts may reach the swap control after the decision,
--- so the LCAS unit sends it again for the next frame when its frame starts. The model
--- allows that after any removal sent in the same frame, whether or not it came late.
-ruleset hold: boolean; drain: boolean; resend: boolean do
+-- The read side decides the target frame once its wait conditions are met (go). A slice
+-- that is not ready stalls the decision (hold), and the demapper takes a word (drain).
+ruleset hold: boolean; drain: boolean; go: boolean do
   rule "cycle"
-    !resend | (position = 0 & recent_failure & lcas_pending & lcas_ahead = 0)
+    !go | can_decide()
   ==>
   var decision: decision_t;
-  var next_map: lane_map_t;
   var stream: position_t;
   var member_byte: 0..FRAME_BYTES*MEMBERS;
   var sequence: sequence_t;
@@ -359,8 +492,23 @@ ruleset hold: boolean; drain: boolean; resend: boolean do
   var stripped: lane_map_t;
   var source_order: lane_map_t;
   var expected: byte_t;
-  var load: boolean;
+  var staged_now: lane_map_t;
+  var judged_exact: boolean;
+  var judged_late: boolean;
+  var keep_held: boolean;
+  var load_next: boolean;
+  var held_next: boolean;
+  var decide: boolean;
+  var start_idle: boolean;
+  var start_next: boolean;
+  var begin_frame: boolean;
+  var release: boolean;
   var packet_waits: boolean;
+  var send_again: boolean;
+  var resend_map: lane_map_t;
+  var next_tag: frame_t;
+  var frame_done: boolean;
+  var seamless: boolean;
   begin
 
     -- demapper takes a word
@@ -422,9 +570,17 @@ ruleset hold: boolean; drain: boolean; resend: boolean do
       endif;
     endif;
 
-    -- crossbar inputs (end of d+2)
+    -- crossbar inputs, with every lane's slot looked up in the active map (end of d+2)
     inputs := windows;
     inputs_select := windows_select;
+    if windows_select.valid then
+      assert same_map(active, frame_map[windows_select.frame]) "lane select reads another frame's map";
+      for j: lane_t do
+        if windows_select.select[j].enable then
+          inputs_select.select[j].slot := active.slot[windows_select.select[j].sequence];
+        endif;
+      endfor;
+    endif;
 
     -- head windows for decision d (end of d+1)
     undefine windows;
@@ -454,125 +610,209 @@ ruleset hold: boolean; drain: boolean; resend: boolean do
     endif;
     windows_select := decided;
 
-    -- decision d, stalled only by FIFO credit or a slice that is not ready
+    -- swap control judges the target frame at its decision
+    staged_now := staged_view();
+    frame_done := !in_frame;
+    seamless := in_frame & width_of(staged_now) = width_of(read_map);
+    keep_held := false;
+    if REVISION = 1 & swap_held then
+      keep_held := !(next_valid & next_packet & next_ahead != pending_ahead);
+    endif;
+    if next_valid then
+      judged_exact := next_ahead = 0;
+      judged_late := next_ahead < 0;
+    else
+      judged_exact := pending_valid & pending_ahead = 0;
+      judged_late := pending_valid & pending_ahead < 0;
+    endif;
+    held_next := false;
+    load_next := false;
+    if REVISION = 0 then
+      load_next := go & (judged_exact | judged_late);
+    elsif go then
+      held_next := !keep_held & judged_exact;
+      load_next := keep_held | judged_late;
+    else
+      held_next := keep_held;
+    endif;
+
+    -- sequencer: decision d, stalled only by FIFO credit or a slice that is not ready
     in_flight := 0;
     if windows_select.complete then in_flight := in_flight + 1; endif;
     if inputs_select.complete then in_flight := in_flight + 1; endif;
     clear_decision(decision);
+    decide := in_frame & !hold & fifo_count + in_flight < FIFO_DEPTH;
+    start_idle := (release_pulse | armed) & !in_frame;
+    start_next := (release_pulse | armed) & frame_length(read_map) - position = take_of(read_map);
+    begin_frame := start_idle | (decide & start_next);
 
-    if !hold & fifo_count + in_flight < FIFO_DEPTH then
-
-      -- frame start loads the active map
-      if position = 0 then
-
-        -- swap control: revision A loads a map at its own frame or any later one, revision B
-        -- holds it through its own frame and loads it at the next, or at once if a later
-        -- frame starts first
-        next_map := active;
-        load := false;
-        if REVISION = 0 then
-          load := pending_valid & pending_ahead <= 0;
-        elsif held then
-          load := true;
-          held := false;
-        elsif pending_valid then
-          if pending_ahead < 0 then
-            load := true;
-          elsif pending_ahead = 0 then
-            held := true;
-          endif;
-        endif;
-        if load then
-          next_map := pending_map;
-          pending_valid := false;
-          undefine pending_map;
-          undefine pending_ahead;
-        elsif pending_valid & pending_ahead > -1 then
-          pending_ahead := pending_ahead - 1;
-        endif;
-
-        -- LCAS unit: a map is settled when its frame starts
-        if lcas_pending then
-          if lcas_ahead > 0 then
-            lcas_ahead := lcas_ahead - 1;
-          elsif !resend then
-            lcas_pending := false;
-            undefine lcas_ahead;
-            undefine lcas_exact;
-          endif;
-        endif;
-        if REVISION = 1 & period_ahead > -3 then
-          period_ahead := period_ahead - 1;
-        endif;
-        recent_failure := false;
-
-        -- the source's order, against the map without its failed members
-        packet_waits := source_valid;
-        source_order := active;
-        strip_failed(source_order);
-        if source_valid then
-          if source_ahead = 0 then
-            source_order := source_map;
-            source_valid := false;
-            undefine source_map;
-            undefine source_ahead;
-          else
-            source_ahead := source_ahead - 1;
-          endif;
-        endif;
-        stripped := next_map;
-        strip_failed(stripped);
-        assert same_map(stripped, source_order) "map differs from the source's order";
-
-        for s: slot_t do
-          if failed[s] & in_map(next_map, s) then
-            assert removal_starts[s] < REMOVAL_STARTS "failed member stays too long";
-            assert packet_waits | removal_starts[s] < ALONE_STARTS "failed member outstays its removal";
-            removal_starts[s] := removal_starts[s] + 1;
-          endif;
-        endfor;
-        active := next_map;
-        if active.count > 0 then
-          frame_map[read_frame] := active;
-        endif;
-        decision.start := true;
-
-        if resend then
-          send(newest_map(), 0, false);
-          lcas_ahead := 0;
-          lcas_exact := false;
-        endif;
-      endif;
-
+    if decide then
       decision.valid := true;
+      decision.start := position = 0;
       decision.frame := read_frame;
-      if active.count > 0 then
-        taken := take_of(active);
-        for i: 0..LANES-1 do
-          if i < taken then
-            stream := position + i;
-            sequence := stream % active.count;
-            member_byte := stream / active.count;
-            decision.select[stream % LANES].enable := true;
-            decision.select[stream % LANES].slot := active.slot[sequence];
-            decision.select[stream % LANES].head := member_byte - (position + active.count - 1 - sequence) / active.count;
-            decision.advance[active.slot[sequence]] := decision.advance[active.slot[sequence]] + 1;
-            if stream % LANES = LANES - 1 then
-              decision.complete := true;
-            endif;
+      taken := take_of(read_map);
+      for i: 0..LANES-1 do
+        if i < taken then
+          stream := position + i;
+          sequence := stream % read_map.count;
+          member_byte := stream / read_map.count;
+          decision.select[stream % LANES].enable := true;
+          decision.select[stream % LANES].sequence := sequence;
+          decision.select[stream % LANES].head := member_byte - (position + read_map.count - 1 - sequence) / read_map.count;
+          decision.advance[read_map.slot[sequence]] := decision.advance[read_map.slot[sequence]] + 1;
+          if stream % LANES = LANES - 1 then
+            decision.complete := true;
           endif;
-        endfor;
-        position := position + taken;
-      endif;
-
-      -- frame end, and every decision at X = 0 is a whole frame
-      if position = frame_length(active) then
-        position := 0;
-        read_frame := (read_frame + 1) % FRAME_TAGS;
+        endif;
+      endfor;
+      position := position + taken;
+      if position = frame_length(read_map) then
+        in_frame := false;
       endif;
     endif;
 
+    -- the released frame starts from the staged map
+    if begin_frame then
+      assert decided_valid "frame starts without a decision";
+      assert same_map(staged_now, decided_map) "frame starts with another map than it was decided with";
+      decided_valid := false;
+      undefine decided_map;
+
+      -- the source's order, against the map without its failed members
+      packet_waits := source_valid;
+      source_order := read_map;
+      strip_failed(source_order);
+      if source_valid then
+        if source_ahead = -1 then
+          source_order := source_map;
+          source_valid := false;
+          undefine source_map;
+          undefine source_ahead;
+        endif;
+      endif;
+      stripped := staged_now;
+      strip_failed(stripped);
+      assert same_map(stripped, source_order) "map differs from the source's order";
+
+      for s: slot_t do
+        if failed[s] & in_map(staged_now, s) then
+          assert removal_starts[s] < REMOVAL_STARTS "failed member stays too long";
+          assert packet_waits | removal_starts[s] < ALONE_STARTS "failed member outstays its removal";
+          removal_starts[s] := removal_starts[s] + 1;
+        endif;
+      endfor;
+
+      next_tag := (read_frame + 1) % FRAME_TAGS;
+      read_map := staged_now;
+      middle_passed := false;
+      read_frame := next_tag;
+      position := 0;
+      in_frame := staged_now.count > 0;
+      armed := false;
+      if staged_now.count > 0 then
+        assert isundefined(frame_map[next_tag].count) "frame tag in use";
+        frame_map[next_tag] := staged_now;
+      endif;
+    elsif release_pulse then
+      armed := true;
+    endif;
     decided := decision;
+
+    -- read side: the decision, then the release once the old frame is done or can run on
+    release := false;
+    if starting then
+      if !decided_valid then
+        decided_valid := true;
+        decided_map := staged_now;
+      endif;
+      release := frame_done | seamless;
+      if release then
+        starting := false;
+      endif;
+    elsif go then
+      starting := true;
+    endif;
+    if frame_begin | release then
+      settle := SETTLE_CYCLES;
+    elsif settle > 0 then
+      settle := settle - 1;
+    endif;
+
+    -- LCAS unit: read frame, and a map settled or sent again at the frame step
+    send_again := false;
+    if frame_step then
+      if lcas_due() & emit_age = QUIET_CYCLES then
+        lcas_pending := false;
+        undefine lcas_ahead;
+        undefine lcas_exact;
+      elsif lcas_due() | lcas_stale() then
+        send_again := true;
+        resend_map := newest_map();
+        lcas_ahead := read_ahead + 1;
+        lcas_exact := false;
+      endif;
+    endif;
+    if emit_age < QUIET_CYCLES then
+      emit_age := emit_age + 1;
+    endif;
+    if frame_start_seen then
+      read_ahead := captured_ahead;
+      undefine captured_ahead;
+    endif;
+    if read_frame_start then
+      captured_ahead := -1;
+    endif;
+    frame_step := frame_start_seen;
+    frame_start_seen := read_frame_start;
+    read_frame_start := map_switch;
+
+    -- swap control registers
+    if map_switch & staged_valid then
+      active := staged_map;
+    endif;
+    if swap_load then
+      staged_valid := true;
+      staged_map := pending_map;
+    elsif map_switch then
+      staged_valid := false;
+      undefine staged_map;
+    endif;
+    if next_valid then
+      pending_valid := true;
+      pending_map := next_map;
+      pending_ahead := next_ahead;
+    elsif swap_load then
+      pending_valid := false;
+      undefine pending_map;
+      undefine pending_ahead;
+    endif;
+    swap_load := load_next;
+    swap_held := held_next;
+
+    -- LCAS output register
+    next_valid := false;
+    undefine next_map;
+    undefine next_ahead;
+    next_packet := false;
+    if send_again then
+      emit(resend_map, lcas_ahead, false);
+    endif;
+
+    -- boundary pulses
+    release_pulse := release;
+    map_switch := frame_begin;
+    frame_begin := begin_frame;
+
+    -- every frame reference moves on with the target frame at the release
+    if release then
+      if next_valid then next_ahead := later(next_ahead); endif;
+      if pending_valid & pending_ahead > -1 then pending_ahead := pending_ahead - 1; endif;
+      if lcas_pending then lcas_ahead := later(lcas_ahead); endif;
+      if !isundefined(captured_ahead) then captured_ahead := later(captured_ahead); endif;
+      read_ahead := later(read_ahead);
+      if source_valid then source_ahead := later(source_ahead); endif;
+      if period_ahead > -3 then period_ahead := period_ahead - 1; endif;
+    endif;
   endrule;
 endruleset;
 
@@ -580,16 +820,16 @@ endruleset;
 
 invariant "active map holds a failed member past its frame"
   forall s: slot_t do
-    (failed[s] & !pending_valid) -> !in_map(active, s)
+    (failed[s] & !next_valid & !pending_valid & !staged_valid) -> !in_map(active, s)
   endforall;
 
-invariant "pending map holds a failed member"
+invariant "newest map holds a failed member"
   forall s: slot_t do
-    (failed[s] & pending_valid) -> !in_map(pending_map, s)
+    failed[s] -> !newest_has(s)
   endforall;
 
 invariant "held map is missing"
-  held -> pending_valid;
+  swap_held -> pending_valid;
 
 liveness "map change takes effect"
-  !pending_valid;
+  !next_valid & !pending_valid & !staged_valid;
