@@ -39,6 +39,7 @@ include eco/revb_sources.mk
 -include model/model.mk
 -include scripts/checks.mk
 include tests/late_join/late_join.mk
+include tests/known_faults/known_faults.mk
 
 # FUNCTION
 bench:
