@@ -5,7 +5,9 @@ MODEL_NAMES := lcas_messages swap_pipeline swap_pipeline_revb
 MODEL_THREADS ?= 4
 MODEL_LIMIT_S ?= 300
 
-model: $(MODEL_NAMES:%=$(MODEL_DIR)/%.log)
+# Every run is made, so that one failing run does not hide the others.
+model:
+	@$(MAKE) --no-print-directory -k $(MODEL_NAMES:%=$(MODEL_DIR)/%.log)
 
 $(MODEL_DIR)/swap_pipeline_revb.m: model/swap_pipeline.m
 	@mkdir -p $(MODEL_DIR)
@@ -23,9 +25,15 @@ $(MODEL_DIR)/%.c: model/%.m
 $(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
 	cc -std=c11 -O2 -mcx16 -o $@ $< -lpthread
 
-# A run that errs, crashes or passes the time limit fails the target.
+# A run that errs, crashes or passes the time limit fails the target, with the error and the
+# last lines of its log.
 $(MODEL_DIR)/%.log: $(MODEL_DIR)/%.bin
-	timeout $(MODEL_LIMIT_S) $< > $@.tmp 2>&1 || { tail -n 40 $@.tmp; exit 1; }
-	grep -q "No error found" $@.tmp
-	mv $@.tmp $@
+	@echo "running $(notdir $<), at most $(MODEL_LIMIT_S) s"
+	@timeout $(MODEL_LIMIT_S) $< > $@.tmp 2>&1; status=$$?; \
+	if [ $$status -ne 0 ]; then \
+	  grep -h -m1 -A2 "error trace for the error" $@.tmp; tail -n 6 $@.tmp; \
+	  echo "$(notdir $<) ended with exit $$status, see $@.tmp"; exit 1; \
+	fi
+	@grep -q "No error found" $@.tmp
+	@mv $@.tmp $@
 	@grep -A2 "State Space Explored" $@ | tail -n 1

@@ -6,7 +6,7 @@ const
   FRAME_TAGS: 3;                         -- frames in flight span at most three
   NEAR_DECISIONS: 3;                     -- decisions left when the next frame may be decided
   SETTLE_CYCLES: 5;
-  QUIET_CYCLES: 15;                      -- a map sent within these of its frame step is sent again
+  QUIET_CYCLES: 9;                       -- a map sent within these of its frame step is sent again, 15 in the RTL
   REVISION: 0;                           -- 0 for revision A, 1 for revision B
   REMOVAL_STARTS: 2 + 2 * REVISION;      -- frame starts that a failed member may stay through
   ALONE_STARTS: 1 + REVISION;            -- the same while no packet change waits
@@ -316,6 +316,30 @@ begin
   emit_age := 0;
 end;
 
+-- The age of the last map is read only at the frame step that follows the middle of a frame,
+-- and only while a map is pending. It is set to QUIET_CYCLES where it is not read, and where the
+-- frame step is too far off for the map to be recent there.
+procedure forget_age();
+var steps: 0..5;
+begin
+  if frame_step then
+    steps := 0;
+  elsif frame_start_seen then
+    steps := 1;
+  elsif read_frame_start then
+    steps := 2;
+  elsif map_switch then
+    steps := 3;
+  elsif frame_begin then
+    steps := 4;
+  else
+    steps := 5;
+  endif;
+  if !lcas_pending | (!middle_passed & steps = 5) | emit_age + steps >= QUIET_CYCLES then
+    emit_age := QUIET_CYCLES;
+  endif;
+end;
+
 -- START
 
 startstate "reset"
@@ -408,6 +432,7 @@ ruleset ahead: 0..1; size: 0..MEMBERS; first: slot_t; second: slot_t; third: slo
     & (REVISION = 0 | period_ahead = ahead | period_ahead <= ahead - 3)
     & (size < 2 | first != second)
     & (size < 3 | (first != third & second != third))
+    & (size >= 2 | second = first) & (size >= 3 | third = first)
     & !(size >= 1 & failed[first]) & !(size >= 2 & failed[second]) & !(size >= 3 & failed[third])
     & !same_map(packet_of(size, first, second, third), newest_map())
   ==>
@@ -424,6 +449,7 @@ ruleset ahead: 0..1; size: 0..MEMBERS; first: slot_t; second: slot_t; third: slo
     source_valid := true;
     source_map := map;
     source_ahead := ahead + REVISION;
+    forget_age();
   endrule;
 endruleset;
 
@@ -451,6 +477,7 @@ ruleset s: slot_t do
     if source_valid then
       remove_slot(source_map, s);
     endif;
+    forget_age();
   endrule;
 
   rule "member recovers"
@@ -477,10 +504,11 @@ endrule;
 -- CYCLE
 
 -- The read side decides the target frame once its wait conditions are met (go). A slice
--- that is not ready stalls the decision (hold), and the demapper takes a word (drain).
+-- that is not ready stalls the decision (hold), and the demapper takes a word (drain). Both
+-- are drawn only where they act.
 ruleset hold: boolean; drain: boolean; go: boolean do
   rule "cycle"
-    !go | can_decide()
+    (!go | can_decide()) & (!hold | in_frame) & (!drain | fifo_count > 0)
   ==>
   var decision: decision_t;
   var stream: position_t;
@@ -813,6 +841,7 @@ ruleset hold: boolean; drain: boolean; go: boolean do
       if source_valid then source_ahead := later(source_ahead); endif;
       if period_ahead > -3 then period_ahead := period_ahead - 1; endif;
     endif;
+    forget_age();
   endrule;
 endruleset;
 
