@@ -411,7 +411,8 @@ module known_faults_tb;
       defect[m][g] = 1'b1;
   endfunction
 
-  // Member m fails by its record of frame f, sent halfway through that frame.
+  // Member m fails by its record of frame f, sent halfway through that frame unless the frame
+  // has already begun.
   task automatic defect_in(input int m, input int f);
     while (record_frame[m] < f - 1 || (record_frame[m] == f - 1 && record_due[m]))
       @(posedge core_clk);
@@ -441,9 +442,9 @@ module known_faults_tb;
 
   // PACKET CHANGE AFTER A RESENT HOLD (revision B)
   // Member first fails in read frame 45, so its removal is named for 47, which revision B holds
-  // through 47. Member second fails 20 cycles before the first word of 47 is expected, which the
-  // block declares in 46 and names for 47 as well. The packets of frames 32 to 47, accepted
-  // halfway through read frame 47, add member 10 as the new EOS. Revision B must add member 10 at
+  // through 47. Member second fails by a record 20 cycles before the first word of 47 is
+  // expected, which the block declares in 46 and names for 47 as well. The packets of frames 32
+  // to 47, accepted in read frame 47, add member 10 as the new EOS. Revision B must add member 10 at
   // exactly 49 (Cromarty-VCAT interface, Revision B timing), and the failed members may leave at
   // 48 with the held change or at 49 with the packet change.
   task automatic packet_after_resend();
@@ -512,7 +513,7 @@ module known_faults_tb;
   // The packets of frames 32 to 47 add member 10 at read frame 48. dout_ready goes low while 11
   // words of read frame 47 are left, so that 48 is decided and the last decisions of 47 wait.
   // Member first fails in that wait, before the boundary of 48 (R = 47), and member second fails
-  // halfway through 48. Member first must leave at R+2 = 49 (Cromarty-VCAT interface, Revision B
+  // in 48 by its record of frame 48. Member first must leave at R+2 = 49 (Cromarty-VCAT interface, Revision B
   // timing, which gives both revisions). Member second leaves with it or at 50. The case is
   // written for revision A.
   task automatic removal_after_stall();
