@@ -76,6 +76,14 @@ release bound of a held-out member, which the targets table of
 *Cromarty-VCAT*, section Targets, gave as checked by RTL assertions in every
 run while no assertion covered it.
 
+Rows MF1 and MF2 come from the swap pipeline model once it followed the
+read frame boundary of the RTL cycle by cycle (*Cromarty-VCAT model
+checking*, section Present results). Each was confirmed by a directed case
+at the ports that fails on the RTL at both sizes. Neither is fixed. Each row
+gives the fix proposed, which passed its case in a scratch copy of the RTL,
+and ``make known-faults`` lists both cases as misses until the RTL is
+mended.
+
 The cases were worked for the twelve members of the plan. Where a figure
 depends on the member count it is given here for the eleven members that the
 block now has. The LCAS and swap rules were settled later by model checking,
@@ -930,3 +938,43 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        eleven members and 60 at twelve, 39 and 43 cycles after a measured
        member failed, and test=latency at twelve members, slot 9 released
        32 cycles after that decision
+   * - MF1
+     - Revision B. Member 5 fails in read frame 45, so its removal is named
+       47 and held through 47. Member 2 fails by a defect record 14 cycles
+       before the boundary of 47, and its removal joins the one named 47.
+       At the frame step of 47 that map is 9 cycles old, so the LCAS unit
+       sends it again for 48, and the pending map of swap control names 48
+       while the hold stays. The packets of frames 32 to 47 then add member
+       10 with the packet flag and frame 48. vcat_swap compares that frame
+       with the pending map's, finds them equal, keeps the hold and loads
+       the packet change at 48, where revision B gives 49. Read frame 48
+       has X = 9 with member 10 in its first word, so every byte of the
+       group in that frame is read under another map than the source's.
+     - serious
+     - Not made. Swap control keeps the frame of the map whose hold it
+       starts and compares a packet change with that frame, so that a
+       packet change for the next frame ends the hold, as the table of
+       revision B gives, also after the held map was sent again.
+     - make known-faults, case packet_after_resend (revision B), which
+       fails on the RTL at both sizes and passed with this change in a
+       scratch copy
+   * - MF2
+     - Revision A. The packets of frames 32 to 47 add member 10 at read
+       frame 48. ``dout_ready`` is low for 60 cycles while 11 words of read
+       frame 47 are left, so 48 is decided and its map staged before the
+       last decisions of 47. Member 5 fails inside that wait, before the
+       boundary of 48 (R = 47), and its removal, named 48 because the
+       packet change is not yet settled, reaches swap control 26 cycles
+       after the decision. At the frame step of 48 the removal is 39 cycles
+       old, so the LCAS unit settles it instead of sending it again.
+       Member 2 fails early in 48, its removal is named 50 and replaces the
+       late one, and member 5 stays in the map of 49, leaving at 50 (R+3)
+       where *Cromarty-VCAT interface*, section Revision B timing, gives
+       R+2.
+     - moderate
+     - Not made. The LCAS unit sends a map again at the frame step when it
+       sent it after the read side decided that frame, in place of the test
+       of its age, which a stall before the boundary defeats.
+     - make known-faults, case removal_after_stall (revision A), which
+       fails on the RTL at both sizes and passed with this change in a
+       scratch copy
