@@ -614,6 +614,16 @@ mutant starts it with slots 0 to 3::
 
    ERROR 567453300: read frame 18 started while slot 5 was OK with no record of frame 17 (STATUS read from cycle 567173 to 567243, slot OK from 567100 to 567398)
 
+The twelve-member release draw puts its mutant 94 on slot 6 instead, and
+the case with slot 5 passed on it. The case now uses slot MEMBERS / 2,
+which is 5 at eleven members and 6 at twelve. On a copy of the RTL with
+slot 6's condition inverted, test=latency at twelve members fails::
+
+   ERROR 577093300: read frame 18 started while slot 6 was OK with no record of frame 17 (STATUS read from cycle 576743 to 576813, slot OK from 576677 to 577025)
+
+and it passes on the RTL of both revisions at twelve members (simulator,
+test=latency). At eleven members nothing changed.
+
 Mutant 26
 ~~~~~~~~~
 

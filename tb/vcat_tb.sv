@@ -4327,7 +4327,7 @@ module vcat_tb;
   // before the disable, until its record sets the MFI. From its record of BACK_FRAME + 2 it is OK until the round
   // that the new candidate starts holds it out again. It never delivered a record of frame BACK_FRAME - 1, so read
   // frame BACK_FRAME must not start while it is OK, although slots 0 to 3 start that frame within the round.
-  localparam int BACK_SLOT = 5;
+  localparam int BACK_SLOT = MEMBERS / 2;   // slot 5 at eleven members, 6 at twelve
   localparam int BACK_FRAME = 18;
 
   task automatic far_member_back();
