@@ -147,8 +147,8 @@ alone passed. Figures with sign-off parasitics:
      - 913,833 um
      - 918,777 um
 
-The whole command was not run on these layouts, so no configuration is
-signed off (see the README). Not run: gatesim, equiv, rtl, crossings,
+The whole command was not run in these working runs; the release run of
+commit e991ee2 ran it on the same layouts (*Release 1.3*). Not run here: gatesim, equiv, rtl, crossings,
 placement, macros, grid, antenna, ir, drc, lvs, corners, parasitics, clocks,
 electrical, sdc, rebuilt, levels and faults in these runs. At eleven
 members, runs limited to those checks then passed lock, placement, grid,
