@@ -139,7 +139,10 @@ coverage) at eleven members, revision A, on the same draw gave::
    95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
 
 with survivors 26 and 93, coverage lines 99.3% and branches 99.3%, and the
-bench at 16 of 16 items.
+bench at 16 of 16 items. The same checks at twelve members, revision A,
+gave 28 of 30 and 19 of 20 (survivors 2, 26 and 93), lines 99.3% and
+branches 99.3%, and revision B's bench at twelve members passed 16 of 16
+items with the new cases.
 
 Not part of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
