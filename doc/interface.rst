@@ -518,7 +518,10 @@ side still steps from frame to frame, so that members can join at any frame.
 
 ``dout_valid`` and ``dout_data`` hold until the word is taken in a cycle with
 ``dout_ready`` high. With ``dout_ready`` high and all ``MEMBERS`` members at
-full bus occupancy the block delivers a word in every cycle once aligned. A
+full bus occupancy the block delivers a word in every cycle once aligned,
+except early in the first read frame with words after alignment. That frame
+offers no word in one cycle at eleven members and in two at twelve, about 22
+words in, while the latest member writes its second word. A
 read frame boundary costs no cycle, the first word of a frame following the
 last word of the frame before in the next cycle.
 
