@@ -1,6 +1,6 @@
 --- a/rtl/vcat_lcas.sv
 +++ b/rtl/vcat_lcas.sv
-@@ -24,6 +24,7 @@
+@@ -26,6 +26,7 @@
    output logic [3:0]             next_count,
    output logic [MEMBERS-1:0]     next_mask,
    output logic [7:0]             next_mfi,
@@ -8,29 +8,29 @@
  
    output logic [4*MEMBERS-1:0]   member_ctrl,
    output logic [8*MEMBERS-1:0]   member_sq,
-@@ -666,6 +667,7 @@
+@@ -732,6 +733,7 @@
        next_count <= '0;
        next_mask <= '0;
        next_mfi <= '0;
 +      next_packet <= 1'b0;
        pending <= 1'b0;
        pending_mfi <= '0;
-       emit_age <= QUIET_CYCLES;
-@@ -679,12 +681,14 @@
+       sent_late <= 1'b0;
+@@ -742,12 +744,14 @@
          next_count <= target_count;
          next_mask <= target_mask;
          next_mfi <= chosen_mfi;
 +        next_packet <= target_tag;
          pending <= 1'b1;
          pending_mfi <= chosen_mfi;
-         emit_age <= '0;
+         sent_late <= late_now;
        end else if (resend) begin
          // next_map, next_count and next_mask still hold the map last sent
          next_mfi <= read_plus_one;
 +        next_packet <= 1'b0;
          pending_mfi <= read_plus_one;
-         emit_age <= '0;
-       end else if (settled) begin
+         sent_late <= late_now;
+       end else begin
 --- a/rtl/vcat_member_slice.sv
 +++ b/rtl/vcat_member_slice.sv
 @@ -340,6 +340,9 @@
@@ -54,7 +54,7 @@
  
 --- a/rtl/vcat_sink.sv
 +++ b/rtl/vcat_sink.sv
-@@ -251,6 +251,7 @@
+@@ -255,6 +255,7 @@
    logic [3:0]            lcas_count;
    logic [MEMBERS-1:0]    lcas_mask;
    logic [7:0]            lcas_mfi;
@@ -62,7 +62,7 @@
    logic [4*MEMBERS-1:0]  member_ctrl;
    logic [8*MEMBERS-1:0]  member_sq;
    logic                  ev_crc;
-@@ -277,6 +278,7 @@
+@@ -284,6 +285,7 @@
      .next_count     (lcas_count),
      .next_mask      (lcas_mask),
      .next_mfi       (lcas_mfi),
@@ -70,7 +70,7 @@
      .member_ctrl    (member_ctrl),
      .member_sq      (member_sq),
      .ev_crc         (ev_crc),
-@@ -304,6 +306,7 @@
+@@ -311,6 +313,7 @@
      .next_count      (lcas_count),
      .next_mask       (lcas_mask),
      .next_mfi        (lcas_mfi),
@@ -102,7 +102,7 @@
    logic                   swap_load;
  
    always_comb begin
-@@ -71,18 +71,47 @@
+@@ -71,18 +71,56 @@
      end
    end
  
@@ -116,11 +116,14 @@
 +  // A map is held through the read frame that it names and loaded at the decision that starts
 +  // the next one. One whose frame was skipped by a realignment is loaded at the first decision.
 +  // A map that arrives while another is held carries that map's change, so it is loaded at the
-+  // same decision. The exception is a packet change for another frame, which keeps its own frame.
-+  // The LCAS unit tags packet changes, because a removal can name a packet frame too.
++  // same decision. The exception is a packet change for another frame than the held one, which
++  // keeps its own frame. It is compared with the held frame and not with pending_mfi, because the
++  // LCAS unit may send the held map again for the next frame during the hold. The LCAS unit tags
++  // packet changes, because a removal can name a packet frame too.
 +  // The frame distance of the new map and of the pending one are worked out side by side, and
 +  // next_valid only picks between the two results, because it arrives late from the LCAS unit.
 +  logic       swap_held;
++  logic [7:0] held_mfi;          // frame decided last, the held one while swap_held
 +  logic [7:0] next_distance;
 +  logic [7:0] pending_distance;
 +  logic       next_exact;        // the frame that starts is the one named
@@ -140,7 +143,7 @@
 +  assign pending_late = pending_valid && (pending_distance != 8'd0) && !pending_distance[7];
 +  assign judged_exact = next_valid ? next_exact : pending_exact;
 +  assign judged_late = next_valid ? next_late : pending_late;
-+  assign packet_frame = next_valid && next_packet && (next_mfi != pending_mfi);
++  assign packet_frame = next_valid && next_packet && (next_mfi != held_mfi);
 +  assign keep_held = swap_held && !packet_frame;
 +
    always_ff @(posedge clk) begin
@@ -154,10 +157,16 @@
 -      swap_load <= frame_starting && (next_valid ? (8'(frame_mfi - next_mfi) < 8'd128) : pending_due);
 +      swap_held <= keep_held;
 +      swap_load <= 1'b0;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (frame_starting) begin
++      held_mfi <= frame_mfi;
      end
    end
  
-@@ -161,7 +190,7 @@
+@@ -161,7 +199,7 @@
      if (rst) begin
        upcoming_mask <= '0;
      end else begin

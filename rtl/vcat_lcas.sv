@@ -18,6 +18,7 @@ module vcat_lcas #(
   input  logic [MEMBERS-1:0]     member_present,   // as member_ok, but held-out members count
   input  logic                   rd_frame_start,
   input  logic [7:0]             rd_mfi,
+  input  logic                   frame_starting,   // the read side decides its next frame
   input  logic [MEMBERS-1:0]     active_mask,      // map of the frame being read
 
   output logic                   next_valid,
@@ -39,8 +40,6 @@ module vcat_lcas #(
 );
 
   import vcat_pkg::*;
-
-  localparam logic [3:0] QUIET_CYCLES = 4'd15;   // emissions closer than this to their frame are sent again
 
   // CTRL CLASSES
 
@@ -675,17 +674,30 @@ module vcat_lcas #(
 
   logic                          pending;
   logic [7:0]                    pending_mfi;
-  logic [3:0]                    emit_age;
+  logic                          decided;       // the next frame is decided, its frame step not yet come
+  logic                          sent_late;     // the map last sent reached swap control after that decision
+  logic                          late_now;
   logic                          near;
   logic                          due;
-  logic                          recent;
   logic                          stale;
   logic                          resend;
   logic                          settled;
   logic [7:0]                    chosen_mfi;
 
+  // Swap control judges a map that arrives in the cycle of the decision, so only a map sent
+  // from that cycle on misses it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decided <= 1'b0;
+    end else if (frame_starting) begin
+      decided <= 1'b1;
+    end else if (frame_step) begin
+      decided <= 1'b0;
+    end
+  end
+
+  assign late_now = frame_starting || (decided && !frame_step);
   assign due = frame_step && pending && (pending_mfi == read_mfi);
-  assign recent = (emit_age != QUIET_CYCLES);
 
   // A pending map more than three frames ahead of the read side belongs to a frame that was
   // skipped, after a realignment or a read side that had not started yet. Equality with the
@@ -694,10 +706,10 @@ module vcat_lcas #(
                 (pending_mfi == read_plus_two) || (pending_mfi == read_plus_three);
   assign stale = frame_step && pending && !near;
 
-  // The swap control may have passed its decision for this frame before an emission made just
-  // ahead of it arrived, so such a map is sent again for the next frame.
-  assign resend = (due && recent) || stale;
-  assign settled = due && !recent;
+  // A map sent after the decision of its frame missed it, however long before the frame step,
+  // so it is sent again for the next frame.
+  assign resend = (due && sent_late) || stale;
+  assign settled = due && !sent_late;
 
   // Packet changes go to their own frame and carry everything pending. Other changes join
   // a waiting change or go to the second read frame boundary.
@@ -722,12 +734,9 @@ module vcat_lcas #(
       next_mfi <= '0;
       pending <= 1'b0;
       pending_mfi <= '0;
-      emit_age <= QUIET_CYCLES;
+      sent_late <= 1'b0;
     end else begin
       next_valid <= target_new || resend;
-      if (emit_age != QUIET_CYCLES) begin
-        emit_age <= emit_age + 4'd1;
-      end
       if (target_new) begin
         next_map <= target_map;
         next_count <= target_count;
@@ -735,14 +744,19 @@ module vcat_lcas #(
         next_mfi <= chosen_mfi;
         pending <= 1'b1;
         pending_mfi <= chosen_mfi;
-        emit_age <= '0;
+        sent_late <= late_now;
       end else if (resend) begin
         // next_map, next_count and next_mask still hold the map last sent
         next_mfi <= read_plus_one;
         pending_mfi <= read_plus_one;
-        emit_age <= '0;
-      end else if (settled) begin
-        pending <= 1'b0;
+        sent_late <= late_now;
+      end else begin
+        if (settled) begin
+          pending <= 1'b0;
+        end
+        if (frame_step) begin
+          sent_late <= 1'b0;
+        end
       end
     end
   end

@@ -275,6 +275,7 @@ module vcat_sink #(
     .member_present (member_present),
     .rd_frame_start (read_frame_start),
     .rd_mfi         (rd_mfi),
+    .frame_starting (frame_starting),
     .active_mask    (active_mask),
     .packet_live    (packet_live),
     .packet_idle    (packet_idle),
