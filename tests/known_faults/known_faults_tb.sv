@@ -442,11 +442,12 @@ module known_faults_tb;
 
   // PACKET CHANGE AFTER A RESENT HOLD (revision B)
   // Member first fails in read frame 45, so its removal is named for 47, which revision B holds
-  // through 47. Member second fails by a record 20 cycles before the first word of 47 is
-  // expected, which the block declares in 46 and names for 47 as well. The packets of frames 32
-  // to 47, accepted in read frame 47, add member 10 as the new EOS. Revision B must add member 10 at
-  // exactly 49 (Cromarty-VCAT interface, Revision B timing), and the failed members may leave at
-  // 48 with the held change or at 49 with the packet change.
+  // through 47. Member second fails by a record 14 cycles before the first word of 47 is
+  // expected, after 47 is decided, so the map without both members reaches swap control during
+  // the hold and names 48. The packets of frames 32 to 47, accepted in read frame 47, add
+  // member 10 as the new EOS. Revision B must add member 10 at exactly 49 (Cromarty-VCAT
+  // interface, Revision B timing), and the failed members may leave at 48 with the held change or
+  // at 49 with the packet change.
   task automatic packet_after_resend();
     int first;
     int second;
@@ -459,7 +460,7 @@ module known_faults_tb;
     longint predicted;
     first = 5;
     second = 2;
-    offset = 20;
+    offset = 14;
     void'($value$plusargs("offset=%d", offset));
     if (u_model.SWAP_DELAY != 17) begin
       fail("packet_after_resend is a case of revision B");
