@@ -125,6 +125,7 @@ module vcat_lcas #(
   logic [MEMBERS-1:0][3:0]       packet_ctrl;
   logic [MEMBERS-1:0][7:0]       packet_sq;
   logic [MEMBERS-1:0]            ctrl_seen;        // the packet in progress has passed its CTRL record
+  logic [MEMBERS-1:0]            refused;          // the last packet was rejected at its close
 
   always_comb begin
     for (int member = 0; member < MEMBERS; member++) begin
@@ -155,7 +156,8 @@ module vcat_lcas #(
 
   always_comb begin
     for (int member = 0; member < MEMBERS; member++) begin
-      packet_idle[member] = in_packet[member] && ctrl_seen[member] && !carries_payload(packet_ctrl[member]);
+      packet_idle[member] = in_packet[member]
+                            && ((ctrl_seen[member] && !carries_payload(packet_ctrl[member])) || refused[member]);
     end
   end
 
@@ -296,6 +298,22 @@ module vcat_lcas #(
           end else if (accept) begin
             rejected[member] <= 1'b0;
           end
+        end
+      end
+    end
+  end
+
+  // A packet rejected at its close reports idle until the member's next record, so that the
+  // alignment unit no longer counts it as a payload packet of the period that may still close.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refused <= '0;
+    end else begin
+      for (int member = 0; member < MEMBERS; member++) begin
+        if (close_valid && (close_member == 4'(member)) && (crc_failure || ctrl_failure)) begin
+          refused[member] <= 1'b1;
+        end else if (hit[member]) begin
+          refused[member] <= 1'b0;
         end
       end
     end
