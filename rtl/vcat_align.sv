@@ -342,6 +342,7 @@ module vcat_align #(
   logic [3:0]         reference_next_slot;
   logic [3:0]         reference_slot;
   logic               reference_member;   // the reference is a member's position, not the read frame
+  logic               read_reference;     // the next reference is the read frame's position
   logic               was_aligned;
   logic               read_sampled_1;     // rd_mfi already holds the common frame
   logic               read_sampled_2;
@@ -434,7 +435,9 @@ module vcat_align #(
   // out, or the first candidate when all are. The read frame's position is used only once it was
   // sampled after rd_mfi took the common frame. A sample from the cycle of alignment carries the
   // old rd_mfi, which clamps every lead alike and released every held-out member for one pair of
-  // scans.
+  // scans. A loss of alignment in the cycle of the load finds no member position taken in the
+  // scan, so the read frame's position is kept, because the one left by the last search is frames
+  // old and would clamp every lead and hold out members level with the group.
   always_comb begin
     for (int m = 0; m < MEMBERS; m++) begin
       candidate[m] = member_en[m] && !failed[m] && mfi_ok[m];
@@ -491,6 +494,8 @@ module vcat_align #(
     end
   end
 
+  assign read_reference = read_sampled_3 && (aligned || !reference_taken);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       reference <= '0;
@@ -506,9 +511,9 @@ module vcat_align #(
       if (index_3 == 4'(MEMBERS)) begin
         reference_taken <= 1'b0;
         if (phase_3) begin
-          reference <= (aligned && read_sampled_3) ? position_3 : reference_next;
+          reference <= read_reference ? position_3 : reference_next;
           reference_slot <= reference_next_slot;
-          reference_member <= !(aligned && read_sampled_3) && reference_taken;
+          reference_member <= !read_reference && reference_taken;
         end
       end else if (valid_3 && !aligned && candidate_view[index_3]
                    && (!reference_taken || (reference_loose && !held_view[index_3]))) begin
