@@ -25,7 +25,7 @@ module vcat_align #(
   input  logic [MEMBERS-1:0]     word_arrived,
   input  logic [MEMBERS-1:0]     payload_ctrl,     // accepted CTRL is FIXED, NORM or EOS
   input  logic [MEMBERS-1:0]     packet_live,      // a packet is in progress from its first record
-  input  logic [MEMBERS-1:0]     packet_idle,      // its CTRL is known and is not FIXED, NORM or EOS
+  input  logic [MEMBERS-1:0]     packet_idle,      // its CTRL is not FIXED, NORM or EOS, or it was rejected
 
   input  logic [MEMBERS-1:0]     active_mask,
   input  logic [MEMBERS-1:0]     upcoming_mask,    // map of the frame that starts next
@@ -455,9 +455,10 @@ module vcat_align #(
   // PACKETS STILL OPEN
   // When a candidate's payload CTRL is accepted, every other candidate still in that packet period
   // or an earlier one is marked open while its packet of the period can still close with a payload
-  // CTRL. The mark goes once that CTRL is accepted, once the packet shows another CTRL or has lost
-  // its first record, and at the member's first frame start of a later period. The payload flags
-  // are delayed to line up with the open flags, so window_set is taken from flops alone.
+  // CTRL. The mark goes once that CTRL is accepted, once the packet shows another CTRL, has lost
+  // its first record or was rejected at its close, and at the member's first frame start of a
+  // later period. The payload flags are delayed to line up with the open flags, so window_set is
+  // taken from flops alone.
   assign window_payload = payload_2 | packet_open;
 
   always_ff @(posedge clk) begin

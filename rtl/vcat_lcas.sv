@@ -29,7 +29,7 @@ module vcat_lcas #(
   output logic [4*MEMBERS-1:0]   member_ctrl,
   output logic [8*MEMBERS-1:0]   member_sq,
   output logic [MEMBERS-1:0]     packet_live,      // a packet is in progress from its first record
-  output logic [MEMBERS-1:0]     packet_idle,      // and its CTRL carries no payload
+  output logic [MEMBERS-1:0]     packet_idle,      // and its CTRL carries no payload, or it was rejected
   output logic                   ev_crc,
   output logic                   ev_seq,
 
