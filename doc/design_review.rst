@@ -76,6 +76,12 @@ release bound of a held-out member, which the targets table of
 *Cromarty-VCAT*, section Targets, gave as checked by RTL assertions in every
 run while no assertion covered it.
 
+Rows RF8 and RF9 are two more faults of the alignment rules, a case of the
+counting rule of RF3 that its fix left and a loss of alignment that meets the
+load of the search reference. Each was shown at the ports by a case in a
+scratch copy of the testbench that failed on the RTL at both sizes, and
+each is fixed in the RTL of both sizes, which revision B takes unchanged.
+
 Rows MF1 and MF2 come from the swap pipeline model once it followed the
 read frame boundary of the RTL cycle by cycle (*Cromarty-VCAT model
 checking*, section Present results). Each was confirmed by a directed case
@@ -867,8 +873,8 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        open and can still carry FIXED, NORM or EOS counts as a payload
        member in the window search, until its packet closes or its next
        period starts. The four then stay the largest set and member 4 is
-       held out. A member whose packet announces a payload CTRL and then
-       fails its CRC still counts until its next period.
+       held out. A packet rejected at its close stops the count too (row
+       RF8).
      - test=latency, case far_packet_first, which failed on the RTL at both
        sizes and in both revisions when it was written
    * - RF4
@@ -938,6 +944,53 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        eleven members and 60 at twelve, 39 and 43 cycles after a measured
        member failed, and test=latency at twelve members, slot 9 released
        32 cycles after that decision
+   * - RF8
+     - Five IDLE members at the line rate after a core reset, every record
+       at the start of its frame, ``DELAY_LIMIT`` 195. Slots 0 to 2 lie
+       within 4 words of each other and 265 words ahead of slots 3 and 4,
+       so the IDLE window keeps 0 to 2. In one packet period slots 3 and 4
+       send NORM with SQ 0 and EOS with SQ 1, and slots 0 to 2 send NORM
+       with SQ 2 to 4 and a wrong CRC byte. Their packets close, rejected,
+       before those of 3 and 4 are accepted. The LCAS unit kept
+       packet_live set after the last record and did not report the
+       rejection, so slots 0 to 2 still counted as open payload packets.
+       600 cycles after the packets of 3 and 4 were accepted, 0 to 2
+       showed OK and 3 and 4 FAIL, and 3 and 4 were released only about
+       5,750 cycles after their packets, when 0 to 2 started the next
+       period.
+     - moderate
+     - Fixed in the RTL. A packet rejected at its close (a CRC error or a
+       reserved CTRL) reports idle on packet_idle until the member's next
+       record, so the open mark goes at the rejection. Slots 0 to 2 are
+       then held out 226 to 277 cycles after the packets of 3 and 4, and
+       3 and 4 form the set.
+     - the scratch case above, which failed on the RTL before the fix at
+       both sizes and passed after it, in the simulator; test=latency
+       (cases far_packet_first and far_member_back of RF3) and
+       test=delay_join still pass at both sizes
+   * - RF9
+     - A group of slots 0 and 1 at full bus occupancy, slot 0 160 words
+       ahead, two IDLE members level with slot 1, ``DELAY_LIMIT`` 195.
+       ``dout_ready`` is low until the LOA and high until the stream
+       restarts, and each LOA comes about six read frames after the last
+       realignment. The search reference is loaded at the end of each
+       judging scan, from the read frame while aligned and otherwise from
+       the member position taken in the scan. An LOA in the cycle of that
+       load found aligned low and no position taken since the last search,
+       so the reference was that search's, frames old. Every lead clamped
+       in the restarted pair, and both IDLE members were held out with
+       DELAY for one scan pair. With the lag set so that the LOA falls on
+       the load cycle, each of three LOAs did so, at both sizes; other
+       cycles of the pair showed nothing.
+     - moderate
+     - Fixed in the RTL. The reference keeps the read frame's position,
+       sampled while aligned, when no member position was taken in the
+       scan, so a loss of alignment in the load cycle measures the
+       restarted pair against the last read frame.
+     - the scratch case above, which failed on the RTL before the fix at
+       both sizes (slot 1 behind at eleven members, slot 2 behind at
+       twelve, where the pair has 26 cycles) and passed after it, in the
+       simulator
    * - MF1
      - Revision B. Member 5 fails in read frame 45, so its removal is named
        47 and held through 47. Member 2 fails by a defect record 14 cycles

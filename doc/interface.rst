@@ -587,9 +587,10 @@ The limit is ``DELAY_LIMIT`` (195 words, 5.0 us, by default, and at most
   only such members count in the size of a set. When such a CTRL is
   accepted, every other member still in that packet period or an earlier one
   counts as well while its packet of the period can still close with FIXED,
-  NORM or EOS. It stops counting when that packet is accepted, when the
-  packet carries another CTRL or lacks the record of its first frame, and
-  when the member starts a frame of a later period. The sets are formed again whenever the
+  NORM or EOS. It stops counting when that packet is accepted or rejected
+  (a CRC error or a reserved CTRL), when the packet carries another CTRL or
+  lacks the record of its first frame, and when the member starts a frame of
+  a later period. The sets are formed again whenever the
   members that count change, so IDLE members kept after a reset give way to
   the payload members once their packets are accepted, and the group formed
   by the packets of one period is the largest set of its payload members
@@ -672,7 +673,10 @@ it is OK (see Member status) and in the lane map of the frame being read, the
 block raises LOA (loss of alignment), stops the stream after the current
 word, and aligns again as after reset. The lane map, the changes that wait,
 the accepted CTRL and SQ and the status of every member and every hold-out
-are kept, and the search judges the held-out members again. When the block
+are kept, and the search judges the held-out members again. The loss of
+alignment holds out no member by itself, whichever cycle of a scan pair it
+falls in, so a member within the limit of every other candidate raises no
+DELAY. When the block
 pauses at a read frame boundary, the words of the next frame that it has
 already read count as unread, because it reads them again when that frame
 starts. An overrun found at a read frame start stops the stream before the

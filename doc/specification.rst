@@ -358,9 +358,12 @@ design:
   candidate that is still in that packet period or an earlier one, unless
   its packet of the period already shows a CTRL without payload or cannot
   close because it lacks the record of its first frame. The LCAS unit gives both facts
-  of the packet in progress for every member. The mark is cleared when the
-  member's payload CTRL is accepted, when its packet shows another CTRL, and
-  at its first frame start of a later period. Every member that can still
+  of the packet in progress for every member, and reports a packet that was
+  rejected at its close (a CRC error or a reserved CTRL) as one without
+  payload until the member's next record. The mark is cleared when the
+  member's payload CTRL is accepted, when its packet shows another CTRL, has
+  lost its first record or was rejected at its close, and at its first frame
+  start of a later period. Every member that can still
   close a payload packet of the period is thus counted, and the order in
   which the packets close does not change the set. Without the mark a member
   more than the limit ahead of the others, whose packet closes first, would
@@ -399,7 +402,12 @@ twelve). Scans come in pairs under one reference, 24 or 26 cycles. The
 reference is the first candidate of the scan before while the block
 searches, and the start of the read frame once it is aligned. The read
 frame's start takes over only after rd_mfi holds the common frame, so the pair
-that straddles alignment keeps the search's reference. Of the two scans, the
+that straddles alignment keeps the search's reference. A loss of alignment in
+the cycle in which the reference is loaded keeps the read frame's start, since
+no member position was taken in that scan. The search's last reference is
+frames old by then, and every lead would clamp against it, so the restarted
+pair held out members level with the group (row RF9 of *Cromarty-VCAT design
+review*). Of the two scans, the
 first measures and the second judges.
 
 The map changes only when a read frame starts, so the pair starts again with
