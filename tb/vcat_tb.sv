@@ -4436,6 +4436,215 @@ module vcat_tb;
               $sformatf("MEMBER_%0d after the round", BACK_SLOT));
   endtask
 
+  // SWAP CASES OF THE MODEL-CHECKING FINDINGS
+  // Members 0 to 9 carry payload from the packets of frames 16 to 31, every member at full bus occupancy, and
+  // member 10 joins as the new EOS with the packets of frames 32 to 47, which change the map from read frame
+  // SWAP_DELAY + 32. Member 11 sends IDLE at twelve members.
+  localparam int SWAP_GROUP  = 10;
+  localparam int SWAP_ADDING = 10;
+
+  logic [127:0] sof_data = '0;               // data of the last first word taken
+
+  always @(posedge core_clk)
+    if (dout_valid && dout_ready && dout_sof)
+      sof_data = dout_data;
+
+  function automatic int swap_sequence(input int m);
+    return m == SWAP_ADDING ? SWAP_GROUP : shuffled(m, SWAP_GROUP);
+  endfunction
+
+  task automatic swap_group_start();
+    int lag_words [12] = '{30, 80, 0, 120, 60, 20, 100, 10, 50, 90, 40, 70};
+    int old_eos;
+    power_up(100.0);
+    for (int m = 0; m < MEMBERS; m++) begin
+      full_rate(m);
+      lag[m] = 2 * lag_words[m];
+    end
+    for (int m = 0; m < SWAP_GROUP; m++) begin
+      send_packets(m, 1, swap_sequence(m) == SWAP_GROUP - 1 ? EOS : NORM, swap_sequence(m));
+      if (swap_sequence(m) == SWAP_GROUP - 1)
+        old_eos = m;
+    end
+    send_packets(SWAP_ADDING, 1, ADD, SWAP_GROUP);
+    send_packets(SWAP_ADDING, 2, EOS, SWAP_GROUP);
+    send_packets(old_eos, 2, NORM, SWAP_GROUP - 1);
+    record_mode[SWAP_ADDING] = AT_BEAT;
+    record_mode[old_eos] = AT_BEAT;
+    start_group();
+  endtask
+
+  // Member m stays failed from its record of frame f on, so that no recovery keeps it in the map.
+  function automatic void failed_from(input int m, input int f);
+    for (int g = f; g < FRAMES; g++)
+      defect[m][g] = 1'b1;
+    expect_mst(m, ANY);
+    expect_failed[m] = ANY;
+    expect_confirmed[m] = ANY;
+  endfunction
+
+  // Sends the held record of member m that is due at cycle at, with a defect from it on.
+  task automatic defect_record_at(input int m, input longint at);
+    int f;
+    f = (next_send[m] + int'((at - cycle) / MEMBERS)) / BEATS;
+    record_mode[m] = HELD;
+    failed_from(m, f);
+    while (!(record_due[m] && record_frame[m] == f))
+      @(posedge core_clk);
+    if (at <= cycle)
+      fail($sformatf("stimulus: member %0d frame %0d starts after cycle %0d", m, f, at));
+    record_time[m] = at;
+    while (record_due[m])
+      @(posedge core_clk);
+    record_mode[m] = RANDOM;
+  endtask
+
+  // The model's errors at the first word of read frame f mean that the word fits no map that it allows.
+  task automatic judge_first_word(input int f, input string when);
+    int seen;
+    seen = u_model.errors;
+    while (u_model.frame < f) begin
+      seen = u_model.errors;
+      @(posedge core_clk);
+    end
+    @(posedge core_clk);
+    if (u_model.errors > seen)
+      fail($sformatf("the first word of read frame %0d (%032h) fits no lane map allowed %s", f, sof_data, when));
+  endtask
+
+  function automatic string map_text(input int f);
+    string text;
+    text = "";
+    for (int i = 0; i < u_model.count_of(f); i++)
+      text = {text, $sformatf(" %0d", u_model.slot_of(f, i))};
+    return text;
+  endfunction
+
+  // PACKET CHANGE AFTER A RESENT HOLD
+  // Member first fails halfway through its frame 45, in read frame 45, and member second, 120 words ahead of
+  // the read side, by a defect record RESEND_OFFSET cycles before the first word of read frame 47 is expected
+  // from the first words of 45 and 46. Revision B holds the removal of first, named 47, through 47, and the
+  // removal of second joins it. The packet change must still take effect at 49 in revision B and at 48 in
+  // revision A. In revision B both members leave at 48 with the held change or at 49 with the packet change.
+  // In revision A first leaves at 47 and second at 47 or 48.
+  localparam int RESEND_OFFSET = 20;
+
+  task automatic packet_after_resend();
+    int first;
+    int second;
+    int late;
+    int slots [$];
+    longint previous_start;
+    longint held_start;
+    longint predicted;
+    bit done;
+    first = 5;
+    second = 2;
+    late = SWAP_DELAY - 16;
+    deadline_ns = $realtime + 40.0 * BEATS * MEMBERS * period_ns;
+    swap_group_start();
+    u_model.leave_map(first, 47 + late, 47 + 2 * late);
+    u_model.mark_undefined(first, 45, FRAMES - 1);
+    u_model.leave_map(second, 47 + late, 48 + late);
+    u_model.mark_undefined(second, 46, FRAMES - 1);
+    settle_status(20);
+    failed_from(first, 45);
+    defect_in(first, 45);
+
+    // the first word of 47 from those of 45 and 46
+    while (u_model.frame < 45)
+      @(posedge core_clk);
+    @(posedge core_clk);
+    previous_start = first_word_cycle;
+    while (u_model.frame < 46)
+      @(posedge core_clk);
+    @(posedge core_clk);
+    held_start = first_word_cycle;
+    predicted = 2 * held_start - previous_start;
+    defect_record_at(second, predicted - RESEND_OFFSET);
+    judge_first_word(47, $sformatf("after members %0d and %0d failed", first, second));
+    $display("%0t defect record of member %0d at cycle %0d, first word of read frame 47 at %0d (predicted %0d)",
+             $realtime, second, record_sent[second], first_word_cycle, predicted);
+    if (first_word_cycle - record_sent[second] < 10 || first_word_cycle - record_sent[second] > 24)
+      fail($sformatf("stimulus: the defect record of member %0d came %0d cycles before the first word of read frame 47",
+                     second, first_word_cycle - record_sent[second]));
+    for (int f = 48; f <= 49; f++)
+      judge_first_word(f, $sformatf("with the packet change of frames 32 to 47 at read frame %0d", 32 + SWAP_DELAY));
+    wait_done_by(50, cycle + 4 * BEATS * MEMBERS, done);
+    for (int f = 45; f <= 50; f++)
+      $display("read frame %0d: slots%s", f, map_text(f));
+    for (int index = 0; index <= SWAP_GROUP; index++)
+      for (int m = 0; m <= SWAP_ADDING; m++)
+        if (m != first && m != second && swap_sequence(m) == index)
+          slots.push_back(m);
+    for (int f = 48 + late; f <= 50; f++)
+      expect_map(f, slots);
+  endtask
+
+  // REMOVAL AFTER A STALL BEFORE THE BOUNDARY
+  // dout_ready goes low for STALL_CYCLES cycles while STALL_WORDS words of read frame 47 are left, so that 48 is
+  // decided and the last decisions of 47 wait. Member first fails by a defect record STALL_FAILURE cycles into
+  // that wait, before the boundary of 48 (R = 47), and member second fails halfway through its frame 48. Member
+  // first must be out of the map from R+2 = 49 in revision A and from R+3 = 50 in revision B (Cromarty-VCAT
+  // interface, Revision B timing, second row). Revision B takes it out at 49 with the packet change that it
+  // holds through 48, a frame before the second row gives, and the case lets that through. Member second leaves
+  // from 49 to R+2 of its own failure, R+3 in revision B.
+  localparam int STALL_WORDS   = 12;
+  localparam int STALL_CYCLES  = 60;
+  localparam int STALL_FAILURE = 20;
+
+  task automatic removal_after_stall();
+    int first;
+    int second;
+    int words_after;
+    longint low_at;
+    longint high_at;
+    longint failed_at;
+    bit done;
+    first = 5;
+    second = 2;
+    deadline_ns = $realtime + 42.0 * BEATS * MEMBERS * period_ns;
+    swap_group_start();
+    record_mode[first] = HELD;
+    u_model.leave_map(first, 49, removal(49));
+    u_model.mark_undefined(first, 47, FRAMES - 1);
+    u_model.leave_map(second, 49, removal(50));
+    u_model.mark_undefined(second, 48, FRAMES - 1);
+    settle_status(20);
+
+    // the wait at the end of 47, with the defect record inside it
+    while (!(u_model.frame == 47 && u_model.in_frame && u_model.word >= u_model.frame_words - STALL_WORDS))
+      @(posedge core_clk);
+    ready_level = 1'b0;
+    low_at = cycle + 1;
+    defect_record_at(first, low_at + STALL_FAILURE);
+    failed_at = -1;
+    while (cycle < low_at + STALL_CYCLES) begin
+      if (stat_mst[first] === 1'b1 && failed_at < 0)
+        failed_at = cycle;
+      @(posedge core_clk);
+    end
+    ready_level = 1'b1;
+    high_at = cycle + 1;
+    words_after = u_model.frame == 47 ? u_model.frame_words - u_model.word : 0;
+    wait_done(47);
+    $display("%0t dout_ready low from cycle %0d to %0d, stat_mst of member %0d at %0d, %0d words of read frame 47 after it",
+             $realtime, low_at, high_at, first, failed_at, words_after);
+
+    // The boundary of 48 follows the last decision of 47, which comes after dout_ready rose when more words
+    // of 47 than the 9 credits of the output leave after that.
+    if (failed_at < 0 || words_after <= 9)
+      fail($sformatf("stimulus: member %0d did not fail inside the wait (stat_mst at %0d, %0d words after it)", first,
+                     failed_at, words_after));
+    failed_from(second, 48);
+    defect_in(second, 48);
+    judge_first_word(removal(49), $sformatf("with member %0d, failed in read frame 47 (R), out from R+%0d", first,
+                                            removal(49) - 47));
+    wait_done_by(removal(50), cycle + 4 * BEATS * MEMBERS, done);
+    for (int f = 46; f <= removal(50); f++)
+      $display("read frame %0d: slots%s", f, map_text(f));
+  endtask
+
   // RUN
   string case_name = "";
 
@@ -4449,6 +4658,8 @@ module vcat_tb;
       "held_through_loss":      begin test_narrow(); held_through_loss(3, MEMBERS - 1); end
       "far_packet_first":       far_packet_first();
       "far_member_back":        far_member_back();
+      "packet_after_resend":    packet_after_resend();
+      "removal_after_stall":    removal_after_stall();
       default:                  fail($sformatf("no case named %s", name));
     endcase
   endtask
@@ -4463,14 +4674,14 @@ module vcat_tb;
       case (test_name)
         "workload":       test_workload();
         "late_sideband":  begin test_late_sideband(); quiet_bench(); overrun_at_start(); end
-        "lcas":           begin test_lcas(); quiet_bench(); slow_leader(); end
+        "lcas":           begin test_lcas(); quiet_bench(); slow_leader(); quiet_bench(); removal_after_stall(); end
         "narrow":         begin test_narrow(); held_through_loss(3, MEMBERS - 1); end
         "latency":        begin test_latency(); quiet_bench(); far_packet_first(); quiet_bench(); far_member_back(); end
         "outages":        test_outages();
         "resets":         begin test_resets(); quiet_bench(); test_counters(); end
         "lcas_ack":       begin test_lcas_ack(); quiet_bench(); far_close_between(); end
         "lcas_fail":      begin test_lcas_fail(); newcomer_after_disable(3, 0, 340); end
-        "lcas_fixed":     test_lcas_fixed();
+        "lcas_fixed":     begin test_lcas_fixed(); quiet_bench(); packet_after_resend(); end
         "delay_join":     begin test_delay_join(); quiet_bench(); af2_case(); end
         "counters":       test_counters();
         "frame_shifts":   test_frame_shifts();
