@@ -4320,6 +4320,77 @@ module vcat_tb;
     expect_map(FAR_START + SWAP_DELAY, '{0, 1, 2, 3});
   endtask
 
+  // REJECTED PACKETS STOP COUNTING
+  // After power-up five IDLE members are aligned with no group. The three early members lie within 5 words of each
+  // other and the two late ones 257 to 268 words behind them, so the IDLE window keeps the early three and holds out
+  // the late two. In the first packet period the late two send NORM and EOS and the early three NORM with a wrong
+  // CRC byte. The early packets close rejected about 260 words before the late ones are accepted, and the early
+  // members start the next period about 5,500 cycles after that. Once the late packets are accepted the early
+  // members no longer count, so the late two form the set and the early three are held out after the round.
+  localparam int REJECT_START = 16;
+  localparam int REJECT_ROUND = 600;         // cycles from the later closing record to the new set
+
+  task automatic rejected_packets();
+    int     early [3] = '{0, 2, 4};
+    int     late [2] = '{1, 3};
+    longint closed_at;
+    logic [31:0] data;
+    bit     done;
+    deadline_ns = $realtime + real'(REJECT_START + 10) * BEATS * 13.0 * period_ns;
+    power_up(100.0);
+    for (int i = 0; i < 3; i++) begin
+      lag[early[i]] = 2 * (2 * i + i / 2);
+      send_packets(early[i], REJECT_START / 16, NORM, 2 + i);
+      for (int g = REJECT_START / 16; g < 16; g++)
+        packet_bad[early[i]][g] = 1'b1;
+    end
+    for (int i = 0; i < 2; i++) begin
+      lag[late[i]] = 2 * (262 + 6 * i);
+      send_packets(late[i], REJECT_START / 16, i == 0 ? NORM : EOS, i);
+    end
+    for (int m = 0; m < 5; m++) begin
+      first_frame[m] = REJECT_START;
+      record_mode[m] = AT_BEAT;
+      record_beat[m] = 1;
+    end
+    use_members(32'h1F);
+    start_group(REJECT_START);
+
+    // the IDLE window keeps the early members once the late ones are confirmed
+    wait_records(3);
+    wait_cycles(1000);
+    if (stat_mst[4:0] !== 5'b01010) begin
+      fail($sformatf("stimulus: stat_mst reads %b before the late packets close, expected the early members kept",
+                     stat_mst[4:0]));
+      return;
+    end
+    for (int m = 0; m < 5; m++)
+      expect_mst(m, {1'b0, m == late[0] || m == late[1]});
+    clear_interrupts();
+
+    // both late packets accepted, and the round that follows
+    while (!record_out(late[0], REJECT_START + 15) || !record_out(late[1], REJECT_START + 15))
+      @(posedge core_clk);
+    closed_at = cycle;
+    for (int m = 0; m < 5; m++)
+      expect_mst(m, ANY);
+    while (cycle < closed_at + REJECT_ROUND)
+      @(posedge core_clk);
+    $display("%0t stat_mst reads %b %0d cycles after the late packets closed", $realtime, stat_mst[4:0], REJECT_ROUND);
+    if (stat_mst[4:0] !== 5'b10101)
+      fail($sformatf("stat_mst reads %b %0d cycles after the late members' packets were accepted, expected the early members with rejected packets held out and the late members OK",
+                     stat_mst[4:0], REJECT_ROUND));
+    for (int m = 0; m < 5; m++)
+      expect_mst(m, {1'b0, m != late[0] && m != late[1]});
+    for (int i = 0; i < 3; i++)
+      reg_check(REG_MEMBER_0 + 12'(4 * early[i]), 32'h0006_0000, 32'h0007_0000, $sformatf("MEMBER_%0d after the round", early[i]));
+    expect_interrupts(7'b0000001, 7'b0000001, "after the early members were held out");
+
+    // the late members form the group, past the early members' next frame start
+    wait_done_by(REJECT_START + SWAP_DELAY, cycle + 3 * BEATS * 13, done);
+    expect_map(REJECT_START + SWAP_DELAY, '{late[0], late[1]});
+  endtask
+
   // A FAR MEMBER BACK WITH ITS OLD FRAME COUNT
   // Slots 0 to 3 are aligned with no group, and slot BACK_SLOT runs 2.5 frames ahead of them and is held out. It
   // is disabled in its frame BACK_FRAME - 1 before that frame's record, sends nothing more in that frame, and is
@@ -4445,6 +4516,7 @@ module vcat_tb;
       "overrun_at_start":       overrun_at_start();
       "full_stream":            full_stream();
       "slow_leader":            slow_leader();
+      "rejected_packets":       rejected_packets();
       "newcomer_after_disable": begin test_lcas_fail(); newcomer_after_disable(3, 0, 340); end
       "held_through_loss":      begin test_narrow(); held_through_loss(3, MEMBERS - 1); end
       "far_packet_first":       far_packet_first();
@@ -4471,7 +4543,7 @@ module vcat_tb;
         "lcas_ack":       begin test_lcas_ack(); quiet_bench(); far_close_between(); end
         "lcas_fail":      begin test_lcas_fail(); newcomer_after_disable(3, 0, 340); end
         "lcas_fixed":     test_lcas_fixed();
-        "delay_join":     begin test_delay_join(); quiet_bench(); af2_case(); end
+        "delay_join":     begin test_delay_join(); quiet_bench(); af2_case(); quiet_bench(); rejected_packets(); end
         "counters":       test_counters();
         "frame_shifts":   test_frame_shifts();
         default:          fail($sformatf("no test named %s", test_name));
