@@ -4269,6 +4269,84 @@ module vcat_tb;
       fail($sformatf("stimulus: dout_ready low for %0d cycles raised no LOA", LOSS_LOW));
   endtask
 
+  // LOSS OF ALIGNMENT IN THE LAST CYCLE OF A JUDGING SCAN
+  // Member LEVEL_GROUP forms the group alone, and the enabled IDLE member LEVEL_IDLE lies 1 word behind it. The
+  // loss of alignment keeps every status and hold-out, and the IDLE member lies within the limit, so neither may
+  // report FAIL or raise DELAY at any time, before the restart or after it. The overrun comes with a word of the
+  // group member, one every 2 x MEMBERS cycles, and the moment at which dout_ready falls picks that word. The
+  // offsets below put it in the last cycle of a judging scan, counted from the first word of read frame
+  // LEVEL_FRAME at the ports. They were found by tracing the scan at each size, and a change in the alignment
+  // unit's pipeline needs them found again.
+  localparam int LEVEL_GROUP = 4;
+  localparam int LEVEL_IDLE  = 6;
+  localparam int LEVEL_FRAME = SWAP_DELAY + 18;
+  localparam int LEVEL_DROP  = MEMBERS == 12 ? 220 : 276;
+
+  task automatic loa_at_judging();
+    longint first_word;
+    longint dropped_at;
+    longint failed_at;
+    int     truncated;
+    bit     done;
+    deadline_ns = $realtime + 25.0 * BEATS * MEMBERS * period_ns;
+    power_up(100.0);
+    for (int m = 0; m < MEMBERS; m++)
+      full_rate(m);
+    lag[LEVEL_IDLE] = 2;
+    send_packets(LEVEL_GROUP, 1, EOS, 0);
+    use_members(32'd1 << LEVEL_GROUP | 32'd1 << LEVEL_IDLE);
+    start_group();
+    repeat (4) @(posedge pclk);
+    reg_write(REG_IRQ_ENABLE, 32'd1 << IRQ_LOA);
+    settle_status(20);
+    expect_mst(LEVEL_GROUP, 2'd0);
+    expect_mst(LEVEL_IDLE, 2'd0);
+    wait_done(SWAP_DELAY + 16);
+    expect_map(SWAP_DELAY + 16, '{LEVEL_GROUP});
+    clear_interrupts();
+
+    // dout_ready low from the chosen cycle until the LOA interrupt
+    while (u_model.frame < LEVEL_FRAME)
+      @(posedge core_clk);
+    first_word = first_word_cycle;
+    truncated = u_model.frame;
+    u_model.allow_restart(1'b1);
+    while (cycle < first_word + LEVEL_DROP)
+      @(posedge core_clk);
+    dropped_at = cycle;
+    failed_at = -1;
+    ready_level = 1'b0;
+    while (apb_irq !== 1'b1 && cycle < dropped_at + 3 * 256 * 2 * MEMBERS) begin
+      @(posedge core_clk);
+      if (stat_mst[LEVEL_IDLE] === 1'b1 && failed_at < 0)
+        failed_at = cycle;
+    end
+    words_after_hold = 0;
+    count_after_hold = 1'b1;
+    ready_level = 1'b1;
+    $display("%0t LOA interrupt %0d cycles after dout_ready fell %0d cycles into read frame %0d", $realtime,
+             cycle - dropped_at, LEVEL_DROP, truncated);
+    if (apb_irq !== 1'b1) begin
+      fail("stimulus: dout_ready held low raised no LOA interrupt");
+      return;
+    end
+
+    // the restart, with both members OK throughout and no DELAY
+    while (u_model.frame == truncated && cycle < dropped_at + 3 * BEATS * MEMBERS) begin
+      @(posedge core_clk);
+      if (stat_mst[LEVEL_IDLE] === 1'b1 && failed_at < 0)
+        failed_at = cycle;
+    end
+    u_model.allow_restart(1'b0);
+    if (failed_at >= 0)
+      fail($sformatf("member %0d, 1 word behind the group, reports FAIL %0d cycles after dout_ready fell, at the loss of alignment",
+                     LEVEL_IDLE, failed_at - dropped_at));
+    wait_done_by(u_model.frame, cycle + 2 * BEATS * MEMBERS, done);
+    expect_interrupts(7'b0000010, 7'b0000011, "after a loss of alignment with a member level with the group");
+    reg_check(REG_MEMBER_0 + 12'(4 * LEVEL_IDLE), 32'h0004_0000, 32'h0007_0000,
+              $sformatf("MEMBER_%0d after the loss of alignment", LEVEL_IDLE));
+  endtask
+
   // AN OUTLIER'S PACKET CLOSES FIRST
   // After power-up five IDLE members are aligned with no group. Member FAR_FIRST leads the other four, which lie
   // within 9 words of each other, by 600 words, so the largest set within the limit is the four and the outlier
@@ -4517,6 +4595,7 @@ module vcat_tb;
       "full_stream":            full_stream();
       "slow_leader":            slow_leader();
       "rejected_packets":       rejected_packets();
+      "loa_at_judging":         loa_at_judging();
       "newcomer_after_disable": begin test_lcas_fail(); newcomer_after_disable(3, 0, 340); end
       "held_through_loss":      begin test_narrow(); held_through_loss(3, MEMBERS - 1); end
       "far_packet_first":       far_packet_first();
@@ -4538,7 +4617,7 @@ module vcat_tb;
         "lcas":           begin test_lcas(); quiet_bench(); slow_leader(); end
         "narrow":         begin test_narrow(); held_through_loss(3, MEMBERS - 1); end
         "latency":        begin test_latency(); quiet_bench(); far_packet_first(); quiet_bench(); far_member_back(); end
-        "outages":        test_outages();
+        "outages":        begin test_outages(); quiet_bench(); loa_at_judging(); end
         "resets":         begin test_resets(); quiet_bench(); test_counters(); end
         "lcas_ack":       begin test_lcas_ack(); quiet_bench(); far_close_between(); end
         "lcas_fail":      begin test_lcas_fail(); newcomer_after_disable(3, 0, 340); end
