@@ -7,8 +7,9 @@ set dbu [$block getDbUnitsPerMicron]
 # has no two-input multiplexer, so AO22 and AOI22 stand in for one. The
 # slices' fill comparisons map onto MAJ. The
 # swap group holds twice what revision B's cones use of each type at either
-# size (for the RTL with the read frame decided ahead: AO32 27, INV 21, OAI22 12,
-# AND3 15, OR3 8, NOR2 7, XOR2 6, AND4 5, OA332 4, OR5 3, NAND2 3), every
+# size (for the RTL with the held frame of swap control: AO32 29, flops 10,
+# INV 17, AND2 16, OAI22 12, AND3 11, OR3 4, OR2 4, AO221 4, AND4 4, OA332 3),
+# and, from earlier RTL, NOR2 7, XOR2 6, OR5 3 and NAND2 3, every
 # simple gate, the AND and OR gates that a cone gate of another function is
 # rebuilt from, and buffers for slew and hold repair.
 # The APB group takes its flops on pclk.
@@ -17,9 +18,9 @@ set spread_set {
   AOI22x1 1 OAI22x1 1 AO22x1 1 XNOR2x1 1 MAJx2 1 AND2x2 1 AND3x1 1
 }
 set swap_set {
-  SDFHx1 4 INVx1 42 AO32x1 54 AND3x1 40 OAI22x1 24 XNOR2x1 8 OA332x1 8 AO221x1 6 AND2x2 14
+  SDFHx1 20 INVx1 42 AO32x1 58 AND3x1 40 OAI22x1 24 XNOR2x1 8 OA332x1 8 AO221x1 8 AND2x2 32
   OR3x1 12 AND4x1 10 AND5x1 6 OR5x1 6 OA331x1 2 OA222x2 4 NAND2x1 6 AO21x1 4 NOR2x1 14
-  AOI21x1 2 OAI21x1 2 AOI22x1 2 AO22x1 2 OR2x2 4 XOR2x1 12 BUFx2 8 BUFx4 4 HB1xp67 8
+  AOI21x1 2 OAI21x1 2 AOI22x1 2 AO22x1 2 OR2x2 8 XOR2x1 12 BUFx2 8 BUFx4 4 HB1xp67 8
 }
 set apb_set {
   SDFHx1 4 INVx1 4 BUFx2 1 HB1xp67 1 NAND2x1 2 NOR2x1 2 AOI22x1 2 AO22x1 2 XOR2x1 1 AND2x2 1 OR2x2 1
