@@ -101,9 +101,8 @@ section Pipeline):
   frame step, four cycles after the first decision.
 
 The model's frames last a few cycles, where the RTL's last at least 1,904.
-A rule "middle of frame" stands for the rest of a real frame. The next
-decision waits for it, and every map sent before it is old at the next
-frame step.
+A rule "middle of frame" stands for the rest of a real frame, and the next
+decision waits for it.
 
 The LCAS unit sends its whole map each time, named by the frame from which
 revision A uses it. A change can reach swap control in any cycle:
@@ -119,16 +118,18 @@ revision A uses it. A change can reach swap control in any cycle:
 - A failure removes the member and names the frame of the pending map while
   the LCAS unit has not settled it, or else the second frame after the read
   frame that the LCAS unit sees.
-- At the frame step the LCAS unit settles a pending map named for the new
-  frame once the map is old. A map that is still recent, or one more than
-  three frames ahead or behind, is sent again for the next frame.
+- At the frame step the LCAS unit sends a pending map named for the new
+  frame again for the next frame when it sent the map in or after the cycle
+  of that frame's decision, and otherwise settles it. A map more than three
+  frames ahead or behind is sent again as well.
 
 vcat_swap holds one pending map. Revision A loads it at the decision of its
 frame or of any later frame. Revision B follows the table of
 *Cromarty-VCAT specification*, section Revision B, as the patched RTL does.
 It holds a map through its frame and loads it at the next decision, and a
 map that arrives during the hold is loaded at the same decision, unless it
-is a packet change whose frame differs from that of the pending map. In both
+is a packet change whose frame differs from the held one, which swap control
+keeps from the decision that starts the hold. In both
 revisions a map whose decision has passed is loaded at the next decision,
 with no hold.
 
@@ -156,40 +157,14 @@ The checks:
 Reductions
 ~~~~~~~~~~
 
-The runs must end within five minutes on four threads. rumur gives each
-thread a queue of its own, so the states explored before the first error
-vary from run to run. With the age counted as in the RTL, revision A
-reached its error after 12.6 million states and 451 s. With the first two
-reductions below, one run failed after 5.0 million states and 135 s and
-another found no error in 400 s. The model therefore takes three
-reductions:
-
-- The age of the last map sent is read only at the frame step that follows
-  the middle of a frame, and only while a map is pending. At every other
-  time the model sets it to the threshold, as it does once the frame step is
-  too far off for the map to be recent there. This changes no outcome.
-- A cycle draws its stall only while a frame is being read and its FIFO
-  drain only while the FIFO holds a word, and a packet change names no slot
-  past its size. These choices made no difference to the next state, so
-  only the number of rules fired drops.
-- The age threshold is 9 cycles, where the RTL has 15. The threshold decides
-  two things: whether a map sent shortly before the decision is still recent
-  at the frame step, so that it is sent again, and whether a map sent after
-  the decision is already old there, so that it is settled although swap
-  control missed it. The model's shortest span from the decision to the
-  frame step is 7 cycles, against 8 in the RTL, so both outcomes remain for
-  any threshold of 8 or more. With 9, a map sent in the 2 cycles before the
-  decision is recent, and a map sent after it is old once the last decisions
-  of the frame stall for 3 cycles (7 and 8 cycles in the RTL). The faults
-  below need one outcome each. A lower threshold shortens the stall in the
-  counterexample of revision A. With 12, one of six runs of revision A
-  passed the limit at 16 million states, and with 9 none of five did. In
-  exchange the model settles a map sent 9 to 14 cycles before the frame
-  step, which the RTL sends again, so a fault that needs such a map to be
-  sent again is not covered.
-
-The cycle counts of a counterexample are therefore those of the model and
-not of the RTL, and each fault is confirmed at the ports in simulation.
+The runs must end within five minutes on four threads. The LCAS unit's mark
+of a map sent after the decision is one bit, as in the RTL, and the model
+clears it while no map is pending, where it is not read. A cycle draws its
+stall only while a frame is being read and its FIFO drain only while the FIFO
+holds a word, and a packet change names no slot past its size. These choices
+change no next state, so only the number of rules fired drops. The model's
+cycle counts are not those of the RTL, and each fault that it finds is
+confirmed at the ports in simulation.
 
 Left out:
 
@@ -208,9 +183,11 @@ by slot names.
 Results
 -------
 
-The runs used four threads, rumur 2025.02.02 and C compiled with -O2 -mcx16,
-on a shared machine under load from other runs. ``make model`` took 5
-minutes in all and failed on both swap runs.
+The runs used rumur 2025.02.02 and C compiled with -O2 -mcx16, on a shared
+machine under load from other runs. The figures of lcas_messages are those
+of its last run on four threads, and the model has not changed since. The
+swap runs of the mended model were made on three threads with a longer time
+limit than ``make model`` sets.
 
 .. list-table::
    :header-rows: 1
@@ -231,24 +208,26 @@ minutes in all and failed on both swap runs.
      - no error
    * - swap_pipeline, revision A
      - 3 slots, 4 lanes, 4 bytes a member a frame, FIFO of 4
-     - 460
-     - 8,735,539
-     - 40,208,468
-     - 134 s
-     - "failed member outstays its removal"
+     - 463
+     - about 29.0 million
+     - about 46.1 million
+     - about 760 s
+     - no error in the whole state space, liveness not proved
    * - swap_pipeline, revision B
      - as revision A
-     - 463
-     - 7,646,256
-     - 36,623,355
-     - 131 s
-     - "map differs from the source's order"
+     - 466
+     - more than 38.8 million
+     - more than 59.0 million
+     - stopped at 1,000 s
+     - no error in the states explored, 73,605 still queued
 
-The states explored before the first error vary with the threads' order.
-Five runs of the swap model as committed took 11 s to 134 s in revision A
-and four took 55 s to 173 s in revision B, each ending on the assertion in
-the table. The time limit is met, but with a margin of less than half in
-the slowest run.
+With no error to stop them, the swap runs explore their whole state space,
+which takes far longer than the five minutes that ``make model`` allows, so
+``make model`` cannot pass as it stands, and it was not run on the mended
+model. After the exploration rumur
+tries to prove the liveness property for every state. In revision A it
+proved about 3,000 states a second, with 28.7 million to prove, and the
+run was stopped after 177 s of it.
 
 The first version of the LCAS model allowed any number of rejected packets in
 one period. With the decisions below it passed in 239 s with 12,047,335
@@ -317,9 +296,10 @@ which error is met first, and on its own row with one thread.
      - a sequencer that stops while a frame is decided and not yet released
      - 41
 
-The order check and "failed member outstays its removal" fail on the RTL's
-own faults in the committed runs. "Word mixes two frames" was not seen to
-fail. It follows from "frame starts inside a word" and "lane takes a byte of
+The bad models were made on the model before rows MF1 and MF2 were
+mended and were not run again since. The order check and "failed member
+outstays its removal" failed on the RTL's own faults before the mends.
+"Word mixes two frames" was not seen to fail. It follows from "frame starts inside a word" and "lane takes a byte of
 another frame", so no bad model reaches it first. "Failed member stays too
 long", the looser bound that applies while a packet change waits, failed
 only on a scratch copy without the order check and the tighter bound and
@@ -332,90 +312,19 @@ only after a run without errors (see Open points).
 Present results
 ---------------
 
-Both swap runs end on a fault of the RTL, so ``make model`` fails. Each fault
-was then driven at the ports of the RTL by a directed case of ``make
-known-faults`` and fails there at eleven and twelve members. Neither is
-fixed, and both are rows MF1 and MF2 of *Cromarty-VCAT design review*. The
-counterexample found first depends on the threads' order, and the excerpts
-below come from single runs. F is the frame that is decided first in the
-excerpt, and the slot lists are maps in sequence order.
+Both swap runs ended on a fault of the RTL, rows MF1 and MF2 of
+*Cromarty-VCAT design review*, which are now mended in the RTL and in
+revision B's patch, and the model follows the mended RTL. Each fault was
+driven at the ports by a directed case of ``make known-faults``, which
+failed on the RTL before the mend at eleven and twelve members and passes
+after it. The faults and their counterexamples are the last two entries of
+`What the models found`_.
 
-Revision B applies a packet change one frame early ("map differs from the
-source's order"). A removal named F waits in the LCAS unit, and a second
-failure joins it shortly before F is decided, so swap control holds it
-through F. At the frame step of F the map is still recent, and the LCAS
-unit sends it again for F+1. The pending map of swap control now names F+1
-while the hold stays, so a packet change named F+1 compares equal, keeps the
-hold and is loaded at the decision of F+1, where revision B gives F+2.
-
-::
-
-   member 2 fails       nothing pending: map [0] named F
-   member 0 fails       2 cycles before the decision of F: map [] named F
-   cycle, go            F is decided, and the map [] is held through F
-   cycles               F starts with [2, 0], both failed
-   cycle                frame step of F at age 8: map [] sent again for F+1
-   packet change [1]    named F+1, the frame of the pending map: the hold stays
-   cycle, go            F+1 is decided and loads [1], which the source gives F+2
-
-In simulation (``packet_after_resend``, revision B) member 5 fails in read
-frame 45 and member 2 by a defect record 14 cycles before the boundary of
-47, its ``stat_mst`` 8 cycles before it. The LCAS unit sends the removal of
-both for 47 one cycle before 47 is decided, and at the frame step of 47,
-with an age of 9 cycles, sends it again for 48. The packets of frames 32 to
-47 add member 10, and their map arrives 3,468 cycles into 47 with the packet
-flag and frame 48, equal to the pending frame. Read frame 48 then has X = 9
-with member 10 in its first word, and the case prints::
-
-   KNOWN FAULT packet_after_resend FAIL: the packet change of frames 32 to 47
-   took effect at read frame 48, revision B gives 49 (X = 9 at 48, 9 at 49,
-   first word of 48 is that of slots 1 4 7 0 3 6 9 8 10)
-
-Member 2's defect records 8 to 24 cycles before the expected first word of
-47 fail the case, and records 6 cycles before it or 26 and more cycles
-before it pass. A record 8 cycles before it is seen after the frame step of
-47, so its removal is named 48 on its own and reaches the hold with the same
-effect.
-
-Revision A keeps a failed member a frame too long ("failed member outstays
-its removal"). A map named F is staged at the decision of F while the LCAS
-unit has not yet settled it. A member of that map fails right after the
-decision, so its removal is named F as well and misses F's decision. The
-last decisions of F-1 then stall, and at the frame step of F the removal is
-old, so the LCAS unit settles it instead of sending it again. Swap control
-still holds it as a late map, due at F+1, until a failure in F names F+2
-and replaces it. F+1 is then read with the first member, which leaves at
-R+3 where *Cromarty-VCAT interface*, section Revision B timing, gives R+2.
-
-::
-
-   packet change [0, 1] named F
-   cycle, go            F is decided, and [0, 1] is staged
-   member 0 fails       F is not settled yet: map [1] named F
-   cycle x 2, hold      the last decision of F-1 stalls
-   cycles               F starts with [0, 1], member 0 failed
-   cycle                frame step of F at age 9: the map is settled
-   member 1 fails       nothing pending: map [] named F+2 replaces [1]
-   cycle, go            F+1 is decided with nothing due and starts with [0, 1]
-
-In simulation (``removal_after_stall``, revision A) the packets of frames 32
-to 47 add member 10 at read frame 48. ``dout_ready`` is low for 60 cycles
-while 11 words of read frame 47 are left, 48 is decided 4 cycles later, and
-member 5 fails by a defect record about 20 cycles into the wait
-(``stat_mst`` 26 cycles into it). Its removal, named 48, reaches swap
-control 26 cycles after the decision. The last decisions of 47 come after
-``dout_ready`` rises, 10 words of 47 leave after that, and at the frame step
-of 48 the removal is 39 cycles old and is settled. Member 2 fails early in
-48, its removal is named 50 and replaces the late one, and read frame 49
-still has member 5::
-
-   KNOWN FAULT removal_after_stall FAIL: member 5 failed in read frame 47 (R)
-   and left at read frame 50, the bound is 49 (R+2)
-
-With scratch changes to the RTL, which are not committed, both cases pass
-with no stream error at both sizes: swap control that keeps the frame of the
-held map for the packet test, and an LCAS unit that sends a map again when
-it was sent after the decision of its frame, instead of testing its age.
+On the mended model the swap run of revision A meets no error in its whole
+state space, and that of revision B none in the 38.8 million states that it
+explored in 1,000 s, short of the whole space (see Results). The liveness
+property is not proved in either, and ``make model`` fails on its time limit
+until the runs are made shorter or the limit longer.
 
 What the models found
 ---------------------
@@ -465,6 +374,22 @@ was a single decision.
 - A packet change that names the second frame after a held removal keeps the
   failed member in the map through four frame starts, so the bound of
   revision B is four, where revision A's is two.
+- Revision B applied a packet change a frame early after a held removal was
+  sent again ("map differs from the source's order"). A removal named F was
+  held through F, and a second failure joined it shortly before or after F
+  was decided. The LCAS unit sent that map again for F+1 at the frame step
+  of F, so the
+  pending map of swap control named F+1 while the hold stayed, and a packet
+  change named F+1 compared equal, kept the hold and was loaded at F+1. Swap
+  control now keeps the frame of the hold and compares a packet change with
+  it.
+- Revision A kept a failed member a frame too long ("failed member outstays
+  its removal"). The LCAS unit sent a map again at the frame step only while
+  it was younger than a fixed age. A removal that reached swap control just
+  after the decision of its frame F was old at the frame step when the last
+  decisions of F-1 stalled, so it was settled, missed F, and a later failure
+  named F+2 replaced it. The LCAS unit now marks every map sent in or after
+  the cycle of the decision and sends a marked map again, whatever its age.
 
 A rejected packet during a change has effects that no sink can avoid, and the
 models confirm that they last one period only: the sink takes payload from a
@@ -545,10 +470,10 @@ Every member is enabled, aligned and without defect unless stated.
      - Revision B. Members 0 to 9 in NORM and EOS, member 10 in ADD, and in
        the period of frames 32 to 47 member 10 goes to EOS and the old EOS
        to NORM. Member 5 fails by its record of frame 45, and member 2 by a
-       record 20 cycles before the first word of read frame 47 is expected.
+       record 14 cycles before the first word of read frame 47 is expected.
      - Member 10 joins at exactly read frame 49. Members 5 and 2 leave at 48
-       or 49. Fails on the RTL (``make known-faults``, case
-       packet_after_resend).
+       or 49. Failed on the RTL before row MF1 was mended, and passes
+       (``make known-faults``, case packet_after_resend).
    * - removal inside a stall before its boundary
      - Revision A. The group and packets as in the case above.
        ``dout_ready`` is low for 60 cycles from the point where 11 words of
@@ -556,8 +481,9 @@ Every member is enabled, aligned and without defect unless stated.
        wait, and member 2 fails by its record of frame 48.
      - More than 9 words of 47 leave after ``dout_ready`` rises, so the
        failure came before the boundary of 48 (R = 47). Member 5 leaves at
-       exactly read frame 49, member 2 at 49 or 50. Fails on the RTL
-       (``make known-faults``, case removal_after_stall).
+       exactly read frame 49, member 2 at 49 or 50. Failed on the RTL before
+       row MF2 was mended, and passes (``make known-faults``, case
+       removal_after_stall).
 
 Open points
 -----------
@@ -574,7 +500,8 @@ Open points
   has already started after a realignment rests on review, and no testbench
   run has a change waiting across a loss of alignment.
 - rumur checks the liveness property only once the whole state space has
-  been explored. The swap runs stop at the faults above, so "map change
+  been explored. The swap runs now explore it, but the proof that follows
+  is far too slow to finish (see Results), so "map change
   takes effect" is not checked in them.
 - The return path of MST and RS-Ack to the far source is not modelled, so
   the loss of a return packet between two toggles is unchecked.

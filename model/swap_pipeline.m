@@ -6,7 +6,6 @@ const
   FRAME_TAGS: 3;                         -- frames in flight span at most three
   NEAR_DECISIONS: 3;                     -- decisions left when the next frame may be decided
   SETTLE_CYCLES: 5;
-  QUIET_CYCLES: 9;                       -- a map sent within these of its frame step is sent again, 15 in the RTL
   REVISION: 0;                           -- 0 for revision A, 1 for revision B
   REMOVAL_STARTS: 2 + 2 * REVISION;      -- frame starts that a failed member may stay through
   ALONE_STARTS: 1 + REVISION;            -- the same while no packet change waits
@@ -67,6 +66,7 @@ var
   pending_ahead: ahead_t;                -- -1 for any frame already passed
   swap_load: boolean;
   swap_held: boolean;                    -- revision B
+  held_ahead: ahead_t;                   -- frame of the hold, undefined unless held
   staged_valid: boolean;
   staged_map: lane_map_t;                -- undefined unless valid
   active: lane_map_t;
@@ -91,7 +91,8 @@ var
   lcas_pending: boolean;                 -- last map sent, until its frame is settled
   lcas_ahead: ahead_t;                   -- undefined unless pending
   lcas_exact: boolean;                   -- carries a packet change, undefined unless pending
-  emit_age: 0..QUIET_CYCLES;             -- cycles since the last map was sent
+  lcas_decided: boolean;                 -- the target frame is decided, its frame step not yet come
+  sent_late: boolean;                    -- the last map sent reached swap control after that decision
   captured_ahead: ahead_t;               -- read frame taken at read_frame_start, undefined otherwise
   read_ahead: ahead_t;                   -- read frame as the LCAS unit sees it
   period_ahead: period_t;
@@ -307,36 +308,20 @@ begin
   return map;
 end;
 
-procedure emit(map: lane_map_t; ahead: ahead_t; packet: boolean);
+procedure emit(map: lane_map_t; ahead: ahead_t; packet: boolean; late: boolean);
 begin
   next_valid := true;
   next_map := map;
   next_ahead := ahead;
   next_packet := packet & REVISION = 1;
-  emit_age := 0;
+  sent_late := late;
 end;
 
--- The age of the last map is read only at the frame step that follows the middle of a frame,
--- and only while a map is pending. It is set to QUIET_CYCLES where it is not read, and where the
--- frame step is too far off for the map to be recent there.
-procedure forget_age();
-var steps: 0..5;
+-- The lateness of the last map is read only while a map is pending, so it is cleared otherwise.
+procedure forget_late();
 begin
-  if frame_step then
-    steps := 0;
-  elsif frame_start_seen then
-    steps := 1;
-  elsif read_frame_start then
-    steps := 2;
-  elsif map_switch then
-    steps := 3;
-  elsif frame_begin then
-    steps := 4;
-  else
-    steps := 5;
-  endif;
-  if !lcas_pending | (!middle_passed & steps = 5) | emit_age + steps >= QUIET_CYCLES then
-    emit_age := QUIET_CYCLES;
+  if !lcas_pending then
+    sent_late := false;
   endif;
 end;
 
@@ -352,6 +337,7 @@ startstate "reset"
   undefine pending_ahead;
   swap_load := false;
   swap_held := false;
+  undefine held_ahead;
   staged_valid := false;
   undefine staged_map;
   undefine active;
@@ -374,7 +360,8 @@ startstate "reset"
   lcas_pending := false;
   undefine lcas_ahead;
   undefine lcas_exact;
-  emit_age := QUIET_CYCLES;
+  lcas_decided := false;
+  sent_late := false;
   undefine captured_ahead;
   read_ahead := -1;
   period_ahead := -3;
@@ -418,10 +405,10 @@ endstartstate;
 -- frame m+15 can be accepted while the read side is still in frame m+14. One for the target
 -- frame is sent before the middle of the frame before it, because the read side decides a
 -- frame only 24 cycles after the last record of the frame before, and the LCAS unit sends
--- the map 8 cycles after that record, so it is old at its frame step. A second packet for
--- the same frame replaces the map, which the LCAS unit always computes over every member,
--- and a packet change of another frame waits until the first is settled. Packet frames are
--- 16 frames apart. In revision B the model keeps them three apart, which allows more than the
+-- the map 8 cycles after that record, so it reaches swap control before the decision. A
+-- second packet for the same frame replaces the map, which the LCAS unit always computes over
+-- every member, and a packet change of another frame waits until the first is settled. Packet
+-- frames are 16 frames apart. In revision B the model keeps them three apart, which allows more than the
 -- interface does. Revision A needs no spacing.
 ruleset ahead: 0..1; size: 0..MEMBERS; first: slot_t; second: slot_t; third: slot_t do
   rule "packet change"
@@ -439,7 +426,7 @@ ruleset ahead: 0..1; size: 0..MEMBERS; first: slot_t; second: slot_t; third: slo
   var map: lane_map_t;
   begin
     map := packet_of(size, first, second, third);
-    emit(map, ahead, true);
+    emit(map, ahead, true, lcas_decided);
     lcas_pending := true;
     lcas_ahead := ahead;
     lcas_exact := true;
@@ -449,7 +436,7 @@ ruleset ahead: 0..1; size: 0..MEMBERS; first: slot_t; second: slot_t; third: slo
     source_valid := true;
     source_map := map;
     source_ahead := ahead + REVISION;
-    forget_age();
+    forget_late();
   endrule;
 endruleset;
 
@@ -466,9 +453,9 @@ ruleset s: slot_t do
     if in_map(map, s) then
       remove_slot(map, s);
       if lcas_pending then
-        emit(map, lcas_ahead, false);
+        emit(map, lcas_ahead, false, lcas_decided);
       else
-        emit(map, read_ahead + 2, false);
+        emit(map, read_ahead + 2, false, lcas_decided);
         lcas_pending := true;
         lcas_ahead := read_ahead + 2;
         lcas_exact := false;
@@ -477,7 +464,7 @@ ruleset s: slot_t do
     if source_valid then
       remove_slot(source_map, s);
     endif;
-    forget_age();
+    forget_late();
   endrule;
 
   rule "member recovers"
@@ -491,14 +478,12 @@ endruleset;
 
 -- The model's frames are a few cycles long, where the RTL's last at least 1,904 cycles, and
 -- an empty frame waits for the first words of the next frame, which come a frame later. The
--- middle of a frame therefore stands for that time. The next frame is decided only after it,
--- and every map sent before it is older than QUIET_CYCLES at the next frame step.
+-- middle of a frame therefore stands for that time. The next frame is decided only after it.
 rule "middle of frame"
   !middle_passed & !frame_begin & !map_switch & !read_frame_start & !frame_start_seen & !frame_step
 ==>
 begin
   middle_passed := true;
-  emit_age := QUIET_CYCLES;
 endrule;
 
 -- CYCLE
@@ -533,6 +518,7 @@ ruleset hold: boolean; drain: boolean; go: boolean do
   var release: boolean;
   var packet_waits: boolean;
   var send_again: boolean;
+  var late_now: boolean;
   var resend_map: lane_map_t;
   var next_tag: frame_t;
   var frame_done: boolean;
@@ -644,7 +630,7 @@ ruleset hold: boolean; drain: boolean; go: boolean do
     seamless := in_frame & width_of(staged_now) = width_of(read_map);
     keep_held := false;
     if REVISION = 1 & swap_held then
-      keep_held := !(next_valid & next_packet & next_ahead != pending_ahead);
+      keep_held := !(next_valid & next_packet & next_ahead != held_ahead);
     endif;
     if next_valid then
       judged_exact := next_ahead = 0;
@@ -768,8 +754,9 @@ ruleset hold: boolean; drain: boolean; go: boolean do
 
     -- LCAS unit: read frame, and a map settled or sent again at the frame step
     send_again := false;
+    late_now := go | (lcas_decided & !frame_step);
     if frame_step then
-      if lcas_due() & emit_age = QUIET_CYCLES then
+      if lcas_due() & !sent_late then
         lcas_pending := false;
         undefine lcas_ahead;
         undefine lcas_exact;
@@ -779,9 +766,12 @@ ruleset hold: boolean; drain: boolean; go: boolean do
         lcas_ahead := read_ahead + 1;
         lcas_exact := false;
       endif;
+      sent_late := false;
     endif;
-    if emit_age < QUIET_CYCLES then
-      emit_age := emit_age + 1;
+    if go then
+      lcas_decided := true;
+    elsif frame_step then
+      lcas_decided := false;
     endif;
     if frame_start_seen then
       read_ahead := captured_ahead;
@@ -816,6 +806,11 @@ ruleset hold: boolean; drain: boolean; go: boolean do
     endif;
     swap_load := load_next;
     swap_held := held_next;
+    if !held_next then
+      undefine held_ahead;
+    elsif go then
+      held_ahead := 0;
+    endif;
 
     -- LCAS output register
     next_valid := false;
@@ -823,7 +818,7 @@ ruleset hold: boolean; drain: boolean; go: boolean do
     undefine next_ahead;
     next_packet := false;
     if send_again then
-      emit(resend_map, lcas_ahead, false);
+      emit(resend_map, lcas_ahead, false, late_now);
     endif;
 
     -- boundary pulses
@@ -835,13 +830,14 @@ ruleset hold: boolean; drain: boolean; go: boolean do
     if release then
       if next_valid then next_ahead := later(next_ahead); endif;
       if pending_valid & pending_ahead > -1 then pending_ahead := pending_ahead - 1; endif;
+      if swap_held then held_ahead := later(held_ahead); endif;
       if lcas_pending then lcas_ahead := later(lcas_ahead); endif;
       if !isundefined(captured_ahead) then captured_ahead := later(captured_ahead); endif;
       read_ahead := later(read_ahead);
       if source_valid then source_ahead := later(source_ahead); endif;
       if period_ahead > -3 then period_ahead := period_ahead - 1; endif;
     endif;
-    forget_age();
+    forget_late();
   endrule;
 endruleset;
 
