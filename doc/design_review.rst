@@ -79,10 +79,9 @@ run while no assertion covered it.
 Rows MF1 and MF2 come from the swap pipeline model once it followed the
 read frame boundary of the RTL cycle by cycle (*Cromarty-VCAT model
 checking*, section Present results). Each was confirmed by a directed case
-at the ports that fails on the RTL at both sizes. Neither is fixed. Each row
-gives the fix proposed, which passed its case in a scratch copy of the RTL,
-and ``make known-faults`` lists both cases as misses until the RTL is
-mended.
+at the ports that failed on the RTL at both sizes. Both are fixed, MF1 in
+revision B's patch and MF2 in the RTL of both sizes, and ``make
+known-faults`` passes both cases at both sizes.
 
 The cases were worked for the twelve members of the plan. Where a figure
 depends on the member count it is given here for the eleven members that the
@@ -951,13 +950,18 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        has X = 9 with member 10 in its first word, so every byte of the
        group in that frame is read under another map than the source's.
      - serious
-     - Not made. Swap control keeps the frame of the map whose hold it
-       starts and compares a packet change with that frame, so that a
-       packet change for the next frame ends the hold, as the table of
-       revision B gives, also after the held map was sent again.
+     - Fixed in revision B's patch. Swap control keeps the frame of the
+       decision that starts a hold and compares a packet change with that
+       frame, so that a packet change for the next frame ends the hold, as
+       the table of revision B gives, also after the held map was sent
+       again.
      - make known-faults, case packet_after_resend (revision B), which
-       fails on the RTL at both sizes and passed with this change in a
-       scratch copy
+       failed on the RTL before the fix at both sizes and passes after it.
+       The case now sends member 2's record 14 cycles before the first
+       word of 47, because with the fix of MF2 alone the records 8 to 18
+       cycles before it still fail and the former 20 passes. With both
+       fixes records 6 to 26 cycles before it pass at eleven members, and
+       8, 14, 18 and 20 at twelve
    * - MF2
      - Revision A. The packets of frames 32 to 47 add member 10 at read
        frame 48. ``dout_ready`` is low for 60 cycles while 11 words of read
@@ -972,9 +976,14 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        where *Cromarty-VCAT interface*, section Revision B timing, gives
        R+2.
      - moderate
-     - Not made. The LCAS unit sends a map again at the frame step when it
-       sent it after the read side decided that frame, in place of the test
-       of its age, which a stall before the boundary defeats.
+     - Fixed in the RTL. The LCAS unit marks a map that it sends in or
+       after the cycle in which the read side decides the next frame, and
+       at the frame step sends a marked map again for the next frame, in
+       place of the test of its age, which a stall before the boundary
+       defeats.
      - make known-faults, case removal_after_stall (revision A), which
-       fails on the RTL at both sizes and passed with this change in a
-       scratch copy
+       failed on the RTL before the fix at both sizes and passes after it.
+       At eleven members, with ``dout_ready`` low for 30, 60 or 100 cycles
+       and member 5 failing 0 to 50 cycles into the wait, the 15 runs in
+       which it failed inside the wait all pass, where the RTL before the
+       fix failed 13 of them

@@ -453,8 +453,10 @@ the frame in which revision A applies it.
      - the change applies from G+1
 
 Any change that meets a held change takes effect with it, except a packet
-change for a later frame. A member that leaves waits for such a packet
-change, and its bytes stay undefined until then.
+change for a later frame, which takes effect as the first row gives, also
+when a failure joined the held change after its frame was decided. A member
+that leaves waits for such a packet change, and its bytes stay undefined
+until then.
 
 The frame for which a change was named is compared modulo 256, and counts
 as passed when G lies 1 to 127 frames after it. Should a realignment last
@@ -482,7 +484,8 @@ which they wait. A change that ``stat_mst`` shows less than 4 cycles before
 that decision, at full occupancy in the last 6 cycles before the boundary,
 is therefore named as in R but misses that boundary. It does not take effect
 with a change that the boundary loads or starts to hold, and the member
-leaves as in the second row (R+2 in revision A, R+3 in revision B).
+leaves as in the second row (R+2 in revision A, R+3 in revision B), however
+long the last decisions of R wait after the decision.
 
 With ``dout_ready`` held high, a change for which ``stat_mst`` shows the new
 value 11 or more cycles before the last word of read frame R is offered

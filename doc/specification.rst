@@ -236,6 +236,13 @@ of the new frame reads it in d+3. The assertion
 map seen at d+2. The alignment unit passes the new frame to the LCAS unit as
 the read frame at d+3, and the LCAS unit names changes by it from d+5.
 
+Swap control judges a map that arrives up to and including the cycle of the
+decision. A map that the LCAS unit sends from that cycle on, for the frame
+being decided, misses it, however long the last decisions of the old frame
+then wait. The LCAS unit therefore marks every map that it sends after the
+decision, and at d+5 of the named frame it sends a marked map again for the
+next frame. An unmarked map is settled there.
+
 A member's frame starts in its SRAM where the one before ends, so at a
 release a slice that reads the old frame with its own data carries on into
 the new one, whose first words it has already read. Every other slice is
@@ -658,7 +665,8 @@ that came out of it:
   packet change a frame early and misorder every member.
 - In revision B a map that arrives while another is held for its frame is
   loaded with it, because the LCAS unit always sends its whole map. The
-  exception is a packet change for another frame, which keeps its own frame.
+  exception is a packet change for another frame than the held one, which
+  keeps its own frame.
   The LCAS unit flags packet changes, since a removal can name a packet frame
   as well. Dropping the hold for every new map put a packet
   change two frames late when a member failed in its held frame. Keeping the
@@ -1293,7 +1301,7 @@ frame's map into the staged map (see `Pipeline`_):
        of the decision that ends the hold
      - the new map replaces the held one and is loaded at the same decision
    * - as above, but the new map has the packet flag and names another frame
-       than the held map
+       than the one held
      - ends the hold, and the new map waits for its own frame as in the first
        two rows
    * - a new map arrives while none is held, the decision's own cycle
@@ -1312,6 +1320,13 @@ control tells the two apart by the packet flag and not by the MFI, because
 a removal can name a packet frame too: a failure in read frame 62 names 64.
 Judged by MFI bits 3:0, that removal ended the hold of a removal named 62,
 and both failed members stayed two frames too long.
+
+Swap control keeps the frame of the hold from the decision that starts it
+and compares a packet change with that frame, not with the frame of the
+pending map. A removal that joins the held map after its decision is sent
+again for the next frame during the hold (see `Pipeline`_), so the pending
+map can name the frame after the held one, and a packet change for that
+frame must still end the hold.
 
 The timing at the ports is given in *Cromarty-VCAT interface*, section
 Revision B timing. In short:
