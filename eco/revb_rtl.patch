@@ -8,7 +8,7 @@
  
    output logic [4*MEMBERS-1:0]   member_ctrl,
    output logic [8*MEMBERS-1:0]   member_sq,
-@@ -732,6 +733,7 @@
+@@ -750,6 +751,7 @@
        next_count <= '0;
        next_mask <= '0;
        next_mfi <= '0;
@@ -16,7 +16,7 @@
        pending <= 1'b0;
        pending_mfi <= '0;
        sent_late <= 1'b0;
-@@ -742,12 +744,14 @@
+@@ -760,12 +762,14 @@
          next_count <= target_count;
          next_mask <= target_mask;
          next_mfi <= chosen_mfi;
