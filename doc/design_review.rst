@@ -78,9 +78,9 @@ run while no assertion covered it.
 
 Rows RF8 and RF9 are two more faults of the alignment rules, a case of the
 counting rule of RF3 that its fix left and a loss of alignment that meets the
-load of the search reference. Each was shown at the ports by a case in a
-scratch copy of the testbench that failed on the RTL at both sizes, and
-each is fixed in the RTL of both sizes, which revision B takes unchanged.
+load of the search reference. Each is shown by a directed case at the ports
+that failed on the RTL at both sizes and in both revisions, and each is
+fixed in the RTL of both sizes, which revision B takes unchanged.
 
 Rows MF1 and MF2 come from the swap pipeline model once it followed the
 read frame boundary of the RTL cycle by cycle (*Cromarty-VCAT model
@@ -954,7 +954,8 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        before those of 3 and 4 are accepted. The LCAS unit kept
        packet_live set after the last record and did not report the
        rejection, so slots 0 to 2 still counted as open payload packets.
-       600 cycles after the packets of 3 and 4 were accepted, 0 to 2
+       In a scratch copy of the testbench, 600 cycles after the packets of
+       3 and 4 were accepted, 0 to 2
        showed OK and 3 and 4 FAIL, and 3 and 4 were released only about
        5,750 cycles after their packets, when 0 to 2 started the next
        period.
@@ -964,10 +965,11 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        record, so the open mark goes at the rejection. Slots 0 to 2 are
        then held out 226 to 277 cycles after the packets of 3 and 4, and
        3 and 4 form the set.
-     - the scratch case above, which failed on the RTL before the fix at
-       both sizes and passed after it, in the simulator; test=latency
-       (cases far_packet_first and far_member_back of RF3) and
-       test=delay_join still pass at both sizes
+     - test=delay_join, case rejected_packets, which failed on the RTL
+       before the fix at both sizes and in both revisions (the early members
+       OK 600 cycles after the late packets, and ``release_early_in_frame``
+       failed) and passes after it; test=latency (cases far_packet_first
+       and far_member_back of RF3) still passes at both sizes
    * - RF9
      - A group of slots 0 and 1 at full bus occupancy, slot 0 160 words
        ahead, two IDLE members level with slot 1, ``DELAY_LIMIT`` 195.
@@ -979,18 +981,19 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        load found aligned low and no position taken since the last search,
        so the reference was that search's, frames old. Every lead clamped
        in the restarted pair, and both IDLE members were held out with
-       DELAY for one scan pair. With the lag set so that the LOA falls on
-       the load cycle, each of three LOAs did so, at both sizes; other
-       cycles of the pair showed nothing.
+       DELAY for one scan pair. In a scratch copy of the testbench, with
+       the lag set so that the LOA falls on the load cycle, each of three
+       LOAs did so at both sizes, and other cycles of the pair showed
+       nothing.
      - moderate
      - Fixed in the RTL. The reference keeps the read frame's position,
        sampled while aligned, when no member position was taken in the
        scan, so a loss of alignment in the load cycle measures the
        restarted pair against the last read frame.
-     - the scratch case above, which failed on the RTL before the fix at
-       both sizes (slot 1 behind at eleven members, slot 2 behind at
-       twelve, where the pair has 26 cycles) and passed after it, in the
-       simulator
+     - test=outages, case loa_at_judging (a group of one member and an
+       IDLE member 1 word behind it, the LOA placed in the load cycle),
+       which failed on the RTL before the fix at both sizes and in both
+       revisions and passes after it
    * - MF1
      - Revision B. Member 5 fails in read frame 45, so its removal is named
        47 and held through 47. Member 2 fails by a defect record 14 cycles
