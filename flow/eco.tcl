@@ -566,10 +566,13 @@ foreach name [dict keys $::touched] {
   }
 }
 
-# A touched net on a changed path that misses setup by the ECO's own
-# extraction, or meets it by less than 20 ps, is buffered the same way. The
-# own extraction reads up to 30 ps worse than sign-off's, so the margin only
-# covers the spread between runs.
+# A touched base net on a changed path that misses setup by the ECO's own
+# extraction, or meets it by less than 20 ps, is buffered the same way, so
+# that the base driver loses the wire to the new loads. A net that a spare
+# drives is buffered only when it has four loads or more, to take the fanout
+# off the spare, since otherwise a buffer only adds a stage to the path.
+# The own extraction reads up to 30 ps worse than sign-off's, so the margin
+# only covers the spread between runs.
 set setup_margin 20.0
 set slow_names [lmap entry $slow_nets { [lindex $entry 0] getName }]
 foreach entry $eco_loads {
@@ -587,7 +590,7 @@ foreach entry $eco_loads {
       continue
     }
     foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
+      if { [$iterm isOutputSignal] && (![is_spare [$iterm getInst]] || [llength [$net getITerms]] > 4) } {
         lappend slow_nets [list $net $iterm 0.0]
         lappend slow_names [$net getName]
         puts [format "eco: %s lies on a path to %s/%s with %.1f ps of setup slack" [$net getName] $name $pin \
