@@ -43,11 +43,12 @@ $(ECO_NETLIST): $(REVB_DIR)/design.json $(SYNTH_SDC) $(DESIGN) tools/synth.tcl
 # BASE NETLIST
 # The routed base is read in place. Its netlist, written here, is where the
 # patch finds the nets that it reuses. Its SDC drops the fanout limit of the
-# repair at global route, which sign-off does not read.
+# repair at global route and the layout's headroom at single registers,
+# which sign-off does not read.
 $(ECO_DIR)/base.v: $(ECO_BASE)/5_route.odb flow/eco_netlist.tcl
 	mkdir -p $(ECO_RESULTS)
 	ln -sf $(abspath $(ECO_BASE))/5_route.odb $(ECO_RESULTS)/base.odb
-	grep -v '^set_max_fanout' $(ECO_BASE)/5_route.sdc > $(ECO_RESULTS)/base.sdc
+	grep -v -e '^set_max_fanout' -e '^set_clock_uncertainty .*get_pins' $(ECO_BASE)/5_route.sdc > $(ECO_RESULTS)/base.sdc
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_netlist.tcl RUN_LOG_NAME_STEM=eco_netlist \
 	  ECO_BASE_NETLIST=$(CURDIR)/$@ > /dev/null
 

@@ -127,8 +127,8 @@ HANDOFF_DIR = $(CURDIR)/$(BUILD)/handoff
 define handoff_views
 rm -rf $(2)
 mkdir -p $(2)
-grep -v '^set_driving_cell' $(LAYOUT_SDC) > $(1)/handoff.sdc
-cp $(LAYOUT_SDC) $(1)/handoff_func.sdc
+grep -v '^set_driving_cell' constraints/vcat_sink_func.sdc > $(1)/handoff.sdc
+cp constraints/vcat_sink_func.sdc $(1)/handoff_func.sdc
 cp constraints/vcat_sink_shift.sdc $(1)/handoff_shift.sdc
 for view in slow:slow typical:typical fast:fast func:slow shift:slow; do \
   $(LAYOUT_FLOW) RESULTS_DIR=$(1) LOG_DIR=$(1)/../logs run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HANDOFF_DIR=$(2) \
