@@ -21,6 +21,7 @@ BUILD := build/twelve
 DESIGN := design_twelve.json
 MEMBERS := 12
 FIGURE_SUFFIX := _twelve
+LAYOUT_SDC := $(BUILD)/layout.sdc
 else
 $(error LEVEL must be vcat_sink or vcat_sink_twelve)
 endif
@@ -40,6 +41,19 @@ include eco/revb_sources.mk
 -include scripts/checks.mk
 include tests/late_join/late_join.mk
 include tests/known_faults/known_faults.mk
+
+# LAYOUT CONSTRAINTS
+# The twelve-member base is laid out with the functional constraints and the
+# headroom that revision B's ECO needs after swap control's frame comparison.
+# Sign-off, the hand-off views and revision B's own timing read the functional
+# constraints alone.
+ifeq ($(LEVEL),vcat_sink_twelve)
+$(LAYOUT_SDC): constraints/vcat_sink_func.sdc constraints/vcat_sink_twelve_headroom.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
+$(LAYOUT_STAMPS)/inputs.md5: $(LAYOUT_SDC)
+endif
 
 # FUNCTION
 bench:
