@@ -1011,8 +1011,12 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        frame, so that a packet change for the next frame ends the hold, as
        the table of revision B gives, also after the held map was sent
        again.
-     - make known-faults, case packet_after_resend (revision B), which
-       failed on the RTL before the fix at both sizes and passes after it.
+     - test=lcas_fixed, case packet_after_resend (member 2's record 20
+       cycles before the first word of 47), which failed on revision B's
+       RTL before the fix at both sizes and passes after it in both
+       revisions; make known-faults, case packet_after_resend (revision B),
+       which failed on the RTL before the fix at both sizes and passes
+       after it.
        The case now sends member 2's record 14 cycles before the first
        word of 47, because with the fix of MF2 alone the records 8 to 18
        cycles before it still fail and the former 20 passes. With both
@@ -1037,8 +1041,12 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        at the frame step sends a marked map again for the next frame, in
        place of the test of its age, which a stall before the boundary
        defeats.
-     - make known-faults, case removal_after_stall (revision A), which
-       failed on the RTL before the fix at both sizes and passes after it.
+     - test=lcas, case removal_after_stall, which failed on revision A's
+       RTL before the fix at both sizes and passes after it in both
+       revisions (revision B takes the member out at R+2 there, with the
+       packet change that it holds); make known-faults, case
+       removal_after_stall (revision A), which failed on the RTL before the
+       fix at both sizes and passes after it.
        At eleven members, with ``dout_ready`` low for 30, 60 or 100 cycles
        and member 5 failing 0 to 50 cycles into the wait, the 15 runs in
        which it failed inside the wait all pass, where the RTL before the
