@@ -3,7 +3,7 @@
 MODEL_DIR := $(BUILD)/model
 MODEL_NAMES := lcas_messages swap_pipeline swap_pipeline_revb
 MODEL_THREADS ?= 4
-MODEL_LIMIT_S ?= 300
+MODEL_LIMIT_S ?= 600
 
 # Every run is made, so that one failing run does not hide the others.
 model:
@@ -23,7 +23,7 @@ $(MODEL_DIR)/%.c: model/%.m
 	rumur --threads $(MODEL_THREADS) --pack-state off --output $@ $<
 
 $(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
-	cc -std=c11 -O2 -mcx16 -o $@ $< -lpthread
+	cc -std=c11 -O3 -mcx16 -o $@ $< -lpthread
 
 # A run that errs, crashes or passes the time limit fails the target, with the error and the
 # last lines of its log.

@@ -105,7 +105,6 @@ var
   inputs: array [slot_t] of window_t;    -- end of d+2
   inputs_select: decision_t;
   lanes: array [lane_t] of byte_t;       -- end of d+3
-  lanes_frame: frame_t;
   lanes_written: array [lane_t] of boolean;
   lanes_start: boolean;                  -- the word holds the first byte of a frame
   pointer: array [slot_t] of index_t;    -- next byte of each slice
@@ -297,14 +296,21 @@ begin
   return frame_step & lcas_pending & (lcas_ahead < read_ahead | lcas_ahead > read_ahead + 3);
 end;
 
-function packet_of(size: count_t; first: slot_t; second: slot_t; third: slot_t): lane_map_t;
+-- The third slot of a full group is the one that neither of the first two names.
+function packet_of(size: count_t; first: slot_t; second: slot_t): lane_map_t;
 var map: lane_map_t;
 begin
   undefine map;
   map.count := size;
-  if size >= 1 then map.slot[0] := first; endif;
+  map.slot[0] := first;
   if size >= 2 then map.slot[1] := second; endif;
-  if size >= 3 then map.slot[2] := third; endif;
+  if size >= 3 then
+    for s: slot_t do
+      if s != first & s != second then
+        map.slot[2] := s;
+      endif;
+    endfor;
+  endif;
   return map;
 end;
 
@@ -323,6 +329,109 @@ begin
   if !lcas_pending then
     sent_late := false;
   endif;
+end;
+
+-- The frame tags are names only, so after every frame start they are renumbered to keep the
+-- read frame at 0. States that differ only by a rotation of the tags then become one.
+function older(tag: frame_t): frame_t;
+begin
+  return (tag + FRAME_TAGS - 1) % FRAME_TAGS;
+end;
+
+procedure renumber_window(var window: window_t);
+begin
+  for h: head_t do
+    if !isundefined(window[h].frame) then
+      window[h].frame := older(window[h].frame);
+    endif;
+  endfor;
+end;
+
+procedure renumber_frames();
+var shifted: array [frame_t] of lane_map_t;
+begin
+  read_frame := older(read_frame);
+  pointer_frame := older(pointer_frame);
+  check_frame := older(check_frame);
+  if decided.valid then decided.frame := older(decided.frame); endif;
+  if windows_select.valid then windows_select.frame := older(windows_select.frame); endif;
+  if inputs_select.valid then inputs_select.frame := older(inputs_select.frame); endif;
+  for s: slot_t do
+    renumber_window(windows[s]);
+    renumber_window(inputs[s]);
+  endfor;
+  for j: lane_t do
+    if !isundefined(lanes[j].frame) then
+      lanes[j].frame := older(lanes[j].frame);
+    endif;
+  endfor;
+  for f: frame_t do
+    shifted[(f + FRAME_TAGS - 1) % FRAME_TAGS] := frame_map[f];
+  endfor;
+  frame_map := shifted;
+end;
+
+-- A failed member that has left every map cannot come back before it recovers, which clears
+-- its count, so the count is cleared as soon as it leaves.
+procedure forget_removals();
+begin
+  for s: slot_t do
+    if failed[s]
+       & !(next_valid & in_map(next_map, s))
+       & !(pending_valid & in_map(pending_map, s))
+       & !(staged_valid & in_map(staged_map, s))
+       & !in_map(active, s) then
+      removal_starts[s] := 0;
+    endif;
+  endfor;
+end;
+
+function holds_failed(map: lane_map_t): boolean;
+begin
+  for index: sequence_t do
+    if index < map.count then
+      if failed[map.slot[index]] then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function empty_map(): lane_map_t;
+var map: lane_map_t;
+begin
+  undefine map;
+  map.count := 0;
+  return map;
+end;
+
+function packet_timing(ahead: ahead_t): boolean;
+begin
+  return !(ahead = 0 & (starting | middle_passed))
+    & (!lcas_pending | !lcas_exact | lcas_ahead = ahead)
+    & (!source_valid | source_ahead = ahead + REVISION)
+    & (REVISION = 0 | period_ahead = ahead | period_ahead <= ahead - 3);
+end;
+
+function packet_allowed(map: lane_map_t): boolean;
+begin
+  return !holds_failed(map) & !same_map(map, newest_map());
+end;
+
+procedure send_packet(map: lane_map_t; ahead: ahead_t);
+begin
+  emit(map, ahead, true, lcas_decided);
+  lcas_pending := true;
+  lcas_ahead := ahead;
+  lcas_exact := true;
+  if REVISION = 1 then
+    period_ahead := ahead;
+  endif;
+  source_valid := true;
+  source_map := map;
+  source_ahead := ahead + REVISION;
+  forget_late();
 end;
 
 -- START
@@ -375,7 +484,6 @@ startstate "reset"
   undefine windows;
   undefine inputs;
   undefine lanes;
-  lanes_frame := 0;
   lanes_start := false;
   for j: lane_t do
     lanes_written[j] := false;
@@ -410,33 +518,27 @@ endstartstate;
 -- every member, and a packet change of another frame waits until the first is settled. Packet
 -- frames are 16 frames apart. In revision B the model keeps them three apart, which allows more than the
 -- interface does. Revision A needs no spacing.
-ruleset ahead: 0..1; size: 0..MEMBERS; first: slot_t; second: slot_t; third: slot_t do
+--
+-- Every ordered group of one to three slots is one instance, and the guard tests next_valid
+-- and the slot parameters before it reads more of the state.
+ruleset ahead: 0..1; size: 1..MEMBERS; first: slot_t; second: slot_t do
   rule "packet change"
     !next_valid
-    & !(ahead = 0 & (starting | middle_passed))
-    & (!lcas_pending | !lcas_exact | lcas_ahead = ahead)
-    & (!source_valid | source_ahead = ahead + REVISION)
-    & (REVISION = 0 | period_ahead = ahead | period_ahead <= ahead - 3)
-    & (size < 2 | first != second)
-    & (size < 3 | (first != third & second != third))
-    & (size >= 2 | second = first) & (size >= 3 | third = first)
-    & !(size >= 1 & failed[first]) & !(size >= 2 & failed[second]) & !(size >= 3 & failed[third])
-    & !same_map(packet_of(size, first, second, third), newest_map())
+    & (size = 1) = (first = second)
+    & packet_timing(ahead)
+    & packet_allowed(packet_of(size, first, second))
   ==>
-  var map: lane_map_t;
   begin
-    map := packet_of(size, first, second, third);
-    emit(map, ahead, true, lcas_decided);
-    lcas_pending := true;
-    lcas_ahead := ahead;
-    lcas_exact := true;
-    if REVISION = 1 then
-      period_ahead := ahead;
-    endif;
-    source_valid := true;
-    source_map := map;
-    source_ahead := ahead + REVISION;
-    forget_late();
+    send_packet(packet_of(size, first, second), ahead);
+  endrule;
+endruleset;
+
+ruleset ahead: 0..1 do
+  rule "packet change to an empty group"
+    !next_valid & packet_timing(ahead) & packet_allowed(empty_map())
+  ==>
+  begin
+    send_packet(empty_map(), ahead);
   endrule;
 endruleset;
 
@@ -498,6 +600,7 @@ ruleset hold: boolean; drain: boolean; go: boolean do
   var decision: decision_t;
   var stream: position_t;
   var member_byte: 0..FRAME_BYTES*MEMBERS;
+  var lanes_frame: frame_t;
   var sequence: sequence_t;
   var taken: 0..FRAME_BYTES*MEMBERS;
   var in_flight: 0..2;
@@ -577,6 +680,8 @@ ruleset hold: boolean; drain: boolean; go: boolean do
         check_word := check_word + 1;
         if check_word = check_words then
           undefine frame_map[check_frame];
+          check_word := 0;
+          check_words := 0;
         endif;
 
         assert fifo_count < FIFO_DEPTH "output FIFO overflows";
@@ -837,6 +942,10 @@ ruleset hold: boolean; drain: boolean; go: boolean do
       if source_valid then source_ahead := later(source_ahead); endif;
       if period_ahead > -3 then period_ahead := period_ahead - 1; endif;
     endif;
+    if read_frame != 0 then
+      renumber_frames();
+    endif;
+    forget_removals();
     forget_late();
   endrule;
 endruleset;
