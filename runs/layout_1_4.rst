@@ -1,0 +1,139 @@
+Layouts after release 1.3: runs final-9 and twelve-8
+===================================================
+
+The mends of rows MF1, MF2, RF8 and RF9 of the design review changed the
+RTL of both sizes and revision B's patch, so both sizes were synthesized,
+placed, clocked, routed and streamed to GDS again on the kept outlines,
+pins, pin order, SRAM slots and bumps, and revision B of both was rebuilt
+as a metal-only ECO on the spares. The layouts are those of commit
+0ce1b69.
+
+RTL changes
+-----------
+
+- LCAS unit (MF2, both revisions): a map sent in or after the cycle in
+  which the read side decides the next frame is marked, and at the frame
+  step a marked map is sent again for the next frame. This replaces the
+  test of the map's age (15 cycles), which a stall of the last decisions
+  before a boundary defeated.
+- Swap control, revision B's patch (MF1): the frame of the decision that
+  starts a hold is kept (``held_mfi``, eight registers), and a packet change
+  is compared with it rather than with the pending map's frame, which a
+  resend advances.
+- LCAS unit (RF8, both revisions): a packet rejected at its close reports
+  idle to the alignment unit until the member's next record, so its open
+  mark goes.
+- Alignment unit (RF9, both revisions): the search reference keeps the read
+  frame's position when no member position was taken in the scan, so a
+  loss of alignment in the load cycle no longer measures the restarted pair
+  against the last search's reference.
+
+Synthesis
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``vcat_sink``
+     - ``vcat_sink_twelve``
+   * - cells (release 1.3)
+     - 54,342 (54,241)
+     - 59,220 (59,243)
+   * - registers
+     - 17,166
+     - 18,442
+   * - revision B's RTL
+     - 54,394 cells, 17,176 registers
+     - 59,293 cells, 18,452 registers
+   * - synthesis' own estimate of the clock
+     - met with 5 ps to spare
+     - met with 1 ps to spare
+
+Spares
+------
+
+Revision B's cones grew by the held frame: on the new RTL they take 10
+flops, AO32 29, AND2 16, INV 17, OAI22 12, AND3 11, AO221 4, OR2 4, OR3 4
+and AND4 4 at eleven members, and no more of any type at twelve, counted by
+the ECO's cone script with the synthesized base netlist standing in for the
+routed one. The swap group keeps twice that of each type and grew from 308
+to 352 cells (20 flops, 58 AO32, 32 AND2, 8 AO221, 8 OR2).
+
+Revision B at twelve members
+----------------------------
+
+The first twelve-member base, laid out like the eleven-member one, left
+revision B short on one path, from the read side's frame MFI
+(``u_align.target_mfi``) through swap control's frame comparison to
+``u_swap.upcoming_mask``. In the base that path ends in one multiplexer
+after the comparison's full adder, which it reaches at 1.168 ns at SS
+behind 0.19 ns of fanout buffering of the frame MFI. Revision B puts four
+gates on spares and a select buffer for the twelve mask bits after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - ECO's own extraction, worst changed path
+     - sign-off slack check
+   * - first base, ECO as in release 1.3
+     - -96.3 ps (the setup selection buffered 19 nets, 15 of them driven
+       by spares, each adding a stage)
+     - not run
+   * - setup selection on base nets and on spare-driven nets with more
+       than four pins only
+     - -27.5 ps
+     - -13.5 ps setup (``u_swap.upcoming_mask[6]``), +4.0 ps hold
+   * - selection buffer also required in the driver's half of the way
+     - -49.0 ps (the buffer after the full adder went), not kept
+     - not run
+   * - second base, 220 ps of setup headroom at ``upcoming_mask``
+     - -95.3 ps, now at ``g_member[1].u_slice.overrun``: the base repair
+       had left the overrun registers 19.8 ps
+     - not run
+   * - third base (twelve-8), headroom at every register whose input
+       revision B changes
+     - +50.2 ps setup, +1.4 ps hold
+     - +71.0 ps setup, +6.7 ps hold
+
+The ECO cannot size or move a cell, so the margin has to be in the base.
+The twelve-member layout reads a layout SDC made of the functional
+constraints and constraints/vcat_sink_twelve_headroom.sdc, which gives the
+base repair 250 ps of setup uncertainty at ``upcoming_mask`` and 150 ps at
+the slices' overrun registers and the swap load, against 30 ps everywhere
+else. A trial repair of the clocked first base with that headroom made the
+frame comparison path 240 ps faster. Sign-off, the hand-off views and
+revision B's own timing read the functional constraints alone. The
+eleven-member base needs no headroom: its revision B read +5.5 ps by the
+ECO's own extraction and +23.8 ps in a sign-off slack run.
+
+The setup selection of the ECO script (changed paths under 20 ps) met its
+first paths in these trials. It now buffers a base net, so that the base
+driver loses the wire to the new loads, and a spare-driven net only when it
+has more than four pins. On the final layouts neither size selected a net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eleven members
+     - twelve members
+   * - spares in the base
+     - 1,189
+     - 1,155
+   * - spares used
+     - 119 (10 flops, 109 gates)
+     - 98 (10 flops, 88 gates)
+   * - nets rerouted
+     - 326
+     - 275
+   * - cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - base nets left without loads
+     - 12
+     - 13
+   * - ECO's own extraction, changed paths
+     - setup +5.5 ps, hold +8.2 ps
+     - setup +50.2 ps, hold +1.4 ps
