@@ -1006,7 +1006,7 @@ B is made that way. The spares are placed in three kinds of group:
      - APB group
    * - SDFHx1 scan flop
      - 2
-     - 4
+     - 20
      - 4 (on ``pclk``)
    * - INVx1
      - 2
@@ -1024,73 +1024,101 @@ B is made that way. The spares are placed in three kinds of group:
      - 1
      - 8
      - 1
-   * - NAND2x1, NOR2x1
-     - 1 each
-     - 2 each
-     - 2 each
-   * - AOI21x1, OAI21x1
-     - 1 each
-     - 2 each
+   * - NAND2x1
+     - 1
+     - 6
+     - 2
+   * - NOR2x1
+     - 1
+     - 14
+     - 2
+   * - AOI21x1
+     - 1
+     - 2
      - none
-   * - AOI22x1, AO22x1 (the kit has no MUX2)
-     - 1 each
-     - 2 each
-     - 2 each
+   * - OAI21x1
+     - 1
+     - 2
+     - none
+   * - AOI22x1
+     - 1
+     - 2
+     - 2
+   * - AO22x1 (the kit has no MUX2)
+     - 1
+     - 2
+     - 2
    * - OAI22x1
      - 1
      - 24
      - none
    * - XOR2x1
      - none
-     - 2
+     - 12
      - 1
-   * - MAJx2
-     - 1
-     - none
-     - none
    * - XNOR2x1
      - 1
      - 8
      - none
+   * - MAJx2
+     - 1
+     - none
+     - none
    * - AND2x2
      - 1
-     - 14
+     - 32
      - 1
    * - OR2x2
      - none
-     - 4
+     - 8
      - 1
    * - AND3x1
      - 1
      - 40
      - none
-   * - AO32x1
+   * - OR3x1
      - none
-     - 54
+     - 12
      - none
-   * - AO221x1
+   * - AND4x1
      - none
-     - 6
-     - none
-   * - OA332x1
-     - none
-     - 8
+     - 10
      - none
    * - AND5x1
      - none
      - 6
      - none
-   * - OR3x1, AND4x1
+   * - OR5x1
      - none
-     - 4 each
+     - 6
      - none
-   * - AO21x1, OR5x1, OA331x1, OA222x2
+   * - AO21x1
      - none
-     - 2 each
+     - 4
+     - none
+   * - AO32x1
+     - none
+     - 58
+     - none
+   * - AO221x1
+     - none
+     - 8
+     - none
+   * - OA331x1
+     - none
+     - 2
+     - none
+   * - OA332x1
+     - none
+     - 8
+     - none
+   * - OA222x2
+     - none
+     - 4
      - none
    * - cells
-     - 18
-     - 260
+     - 17
+     - 352
      - 21
 
 - The swap group holds at least twice what revision B's mapped cones use of

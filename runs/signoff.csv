@@ -1,18 +1,18 @@
 name,figure,value
-vcat_sink,bench_payload_gbps,127.97
-vcat_sink,cell_area_um2,10949.9
+vcat_sink,bench_payload_gbps,128
+vcat_sink,cell_area_um2,11365.4
 vcat_sink,core_area_um2,87787.9
 vcat_sink,die_area_um2,90951.2
 vcat_sink,excepted_endpoints,340
 vcat_sink,exceptions,18
-vcat_sink,hold_slack_ns,0.005836
+vcat_sink,hold_slack_ns,0.008494
 vcat_sink,max_delays_ns,1
 vcat_sink,period_ns,1
-vcat_sink,power_mw,85.1779
-vcat_sink,setup_slack_ns,0.121552
-vcat_sink,synth_cells,54241
-vcat_sink,timed_endpoints,75129
-vcat_sink,wire_length_um,821661
+vcat_sink,power_mw,85.7977
+vcat_sink,setup_slack_ns,0.042091
+vcat_sink,synth_cells,54331
+vcat_sink,timed_endpoints,75197
+vcat_sink,wire_length_um,832657
 vcat_sink_revb,bench_payload_gbps,127.97
 vcat_sink_revb,cell_area_um2,10949.9
 vcat_sink_revb,cells_moved_pct,0
