@@ -13,21 +13,21 @@ vcat_sink,setup_slack_ns,0.042091
 vcat_sink,synth_cells,54331
 vcat_sink,timed_endpoints,75197
 vcat_sink,wire_length_um,832657
-vcat_sink_revb,bench_payload_gbps,127.97
-vcat_sink_revb,cell_area_um2,10949.9
+vcat_sink_revb,bench_payload_gbps,128
+vcat_sink_revb,cell_area_um2,11365.4
 vcat_sink_revb,cells_moved_pct,0
 vcat_sink_revb,core_area_um2,87787.9
 vcat_sink_revb,die_area_um2,90951.2
 vcat_sink_revb,excepted_endpoints,340
 vcat_sink_revb,exceptions,18
-vcat_sink_revb,hold_slack_ns,0.005899
+vcat_sink_revb,hold_slack_ns,0.00849
 vcat_sink_revb,max_delays_ns,1
 vcat_sink_revb,period_ns,1
-vcat_sink_revb,power_mw,85.0224
-vcat_sink_revb,setup_slack_ns,0.075533
-vcat_sink_revb,synth_cells,54823
-vcat_sink_revb,timed_endpoints,75133
-vcat_sink_revb,wire_length_um,825199
+vcat_sink_revb,power_mw,85.6382
+vcat_sink_revb,setup_slack_ns,0.023782
+vcat_sink_revb,synth_cells,54383
+vcat_sink_revb,timed_endpoints,75217
+vcat_sink_revb,wire_length_um,837864
 vcat_sink_twelve,bench_payload_gbps,127.97
 vcat_sink_twelve,cell_area_um2,11912
 vcat_sink_twelve,core_area_um2,95801.1
