@@ -1246,8 +1246,9 @@ SRAM clocks). A chain that must start at the root's input takes a shared copy
 of the root buffer beside the root, and neither size needs one in release
 1.2. The first plan had a trunk along the south band with a branch up each
 channel. It was not built, because the tree builder's tree with the SRAM
-chains meets the SRAM window with at least 5 ps to spare at both corners on
-every layout since, and a trunk drawn by hand would replace a balanced tree
+chains meets the SRAM window at both corners on every layout since, with at
+least 5 ps to spare up to final-8 and twelve-7, 3.4 ps at FF on final-9 and
+8.6 ps on twelve-8, and a trunk drawn by hand would replace a balanced tree
 for a shorter chain to the far SRAMs only.
 
 SRAM clocks
