@@ -4737,60 +4737,114 @@ module vcat_tb;
   // first must be out of the map from R+2 = 49 in revision A and from R+3 = 50 in revision B (Cromarty-VCAT
   // interface, Revision B timing, second row). Revision B takes it out at 49 with the packet change that it
   // holds through 48, a frame before the second row gives, and the case lets that through. Member second leaves
-  // from 49 to R+2 of its own failure, R+3 in revision B.
+  // from 49 to R+2 of its own failure, R+3 in revision B. Member third fails halfway through read frame 50, when
+  // every change has been applied and nothing waits, so it must leave at exactly R+2 = 52, R+3 = 53 in revision B.
   localparam int STALL_WORDS   = 12;
   localparam int STALL_CYCLES  = 60;
   localparam int STALL_FAILURE = 20;
 
-  task automatic removal_after_stall();
-    int first;
-    int second;
+  // dout_ready low at the end of read frame f, with a defect record of member m inside the wait
+  task automatic failure_in_wait(input int m, input int f);
     int words_after;
     longint low_at;
     longint high_at;
     longint failed_at;
+    while (!(u_model.frame == f && u_model.in_frame && u_model.word >= u_model.frame_words - STALL_WORDS))
+      @(posedge core_clk);
+    ready_level = 1'b0;
+    low_at = cycle + 1;
+    defect_record_at(m, low_at + STALL_FAILURE);
+    failed_at = -1;
+    while (cycle < low_at + STALL_CYCLES) begin
+      if (stat_mst[m] === 1'b1 && failed_at < 0)
+        failed_at = cycle;
+      @(posedge core_clk);
+    end
+    ready_level = 1'b1;
+    high_at = cycle + 1;
+    words_after = u_model.frame == f ? u_model.frame_words - u_model.word : 0;
+    wait_done(f);
+    $display("%0t dout_ready low from cycle %0d to %0d, stat_mst of member %0d at %0d, %0d words of read frame %0d after it",
+             $realtime, low_at, high_at, m, failed_at, words_after, f);
+
+    // The boundary of f + 1 follows the last decision of f, which comes after dout_ready rose when more words
+    // of f than the 9 credits of the output leave after that.
+    if (failed_at < 0 || words_after <= 9)
+      fail($sformatf("stimulus: member %0d did not fail inside the wait (stat_mst at %0d, %0d words after it)", m,
+                     failed_at, words_after));
+  endtask
+
+  // Member m fails by a defect record halfway through its own frame f, which must fall well inside read frame f.
+  task automatic failure_inside(input int m, input int f);
+    failed_from(m, f);
+    fork
+      defect_in(m, f);
+    join_none
+    while (stat_mst[m] !== 1'b1)
+      @(posedge core_clk);
+    if (u_model.frame != f || !u_model.in_frame || u_model.word < 16 || u_model.word > u_model.frame_words - 64)
+      fail($sformatf("stimulus: member %0d failed at word %0d of read frame %0d, not inside %0d", m, u_model.word,
+                     u_model.frame, f));
+  endtask
+
+  task automatic removal_after_stall();
+    int first;
+    int second;
+    int third;
     bit done;
     first = 5;
     second = 2;
-    deadline_ns = $realtime + 42.0 * BEATS * MEMBERS * period_ns;
+    third = 8;
+    deadline_ns = $realtime + 45.0 * BEATS * MEMBERS * period_ns;
     swap_group_start();
     record_mode[first] = HELD;
     u_model.leave_map(first, 49, removal(49));
     u_model.mark_undefined(first, 47, FRAMES - 1);
     u_model.leave_map(second, 49, removal(50));
     u_model.mark_undefined(second, 48, FRAMES - 1);
+    u_model.leave_map(third, removal(52), removal(52));
+    u_model.mark_undefined(third, 50, FRAMES - 1);
     settle_status(20);
-
-    // the wait at the end of 47, with the defect record inside it
-    while (!(u_model.frame == 47 && u_model.in_frame && u_model.word >= u_model.frame_words - STALL_WORDS))
-      @(posedge core_clk);
-    ready_level = 1'b0;
-    low_at = cycle + 1;
-    defect_record_at(first, low_at + STALL_FAILURE);
-    failed_at = -1;
-    while (cycle < low_at + STALL_CYCLES) begin
-      if (stat_mst[first] === 1'b1 && failed_at < 0)
-        failed_at = cycle;
-      @(posedge core_clk);
-    end
-    ready_level = 1'b1;
-    high_at = cycle + 1;
-    words_after = u_model.frame == 47 ? u_model.frame_words - u_model.word : 0;
-    wait_done(47);
-    $display("%0t dout_ready low from cycle %0d to %0d, stat_mst of member %0d at %0d, %0d words of read frame 47 after it",
-             $realtime, low_at, high_at, first, failed_at, words_after);
-
-    // The boundary of 48 follows the last decision of 47, which comes after dout_ready rose when more words
-    // of 47 than the 9 credits of the output leave after that.
-    if (failed_at < 0 || words_after <= 9)
-      fail($sformatf("stimulus: member %0d did not fail inside the wait (stat_mst at %0d, %0d words after it)", first,
-                     failed_at, words_after));
+    failure_in_wait(first, 47);
     failed_from(second, 48);
     defect_in(second, 48);
+    fork
+      failure_inside(third, 50);
+    join_none
     judge_first_word(removal(49), $sformatf("with member %0d, failed in read frame 47 (R), out from R+%0d", first,
                                             removal(49) - 47));
-    wait_done_by(removal(50), cycle + 4 * BEATS * MEMBERS, done);
-    for (int f = 46; f <= removal(50); f++)
+    wait_done_by(removal(52), cycle + 6 * BEATS * MEMBERS, done);
+    for (int f = 46; f <= removal(52); f++)
+      $display("read frame %0d: slots%s", f, map_text(f));
+  endtask
+
+  // LATE FAILURE AFTER A HELD FRAME
+  // Member first fails halfway through read frame 48, which revision B holds for the packet change of frames 32 to
+  // 47, so it leaves with that change at 49 (R+1), and at 50 (R+2) in revision A. Its removal is named 50 and stays
+  // pending, although revision B has already applied it. Member second then fails by a defect record inside the
+  // wait at the end of 49, after 50 was decided, and joins that removal. It missed the decision, so it must leave
+  // at exactly R+2 = 51, R+3 = 52 in revision B (Cromarty-VCAT interface, Revision B timing), and not a frame
+  // earlier with the removal named 50.
+  task automatic late_after_hold();
+    int first;
+    int second;
+    int first_out;
+    bit done;
+    first = 2;
+    second = 5;
+    first_out = SWAP_DELAY == 16 ? 50 : 49;
+    deadline_ns = $realtime + 45.0 * BEATS * MEMBERS * period_ns;
+    swap_group_start();
+    record_mode[second] = HELD;
+    u_model.leave_map(first, first_out, first_out);
+    u_model.mark_undefined(first, 48, FRAMES - 1);
+    u_model.leave_map(second, removal(51), removal(51));
+    u_model.mark_undefined(second, 49, FRAMES - 1);
+    settle_status(20);
+    failure_inside(first, 48);
+    failure_in_wait(second, 49);
+    wait_done_by(removal(51), cycle + 4 * BEATS * MEMBERS, done);
+    for (int f = 47; f <= removal(51); f++)
       $display("read frame %0d: slots%s", f, map_text(f));
   endtask
 
@@ -4811,6 +4865,7 @@ module vcat_tb;
       "far_member_back":        far_member_back();
       "packet_after_resend":    packet_after_resend();
       "removal_after_stall":    removal_after_stall();
+      "late_after_hold":        late_after_hold();
       default:                  fail($sformatf("no case named %s", name));
     endcase
   endtask
@@ -4832,7 +4887,7 @@ module vcat_tb;
         "resets":         begin test_resets(); quiet_bench(); test_counters(); end
         "lcas_ack":       begin test_lcas_ack(); quiet_bench(); far_close_between(); end
         "lcas_fail":      begin test_lcas_fail(); newcomer_after_disable(3, 0, 340); end
-        "lcas_fixed":     begin test_lcas_fixed(); quiet_bench(); packet_after_resend(); end
+        "lcas_fixed":     begin test_lcas_fixed(); quiet_bench(); packet_after_resend(); quiet_bench(); late_after_hold(); end
         "delay_join":     begin test_delay_join(); quiet_bench(); af2_case(); quiet_bench(); rejected_packets(); end
         "counters":       test_counters();
         "frame_shifts":   test_frame_shifts();
