@@ -703,3 +703,99 @@ members, 90 s at twelve), as the runs before did, and the bench check
 passed all four.
 
 The mutant check was not run with these cases.
+
+Revision B's draw: the resend rule of the LCAS unit
+---------------------------------------------------
+
+The whole sign-off of revision B at eleven members left two survivors in
+the rule that fixed MF2 (*Cromarty-VCAT design review*), where revision A's
+draw had killed the same logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - mutant
+     - change
+     - outcome
+   * - 94
+     - ``sent_late`` of the LCAS unit inverted (vcat_lcas.sv, line 747 of
+       revision B)
+     - caught by test=lcas_fixed, case late_after_hold
+   * - 111
+     - ``decided`` of the LCAS unit stuck at 1 (vcat_lcas.sv, line 708 of
+       revision B)
+     - caught by test=lcas_fixed, case late_after_hold, and by test=lcas,
+       case removal_after_stall
+
+In revision B swap control holds a map through the frame that it names, and
+loads a map that arrives during the hold with the held one. An extra resend
+of a held map, or a missing resend of a late map that joins a held one,
+therefore changes nothing at the ports, and that is all the old cases
+reached. A resend matters in two places. One is a late map that joins a
+removal which revision B has already applied but which is still pending.
+The other is a map that was loaded with a held change and then sent again,
+because the copy is then held on its own for a frame.
+
+We wrote both mutants by hand into copies of revision B's RTL and ran all
+twelve runs on them at eleven members. Every run passed, and a hash of
+``stat_mst``, ``stat_rs_ack``, the interrupt, the APB read data and the
+stream, taken at every first word, matched the design in every run. Two
+changes to the cases followed.
+
+- removal_after_stall also fails member 8 halfway through read frame 50,
+  when nothing waits. It must leave at exactly R+2 (52) in revision A and
+  R+3 (53) in revision B. With ``decided`` stuck at 1, the map of member
+  2's removal, which was loaded with the held change at 49, is sent again
+  for 50 and held through 50. Member 8 then leaves with it at 51.
+- late_after_hold, new at the end of test=lcas_fixed, fails member 2 in
+  read frame 48, which revision B holds for the packet change. Its removal
+  is named 50 and applied at 49. Member 5 then fails inside a wait of
+  ``dout_ready`` at the end of 49, after 50 was decided. It must leave at
+  exactly R+2 (51) in revision A and R+3 (52) in revision B
+  (*Cromarty-VCAT interface*, section Revision B timing). With
+  ``sent_late`` inverted the late map is not sent again, and swap control
+  loads it a frame early, at 51. With ``decided`` stuck at 1 the packet
+  change is sent again for 49, the removal of member 2 joins that copy and
+  is itself sent again for 50, and member 5 leaves with it at 51.
+
+The lines below are from test=lcas_fixed at eleven members, the same on
+both mutants::
+
+   ERROR 1495164500 model: frame 51 word 0 byte 8: got 39, expected ae from member 8 (sequence 8, byte 0 of its frame)
+   ERROR 1495165500 model: frame 51 word 1 byte 0: got 3e, expected 65 from member 9 (sequence 6, byte 1 of its frame)
+
+The inverted ``sent_late`` also inverts the register's hold, so the flag
+alternates from cycle to cycle. Whether the mutant sends the late map again
+therefore depends on the parity of the cycles from the send to the frame
+step. The case uses the wait of removal_after_stall (a failure 20 cycles
+into a wait of 60), where the late map is sent 40 cycles before the frame
+step and is not sent again. A wait of odd length would let the mutant
+through.
+
+Runs in the simulator, two-state at 1.0 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - test=lcas, 11 / 12 members
+     - test=lcas_fixed, 11 / 12 members
+   * - revision A
+     - pass / pass
+     - pass / pass
+   * - revision B
+     - pass / pass
+     - pass / pass
+   * - revision B, ``sent_late`` inverted
+     - pass / pass
+     - fail / fail
+   * - revision B, ``decided`` stuck at 1
+     - fail / fail
+     - fail / fail
+
+The simulated time of test=lcas_fixed grows from 1,063.0 to 1,453.3 us at
+eleven members in revision A (1,115.4 to 1,516.1 us in revision B), since
+the new case starts the group again from power-up. test=lcas grows by about
+21 us. The mutant check was not run with these cases, and the Verilator
+bench had not finished when this was written.
