@@ -137,3 +137,72 @@ has more than four pins. On the final layouts neither size selected a net.
    * - ECO's own extraction, changed paths
      - setup +5.5 ps, hold +8.2 ps
      - setup +50.2 ps, hold +1.4 ps
+
+Sign-off runs on these layouts
+------------------------------
+
+Each configuration was to get one whole run of the sign-off command with
+``--record``, one at a time, followed by the project's own checks on the
+same layout (``make checks`` or ``checks-revb`` with the run's parasitics,
+``check-floorplan`` or ``check-floorplan-revb``, and for revision B
+``eco-paths``, ``spares-report`` and ``eco-layers``). The runs wrote
+runs/signoff.csv. Each whole run took 92 to 103 minutes on a machine
+shared with simulation runs, so the twelve-member revision B got no whole
+run in this round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final-9
+     - revision B on final-9
+     - twelve-8
+     - revision B on twelve-8
+   * - verdict
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
+     - whole run still going when this record landed; 21 checks passed by then
+     - no whole run; slack check alone, and lock, size, structure,
+       placement, crossings, equiv, frozen and rtl in a run of their own
+       (all pass; goals 5 of 6, since that run measured no throughput)
+   * - setup, func (SS / TT / FF)
+     - +42.1 / +198.2 / +268.7 ps
+     - +23.8 / +198.1 / +268.1 ps
+     - +71.0 / +203.1 / +274.2 ps (slack check of that run)
+     - +71.0 ps, worst of the corners
+   * - hold, func (SS / TT / FF)
+     - +22.2 / +15.9 / +8.5 ps
+     - +22.2 / +15.9 / +8.5 ps
+     - +7.4 / +10.2 / +6.6 ps
+     - +6.7 ps, worst of the corners
+   * - IR drop, power at TT on test=workload
+     - 2.75%, 85.8 mW
+     - 2.75%, 85.6 mW
+     - not yet judged
+     - not run
+   * - bench, coverage (lines / branches)
+     - 16 of 16 (97.6 s), 99.7% / 99.7%
+     - 16 of 16 (87.7 s), 99.7% / 99.5%
+     - 16 of 16 (151 s); coverage passed
+     - not run
+   * - mutants (all / control)
+     - 29 of 30, 19 of 20 (survivors 26, 93)
+     - 29 of 30, 17 of 20 (26, 93, 94, 111)
+     - not yet judged
+     - not run
+   * - own checks
+     - checks 4 of 4; check-floorplan fails swap-spares (322 of 352
+       within 20 um, the rest within 22.1 um), every other rule passes
+     - checks-revb 4 of 4; check-floorplan-revb the same; eco-paths setup
+       +23.1 / +325.7 / +461.9 ps, hold +72.9 / +49.0 / +34.1 ps; spares
+       30.9 um; eco-layers 13 masks
+     - own checks run on revision B's layout of the same base (next column); check-floorplan at placement passes in CI's form
+     - on the slack run's parasitics: checks-revb 4 of 4;
+       check-floorplan-revb passes (352 of 352 within 20 um); eco-paths
+       setup +104.8 / +353.0 / +489.0 ps, hold +58.2 / +39.3 / +26.3 ps;
+       spares 31.4 um; eco-layers 13 masks
+
+Outside the sign-off runs: ``make fourstate-join`` passed 6 runs at each
+size, ``make handoff-level`` built both revisions at each size, and the
+equivalence of the placed eleven-member netlist with the RTL
+(``make equiv-place``) ended EQUIVALENT.
