@@ -196,7 +196,7 @@ run in this round.
      - checks-revb 4 of 4; check-floorplan-revb the same; eco-paths setup
        +23.1 / +325.7 / +461.9 ps, hold +72.9 / +49.0 / +34.1 ps; spares
        30.9 um; eco-layers 13 masks
-     - own checks run on revision B's layout of the same base (next column); check-floorplan at placement passes in CI's form
+     - not yet run at this commit; they follow the whole run. Revision B's layout of the same base passed them (next column)
      - on the slack run's parasitics: checks-revb 4 of 4;
        check-floorplan-revb passes (352 of 352 within 20 um); eco-paths
        setup +104.8 / +353.0 / +489.0 ps, hold +58.2 / +39.3 / +26.3 ps;
