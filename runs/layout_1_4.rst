@@ -146,7 +146,7 @@ Each configuration was to get one whole run of the sign-off command with
 same layout (``make checks`` or ``checks-revb`` with the run's parasitics,
 ``check-floorplan`` or ``check-floorplan-revb``, and for revision B
 ``eco-paths``, ``spares-report`` and ``eco-layers``). The runs wrote
-runs/signoff.csv. Each whole run took 92 to 103 minutes on a machine
+runs/signoff.csv. Each whole run took 92 to 112 minutes on a machine
 shared with simulation runs, so the twelve-member revision B got no whole
 run in this round.
 
@@ -161,14 +161,14 @@ run in this round.
    * - verdict
      - SIGNOFF PASS, 28 passed
      - SIGNOFF PASS, 29 passed
-     - whole run still going when this record landed; 21 checks passed by then
+     - SIGNOFF PASS, 28 passed
      - no whole run; slack check alone, and lock, size, structure,
        placement, crossings, equiv, frozen and rtl in a run of their own
        (all pass; goals 5 of 6, since that run measured no throughput)
    * - setup, func (SS / TT / FF)
      - +42.1 / +198.2 / +268.7 ps
      - +23.8 / +198.1 / +268.1 ps
-     - +71.0 / +203.1 / +274.2 ps (slack check of that run)
+     - +71.0 / +203.1 / +274.2 ps
      - +71.0 ps, worst of the corners
    * - hold, func (SS / TT / FF)
      - +22.2 / +15.9 / +8.5 ps
@@ -178,17 +178,17 @@ run in this round.
    * - IR drop, power at TT on test=workload
      - 2.75%, 85.8 mW
      - 2.75%, 85.6 mW
-     - not yet judged
+     - 2.59%, 93.0 mW
      - not run
    * - bench, coverage (lines / branches)
      - 16 of 16 (97.6 s), 99.7% / 99.7%
      - 16 of 16 (87.7 s), 99.7% / 99.5%
-     - 16 of 16 (151 s); coverage passed
+     - 16 of 16 (150.9 s), 99.7% / 99.7%
      - not run
    * - mutants (all / control)
      - 29 of 30, 19 of 20 (survivors 26, 93)
      - 29 of 30, 17 of 20 (26, 93, 94, 111)
-     - not yet judged
+     - 28 of 30, 19 of 20 (2, 26, 93)
      - not run
    * - own checks
      - checks 4 of 4; check-floorplan fails swap-spares (322 of 352
@@ -196,7 +196,7 @@ run in this round.
      - checks-revb 4 of 4; check-floorplan-revb the same; eco-paths setup
        +23.1 / +325.7 / +461.9 ps, hold +72.9 / +49.0 / +34.1 ps; spares
        30.9 um; eco-layers 13 masks
-     - not yet run at this commit; they follow the whole run. Revision B's layout of the same base passed them (next column)
+     - checks 4 of 4; check-floorplan passes (352 of 352 swap-group spares within 20 um); SRAM lead least margin 8.6 ps at FF
      - on the slack run's parasitics: checks-revb 4 of 4;
        check-floorplan-revb passes (352 of 352 within 20 um); eco-paths
        setup +104.8 / +353.0 / +489.0 ps, hold +58.2 / +39.3 / +26.3 ps;

@@ -28,20 +28,20 @@ vcat_sink_revb,setup_slack_ns,0.023782
 vcat_sink_revb,synth_cells,54383
 vcat_sink_revb,timed_endpoints,75217
 vcat_sink_revb,wire_length_um,837864
-vcat_sink_twelve,bench_payload_gbps,127.97
-vcat_sink_twelve,cell_area_um2,11912
+vcat_sink_twelve,bench_payload_gbps,128
+vcat_sink_twelve,cell_area_um2,12062.2
 vcat_sink_twelve,core_area_um2,95801.1
 vcat_sink_twelve,die_area_um2,99104.3
 vcat_sink_twelve,excepted_endpoints,340
 vcat_sink_twelve,exceptions,18
-vcat_sink_twelve,hold_slack_ns,0.004466
+vcat_sink_twelve,hold_slack_ns,0.006558
 vcat_sink_twelve,max_delays_ns,1
 vcat_sink_twelve,period_ns,1
-vcat_sink_twelve,power_mw,92.5774
-vcat_sink_twelve,setup_slack_ns,0.117619
-vcat_sink_twelve,synth_cells,59243
-vcat_sink_twelve,timed_endpoints,80762
-vcat_sink_twelve,wire_length_um,913833
+vcat_sink_twelve,power_mw,92.9681
+vcat_sink_twelve,setup_slack_ns,0.071004
+vcat_sink_twelve,synth_cells,59208
+vcat_sink_twelve,timed_endpoints,80834
+vcat_sink_twelve,wire_length_um,924124
 vcat_sink_twelve_revb,bench_payload_gbps,127.97
 vcat_sink_twelve_revb,cell_area_um2,11912
 vcat_sink_twelve_revb,cells_moved_pct,0
