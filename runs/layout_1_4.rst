@@ -1,5 +1,5 @@
 Layouts after release 1.3: runs final-9 and twelve-8
-===================================================
+====================================================
 
 The mends of rows MF1, MF2, RF8 and RF9 of the design review changed the
 RTL of both sizes and revision B's patch, so both sizes were synthesized,
