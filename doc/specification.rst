@@ -1133,6 +1133,13 @@ B is made that way. The spares are placed in three kinds of group:
   cones read the base. A single group at the centroid of all the unit's
   registers, used first, lay about 30 um from the frame-distance side, and
   revision B's new loads there then needed slew repair on a dozen nets.
+  The halves are placed after the first placement and stand fixed while
+  the main global placement moves the swap control; before legalization,
+  if any spare of the group stands more than 20 um from the swap control's
+  cells, the whole group moves by one offset to within 10 um (at eleven
+  members by 12.5 um on final-10; at twelve members it stays). Every spare
+  of the group is within 20 um of the swap control's cells after
+  placement, which check-floorplan checks.
   Its gates are SLVT, because revision B's cones there end on the
   frame-distance paths into the upcoming map, which a metal-only change
   cannot size. Every other spare is RVT.
@@ -1247,8 +1254,8 @@ of the root buffer beside the root, and neither size needs one in release
 1.2. The first plan had a trunk along the south band with a branch up each
 channel. It was not built, because the tree builder's tree with the SRAM
 chains meets the SRAM window at both corners on every layout since, with at
-least 5 ps to spare up to final-8 and twelve-7, 3.4 ps at FF on final-9 and
-8.6 ps on twelve-8, and a trunk drawn by hand would replace a balanced tree
+least 5 ps to spare up to final-8 and twelve-7, 3.4 ps at FF on final-9,
+7.1 ps on final-10 and 8.6 ps on twelve-8, and a trunk drawn by hand would replace a balanced tree
 for a shorter chain to the far SRAMs only.
 
 SRAM clocks

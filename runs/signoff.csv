@@ -1,33 +1,33 @@
 name,figure,value
 vcat_sink,bench_payload_gbps,128
-vcat_sink,cell_area_um2,11365.4
+vcat_sink,cell_area_um2,11302.4
 vcat_sink,core_area_um2,87787.9
 vcat_sink,die_area_um2,90951.2
 vcat_sink,excepted_endpoints,340
 vcat_sink,exceptions,18
-vcat_sink,hold_slack_ns,0.008494
+vcat_sink,hold_slack_ns,0.008755
 vcat_sink,max_delays_ns,1
 vcat_sink,period_ns,1
-vcat_sink,power_mw,85.7977
-vcat_sink,setup_slack_ns,0.042091
+vcat_sink,power_mw,85.6599
+vcat_sink,setup_slack_ns,0.091583
 vcat_sink,synth_cells,54331
 vcat_sink,timed_endpoints,75197
-vcat_sink,wire_length_um,832657
+vcat_sink,wire_length_um,829515
 vcat_sink_revb,bench_payload_gbps,128
-vcat_sink_revb,cell_area_um2,11365.4
+vcat_sink_revb,cell_area_um2,11302.4
 vcat_sink_revb,cells_moved_pct,0
 vcat_sink_revb,core_area_um2,87787.9
 vcat_sink_revb,die_area_um2,90951.2
 vcat_sink_revb,excepted_endpoints,340
 vcat_sink_revb,exceptions,18
-vcat_sink_revb,hold_slack_ns,0.00849
+vcat_sink_revb,hold_slack_ns,0.008751
 vcat_sink_revb,max_delays_ns,1
 vcat_sink_revb,period_ns,1
-vcat_sink_revb,power_mw,85.6382
-vcat_sink_revb,setup_slack_ns,0.023782
+vcat_sink_revb,power_mw,85.4993
+vcat_sink_revb,setup_slack_ns,0.071341
 vcat_sink_revb,synth_cells,54383
 vcat_sink_revb,timed_endpoints,75217
-vcat_sink_revb,wire_length_um,837864
+vcat_sink_revb,wire_length_um,833667
 vcat_sink_twelve,bench_payload_gbps,128
 vcat_sink_twelve,cell_area_um2,12062.2
 vcat_sink_twelve,core_area_um2,95801.1
@@ -42,18 +42,18 @@ vcat_sink_twelve,setup_slack_ns,0.071004
 vcat_sink_twelve,synth_cells,59208
 vcat_sink_twelve,timed_endpoints,80834
 vcat_sink_twelve,wire_length_um,924124
-vcat_sink_twelve_revb,bench_payload_gbps,127.97
-vcat_sink_twelve_revb,cell_area_um2,11912
+vcat_sink_twelve_revb,bench_payload_gbps,128
+vcat_sink_twelve_revb,cell_area_um2,12062.2
 vcat_sink_twelve_revb,cells_moved_pct,0
 vcat_sink_twelve_revb,core_area_um2,95801.1
 vcat_sink_twelve_revb,die_area_um2,99104.3
 vcat_sink_twelve_revb,excepted_endpoints,340
 vcat_sink_twelve_revb,exceptions,18
-vcat_sink_twelve_revb,hold_slack_ns,0.00444
+vcat_sink_twelve_revb,hold_slack_ns,0.006722
 vcat_sink_twelve_revb,max_delays_ns,1
 vcat_sink_twelve_revb,period_ns,1
-vcat_sink_twelve_revb,power_mw,92.4446
-vcat_sink_twelve_revb,setup_slack_ns,0.05194
-vcat_sink_twelve_revb,synth_cells,59162
-vcat_sink_twelve_revb,timed_endpoints,80766
-vcat_sink_twelve_revb,wire_length_um,918777
+vcat_sink_twelve_revb,power_mw,92.8273
+vcat_sink_twelve_revb,setup_slack_ns,0.071011
+vcat_sink_twelve_revb,synth_cells,59281
+vcat_sink_twelve_revb,timed_endpoints,80854
+vcat_sink_twelve_revb,wire_length_um,928170
