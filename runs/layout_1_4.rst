@@ -10,6 +10,11 @@ those of commit 0ce1b69. The eleven-member layout was redone once more as
 final-10 (commit 9ad5c90, section Run final-10 below), since final-9 broke
 the floorplan check's rule for the swap group; twelve-8 stands.
 
+Revision B's ECO on each new base is made by the same scripts as before
+(``make eco``: the patched RTL, the cone script and the ECO stage of the
+flow), so no ECO script, patch or metal change of an earlier layout was
+left unused by these layouts.
+
 RTL changes
 -----------
 
