@@ -18,9 +18,9 @@ Revision A
 
 ``SIGNOFF PASS vcat_sink: 28 passed; not applicable: lock, frozen, antenna,
 rebuilt, levels, faults``. The record check compared 16 figures with
-runs/signoff.csv and passed. The check lines::
+runs/signoff.csv and passed. The check lines, without the lock line (no
+locked files beside the clone, nothing compared)::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 38 s
@@ -62,9 +62,8 @@ Revision B
 
 ``SIGNOFF PASS vcat_sink_revb: 29 passed; not applicable: lock, antenna,
 rebuilt, levels, faults``. The record check compared 17 figures and passed.
-The check lines::
+The check lines, without the lock line::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 61 s
    PASS  size         2 of 2 items passed, 62 s
