@@ -483,9 +483,10 @@ full bus occupancy with ``dout_ready`` high, and earlier by every cycle in
 which they wait. A change that ``stat_mst`` shows less than 4 cycles before
 that decision, at full occupancy in the last 6 cycles before the boundary,
 is therefore named as in R but misses that boundary. It does not take effect
-with a change that the boundary loads or starts to hold, and the member
-leaves as in the second row (R+2 in revision A, R+3 in revision B), however
-long the last decisions of R wait after the decision.
+with a change that the boundary loads, and the member leaves as in the
+second row (R+2 in revision A, R+3 in revision B), or in revision B with a
+change that the boundary starts to hold (R+2), however long the last
+decisions of R wait after the decision.
 
 With ``dout_ready`` held high, a change for which ``stat_mst`` shows the new
 value 11 or more cycles before the last word of read frame R is offered
@@ -523,9 +524,8 @@ side still steps from frame to frame, so that members can join at any frame.
 ``dout_ready`` high. With ``dout_ready`` high and all ``MEMBERS`` members at
 full bus occupancy the block delivers a word in every cycle once aligned,
 except early in the first read frame with words after alignment. That frame
-offers no word in one cycle at eleven members and in two at twelve, about 22
-words in, while the latest member writes its second word. A
-read frame boundary costs no cycle, the first word of a frame following the
+offers no word in up to two cycles, about 20 words in, while the latest
+member writes its second word. A read frame boundary costs no cycle, the first word of a frame following the
 last word of the frame before in the next cycle.
 
 ``dout_ready`` may be low for any number of cycles, and the delay margin of
