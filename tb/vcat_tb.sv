@@ -4585,6 +4585,112 @@ module vcat_tb;
               $sformatf("MEMBER_%0d after the round", BACK_SLOT));
   endtask
 
+  // A FAR LEADER KEPT ALONE
+  // After a core reset slot 1 starts alone and is aligned with no group. Slots 2, 3, 4 and 8, within 9 words of
+  // each other, start 2,200 words behind it, after the din_sof time-out has failed them. Once they are confirmed
+  // they are the largest set within the limit of each other, so slot 1 must be held out with DELAY, and the four
+  // must form the group with their packets of frames 16 to 31, although the EOS packet of slot 1 closes first.
+  // Each record of the four is held until slot 1 has written LEADER_PHASE words of the frame that it starts next.
+  // The leads are measured from the read frame start, which follows slot 1 while it is kept alone, and a lead
+  // beyond 2,047 words clamps. The four therefore measure as clamped from that start until slot 1 is about 150
+  // words into its frame, and the round of scan pairs after the confirming records (at most 312 cycles, about
+  // 12 words) is placed there, ending with slot 1 about 77 words in. A search that compares clamped leads as
+  // they are would keep slot 1 there.
+  localparam int LEADER = 1;
+  localparam int LEADER_START = 8;           // the four are confirmed in frame 15 of slot 1, before its first EOS record
+  localparam int LEADER_PERIOD = 16;
+  localparam int LEADER_PHASE = 64;
+
+  task automatic far_leader_alone();
+    int     group [4] = '{2, 3, 4, 8};
+    int     behind [4] = '{2209, 2200, 2203, 2206};
+    logic [MEMBERS-1:0] group_mask;
+    longint released;
+    longint confirmed_at;
+    int     leader_frame;
+    int     leader_words;
+    bit     due;
+    deadline_ns = $realtime + (2.0 * 2209.0 + real'(LEADER_PERIOD + SWAP_DELAY + 3 - LEADER_START) * BEATS) * 12.81 * period_ns;
+    power_up(100.0);
+    group_mask = '0;
+    line_rate(LEADER);
+    first_frame[LEADER] = LEADER_START;
+    send_packets(LEADER, LEADER_PERIOD / 16, EOS, 4);
+    foreach (group[i]) begin
+      line_rate(group[i]);
+      first_frame[group[i]] = LEADER_START;
+      lag[group[i]] = 2 * behind[i];
+      record_mode[group[i]] = HELD;
+      send_packets(group[i], LEADER_PERIOD / 16, NORM, i);
+      group_mask[group[i]] = 1'b1;
+    end
+    u_model.hold_out(LEADER, 0, FRAMES - 1);
+    use_members(32'(group_mask) | 32'd1 << LEADER);
+    reg_write(REG_DELAY_LIMIT, 32'd195);
+    start_group(LEADER_START);
+
+    // the records of the four at the phase, the third confirming them
+    for (int f = LEADER_START; f <= LEADER_START + 2; f++) begin
+      do begin
+        @(posedge core_clk);
+        due = 1'b1;
+        foreach (group[i])
+          due &= record_due[group[i]] && record_frame[group[i]] == f;
+      end while (!due);
+      leader_frame = next_send[LEADER] / BEATS + 1;
+      if (f == LEADER_START + 2) begin
+        if (stat_mst[LEADER] !== 1'b0 || (stat_mst & group_mask) !== group_mask) begin
+          fail($sformatf("stimulus: stat_mst reads %b before the confirming records, expected slot 1 alone OK", stat_mst));
+          return;
+        end
+        clear_interrupts();
+      end
+      while (next_send[LEADER] < leader_frame * BEATS + 2 * LEADER_PHASE)
+        @(posedge core_clk);
+      released = cycle;
+      leader_words = (next_send[LEADER] - leader_frame * BEATS) / 2;
+      foreach (group[i]) begin
+        if (!record_due[group[i]]) begin
+          fail($sformatf("stimulus: slot %0d sent its record of frame %0d before the phase", group[i], f));
+          return;
+        end
+        record_time[group[i]] = cycle + 1 + i;
+      end
+      foreach (group[i])
+        while (!record_out(group[i], f))
+          @(posedge core_clk);
+    end
+    confirmed_at = 0;
+    foreach (group[i]) begin
+      record_mode[group[i]] = RANDOM;
+      if (record_sent[group[i]] > confirmed_at)
+        confirmed_at = record_sent[group[i]];
+    end
+    $display("%0t slots 2, 3, 4 and 8 confirmed from cycle %0d to %0d, slot 1 %0d words into its frame %0d", $realtime,
+             released + 1, confirmed_at, leader_words, leader_frame);
+
+    // slot 1 held out within 1,000 cycles
+    while (cycle < confirmed_at + 1000)
+      @(posedge core_clk);
+    if (stat_mst[LEADER] !== 1'b1 || (stat_mst & group_mask) !== '0)
+      fail($sformatf("stat_mst reads %b 1,000 cycles after slots 2, 3, 4 and 8 were confirmed, expected slot 1, 2,200 words ahead of them, held out and the four OK",
+                     stat_mst));
+    expect_mst(LEADER, 2'd1);
+    expect_held[LEADER] = 2'd1;
+    foreach (group[i])
+      expect_mst(group[i], 2'd0);
+    reg_check(REG_MEMBER_0 + 12'(4 * LEADER), 32'h0002_0000, 32'h0003_0000, "MEMBER_1 once the four are confirmed");
+    expect_interrupts(7'b0000001, 7'b0000001, "once slot 1 is held out");
+
+    // the four form the group from the frame of their packets, and slot 1 stays out
+    while (u_model.frame < LEADER_PERIOD + SWAP_DELAY || u_model.word < 64)
+      @(posedge core_clk);
+    expect_map(LEADER_PERIOD + SWAP_DELAY, '{2, 3, 4, 8});
+    check_frame_registers();
+    wait_done(LEADER_PERIOD + SWAP_DELAY);
+    reg_check(REG_MEMBER_0 + 12'(4 * LEADER), 32'h0002_0000, 32'h0003_0000, "MEMBER_1 after the four formed the group");
+  endtask
+
   // SWAP CASES OF THE MODEL-CHECKING FINDINGS
   // Members 0 to 9 carry payload from the packets of frames 16 to 31, every member at full bus occupancy, and
   // member 10 joins as the new EOS with the packets of frames 32 to 47, which change the map from read frame
@@ -4863,6 +4969,7 @@ module vcat_tb;
       "held_through_loss":      begin test_narrow(); held_through_loss(3, MEMBERS - 1); end
       "far_packet_first":       far_packet_first();
       "far_member_back":        far_member_back();
+      "far_leader_alone":       far_leader_alone();
       "packet_after_resend":    packet_after_resend();
       "removal_after_stall":    removal_after_stall();
       "late_after_hold":        late_after_hold();
@@ -4882,7 +4989,8 @@ module vcat_tb;
         "late_sideband":  begin test_late_sideband(); quiet_bench(); overrun_at_start(); end
         "lcas":           begin test_lcas(); quiet_bench(); slow_leader(); quiet_bench(); removal_after_stall(); end
         "narrow":         begin test_narrow(); held_through_loss(3, MEMBERS - 1); end
-        "latency":        begin test_latency(); quiet_bench(); far_packet_first(); quiet_bench(); far_member_back(); end
+        "latency":        begin test_latency(); quiet_bench(); far_packet_first(); quiet_bench(); far_member_back(); quiet_bench();
+                                far_leader_alone(); end
         "outages":        begin test_outages(); quiet_bench(); loa_at_judging(); end
         "resets":         begin test_resets(); quiet_bench(); test_counters(); end
         "lcas_ack":       begin test_lcas_ack(); quiet_bench(); far_close_between(); end
