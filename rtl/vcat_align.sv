@@ -277,6 +277,7 @@ module vcat_align #(
   logic [MEMBERS-1:0] group;
   logic [MEMBERS-1:0] window_set;        // members that the window search counts
   logic [MEMBERS-1:0] window_payload;    // payload CTRL accepted or a packet of the period open
+  logic               payload_counted;   // only payload members count
   logic [MEMBERS-1:0] payload_1;
   logic [MEMBERS-1:0] payload_2;
   logic [MEMBERS-1:0] packet_open;
@@ -420,15 +421,17 @@ module vcat_align #(
     end
   end
 
-  always_comb begin
-    if (difference_4 >= $signed(HALF_SPAN)) begin
-      folded = difference_4 - $signed(SPAN);
-    end else if (difference_4 < -$signed(HALF_SPAN)) begin
-      folded = difference_4 + $signed(SPAN);
+  function automatic logic signed [17:0] fold(input logic signed [17:0] difference);
+    if (difference >= $signed(HALF_SPAN)) begin
+      return difference - $signed(SPAN);
+    end else if (difference < -$signed(HALF_SPAN)) begin
+      return difference + $signed(SPAN);
     end else begin
-      folded = difference_4;
+      return difference;
     end
-  end
+  endfunction
+
+  assign folded = fold(difference_4);
 
   // The reference stays fixed for a measuring scan and the judging scan after it. Aligned, it is
   // the start of the read frame, otherwise the first candidate of the scan before that is not held
@@ -449,7 +452,8 @@ module vcat_align #(
     // so a window of the first accepted payload member does not hold out those level with it.
     // A member whose packet of the period can still close with a payload CTRL counts as one too,
     // so that the first packet of the period to close does not decide the set alone.
-    window_set = ((candidate & window_payload) != '0) ? (candidate & window_payload) : candidate;
+    payload_counted = (candidate & window_payload) != '0;
+    window_set = payload_counted ? (candidate & window_payload) : candidate;
   end
 
   // PACKETS STILL OPEN
@@ -677,72 +681,96 @@ module vcat_align #(
 
   // WINDOW SEARCH
   // With no group, each slot in turn anchors a window that reaches back by the limit from its
-  // lead, one anchor per scan pair. The judging scan counts the candidates in the window, and
+  // position, one anchor per scan pair. The judging scan counts the candidates in the window, and
   // after a round over every slot the largest window is chosen, the earlier anchor on a tie.
-  // Leads are sampled up to 11 cycles apart, so a member up to LEVEL words ahead of the anchor
-  // counts as level with it, and the anchor always counts itself. Clamped leads only tell their
-  // side, and two of them look level however far apart the members are, so a clamped member is
-  // never in another member's window and a clamped anchor's window holds only itself.
+  // Positions are sampled up to 11 cycles apart, so a member up to LEVEL words ahead of the anchor
+  // counts as level with it, and the anchor always counts itself. The window is measured from the
+  // anchor's own position, not from the reference, so no lead is clamped, and the members that it
+  // reached are kept for the judgement of the chosen window.
   localparam logic signed [12:0] LEVEL = 13'sd6;
 
   logic signed [12:0] limit;
   logic [3:0]         anchor;
   logic               anchor_seen;
-  logic signed [11:0] anchor_lead;
-  logic               anchor_clamped;
   logic [3:0]         window_count;
+  logic [MEMBERS-1:0] window_members;     // candidates within the anchor's window
   logic               best_valid;
   logic [3:0]         best_index;
   logic [3:0]         best_count;
-  logic signed [11:0] best_lead;
-  logic               best_clamped;
+  logic               best_behind;        // the best anchor lies behind the present one
+  logic [MEMBERS-1:0] best_members;
   logic               chosen_valid;
   logic               chosen_seen;
   logic [3:0]         chosen_index;
-  logic signed [11:0] chosen_lead;
-  logic               chosen_clamped;
-  logic [2*MEMBERS-1:0] round_candidates;
+  logic [MEMBERS-1:0] chosen_members;
+  logic [2*MEMBERS:0] window_basis;       // what the choice depends on
+  logic [2*MEMBERS:0] round_basis;        // the same for the round in progress
+  logic               round_restart;
   logic               round_dirty;
   logic               window_ready;       // a whole round ran on the present candidates
   logic               round_done;
   logic               pair_end;
+  logic               in_anchor_reach;
   logic               in_anchor_window;
   logic               in_window_set;
   logic               better;
   logic               reference_far;      // the reference lies beyond the clamp from most candidates
 
-  function automatic logic in_reach(input logic signed [11:0] anchor_at,
-                                    input logic signed [11:0] lead_at,
-                                    input logic signed [12:0] reach);
-    logic signed [12:0] gap;
-    gap = 13'(anchor_at) - 13'(lead_at);
-    return (gap >= -LEVEL) && (gap <= reach);
-  endfunction
+  // A change of the candidates, of the members counted, or of whether payload members are counted
+  // starts a new round. The last covers the first payload CTRL of a group whose members all count
+  // before and after it.
+  assign window_basis = {payload_counted, window_set, candidate};
+  assign round_restart = round_dirty || (window_basis != round_basis);
+
+  // ANCHOR GAPS
+  // Every position is also taken against the anchor's, a stage ahead of the lead. The anchor's
+  // position is taken at stage 4, where the first slot of a pair arrives in the cycle that ends the
+  // pair before, so that slot is compared with the anchor that the pair end sets.
+  logic [16:0]        position_4;
+  logic [16:0]        anchor_position;
+  logic [3:0]         anchor_slot_4;
+  logic signed [17:0] anchor_difference_4;
+  logic signed [17:0] anchor_folded;
+  logic               anchor_reach_5;     // at most the limit behind the anchor and LEVEL ahead of it
+  logic               anchor_behind_5;
+
+  assign anchor_slot_4 = !pair_end ? anchor
+                                   : ((round_restart || (anchor == 4'(MEMBERS - 1))) ? 4'd0 : anchor + 4'd1);
+  assign anchor_folded = fold(anchor_difference_4);
+
+  always_ff @(posedge clk) begin
+    position_4 <= position_3;
+    anchor_difference_4 <= $signed({1'b0, position_3}) - $signed({1'b0, anchor_position});
+    if (index_4 == anchor_slot_4) begin
+      anchor_position <= position_4;
+    end
+    anchor_reach_5 <= (anchor_folded >= -18'(limit)) && (anchor_folded <= 18'(LEVEL));
+    anchor_behind_5 <= anchor_folded < 18'sd0;
+  end
 
   assign limit = $signed({4'd0, delay_limit});
   assign pair_end = (index_5 == 4'(MEMBERS)) && phase_5;
   assign in_window_set = member_slot && window_view[index_5];
-  assign in_anchor_window = anchor_seen && in_window_set
-                            && ((index_5 == anchor)
-                                || (!clamped_5 && !anchor_clamped && in_reach(anchor_lead, lead_5, limit)));
+  assign in_anchor_reach = anchor_seen && in_candidates && ((index_5 == anchor) || anchor_reach_5);
+  assign in_anchor_window = in_anchor_reach && in_window_set;
   assign better = anchor_seen && (!best_valid || (window_count > best_count)
-                                  || ((window_count == best_count) && (anchor_lead > best_lead)));
-  assign round_done = pair_end && !round_dirty && ({window_set, candidate} == round_candidates)
-                      && (anchor == 4'(MEMBERS - 1));
+                                  || ((window_count == best_count) && best_behind));
+  assign round_done = pair_end && !round_restart && (anchor == 4'(MEMBERS - 1));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       anchor <= '0;
       anchor_seen <= 1'b0;
       window_count <= '0;
+      window_members <= '0;
       best_valid <= 1'b0;
       chosen_valid <= 1'b0;
       chosen_seen <= 1'b0;
-      round_candidates <= '0;
+      round_basis <= '0;
       round_dirty <= 1'b0;
       window_ready <= 1'b0;
     end else begin
-      if ({window_set, candidate} != round_candidates) begin
+      if (window_basis != round_basis) begin
         round_dirty <= 1'b1;
         window_ready <= 1'b0;
       end
@@ -750,24 +778,25 @@ module vcat_align #(
         anchor_seen <= 1'b0;
         chosen_seen <= 1'b0;
         window_count <= '0;
-        if (round_dirty || ({window_set, candidate} != round_candidates)) begin
+        window_members <= '0;
+        if (round_restart) begin
           anchor <= '0;
           best_valid <= 1'b0;
-          round_candidates <= {window_set, candidate};
+          round_basis <= window_basis;
           round_dirty <= 1'b0;
         end else begin
           if (better) begin
             best_valid <= 1'b1;
             best_index <= anchor;
             best_count <= window_count;
+            best_members <= window_members;
           end
           if (anchor == 4'(MEMBERS - 1)) begin
             anchor <= '0;
             best_valid <= 1'b0;
             chosen_valid <= better || best_valid;
             chosen_index <= better ? anchor : best_index;
-            chosen_lead <= better ? anchor_lead : best_lead;
-            chosen_clamped <= better ? anchor_clamped : best_clamped;
+            chosen_members <= better ? window_members : best_members;
             window_ready <= 1'b1;
           end else begin
             anchor <= anchor + 4'd1;
@@ -775,21 +804,21 @@ module vcat_align #(
         end
       end else if (member_slot) begin
         if (index_5 == anchor && in_candidates) begin
-          anchor_lead <= lead_5;
-          anchor_clamped <= clamped_5;
           anchor_seen <= anchor_seen || !phase_5;
         end
-        if (index_5 == best_index && in_candidates) begin
-          best_lead <= lead_5;
-          best_clamped <= clamped_5;
+        if (index_5 == best_index && in_candidates && phase_5) begin
+          best_behind <= anchor_behind_5;
         end
         if (index_5 == chosen_index && in_candidates) begin
-          chosen_lead <= lead_5;
-          chosen_clamped <= clamped_5;
           chosen_seen <= chosen_seen || !phase_5;
         end
         if (phase_5 && in_anchor_window) begin
           window_count <= window_count + 4'd1;
+        end
+        for (int m = 0; m < MEMBERS; m++) begin
+          if (phase_5 && in_anchor_reach && (index_5 == 4'(m))) begin
+            window_members[m] <= 1'b1;
+          end
         end
       end
       if (reference_far) begin
@@ -800,6 +829,7 @@ module vcat_align #(
         anchor_seen <= 1'b0;
         chosen_seen <= 1'b0;
         window_count <= '0;
+        window_members <= '0;
       end
     end
   end
@@ -829,10 +859,11 @@ module vcat_align #(
   // HOLD-OUT
   // Active members are measured only against each other. A member outside the group is held
   // out while it would stretch the range of the group and the members let in beyond the limit.
-  // With no group the members kept by the window search stand in for it. A member with a clamped
-  // lead is always beyond the limit. A hold is lifted only at a read frame boundary or, while the
-  // block is not aligned, by the search. A loss of alignment keeps every hold for the search to
-  // judge again.
+  // With no group the chosen window holds out every candidate that it did not reach, and the
+  // members that it kept then stand in for the group. Against a group a member with a clamped lead
+  // is always beyond the limit. A hold is lifted only at a read frame boundary or, while the block
+  // is not aligned, by the search. A loss of alignment keeps every hold for the search to judge
+  // again.
   logic signed [12:0] spread;
   logic signed [12:0] gap_high;
   logic signed [12:0] gap_low;
@@ -850,6 +881,7 @@ module vcat_align #(
   logic               let_in;
   logic [15:0]        retry_wide;
   logic [15:0]        recorded_wide;
+  logic [15:0]        chosen_wide;
 
   assign spread = 13'(range_high_1) - 13'(range_low_1);
   assign gap_high = 13'(range_high_1) - 13'(range_high_2);
@@ -888,8 +920,7 @@ module vcat_align #(
           hold_eval = clamped_5 || ((13'(stretched_high) - 13'(stretched_low)) > limit);
         end
       end else begin
-        hold_eval = chosen_valid && chosen_seen && (index_5 != chosen_index)
-                    && (clamped_5 || chosen_clamped || !in_reach(chosen_lead, lead_5, limit));
+        hold_eval = chosen_valid && chosen_seen && !chosen_wide[index_5];
       end
     end
   end
@@ -904,7 +935,7 @@ module vcat_align #(
   // are compared in the cycle of the judgement, since window_ready falls a cycle after they change.
   logic window_current;
 
-  assign window_current = window_ready && ({window_set, candidate} == round_candidates);
+  assign window_current = window_ready && (window_basis == round_basis);
   assign judging = member_slot && phase_5 && !measured_lost && (window_current || group_judges);
 
   always_ff @(posedge clk) begin
@@ -925,6 +956,7 @@ module vcat_align #(
   // that each fit the group but not each other cannot both join, and the higher slot is held
   // out. let_in mirrors the release condition of the held flags below and must change with it.
   assign retry_wide = 16'(retry);
+  assign chosen_wide = 16'(chosen_members);
   assign recorded_wide = 16'(frame_recorded);
   assign let_in = !hold_eval
                   && (!held_view[index_5] || (retry_wide[index_5] && recorded_wide[index_5]) || !aligned);
@@ -1182,10 +1214,10 @@ module vcat_align #(
     checks_armed <= reset_seen;
   end
 
-  // No member is counted in another member's window with a clamped lead on either side.
-  window_within_clamp: assert property (
+  // The anchor is level with the position taken from it in the measuring scan.
+  anchor_level: assert property (
     @(posedge clk) disable iff ((rst !== 1'b0) || !checks_armed)
-    (member_slot && phase_5 && in_anchor_window && (index_5 != anchor)) |-> (!clamped_5 && !anchor_clamped)
+    (member_slot && phase_5 && anchor_seen && in_candidates && (index_5 == anchor)) |-> anchor_reach_5
   );
 
 endmodule
