@@ -82,6 +82,12 @@ load of the search reference. Each is shown by a directed case at the ports
 that failed on the RTL at both sizes and in both revisions, and each is
 fixed in the RTL of both sizes, which revision B takes unchanged.
 
+Row RF10 is a case of the far-member rules of TR3 and RF3 that their fixes
+left: a member far ahead of the others kept alone after alignment with no
+group. It is shown by a directed case at the ports that failed on the RTL at
+both sizes and in both revisions, and it is fixed in the RTL of both sizes,
+which revision B takes unchanged.
+
 Rows MF1 and MF2 come from the swap pipeline model once it followed the
 read frame boundary of the RTL cycle by cycle (*Cromarty-VCAT model
 checking*, section Present results). Each was confirmed by a directed case
@@ -320,7 +326,9 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        reference. The member 423 words behind is then held out with DELAY
        in whatever slot the far member sits, and the common frame does not
        wait for it. The assertion window_within_clamp checks in every run
-       that no member is counted in a window with a clamped lead.
+       that no member is counted in a window with a clamped lead. Row RF10
+       later measured the windows from the anchor, with no clamp, and the
+       assertion anchor_level took the place of window_within_clamp.
      - test=latency (far member in slot 0) and test=lcas_fixed (far member in
        slot 10), directed cases, and the assertion window_within_clamp in
        every run
@@ -993,6 +1001,34 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        IDLE member 1 word behind it, the LOA placed in the load cycle),
        which failed on the RTL before the fix at both sizes and in both
        revisions and passes after it
+   * - RF10
+     - After a core reset slot 1 is aligned alone with no group. Slots 2, 3,
+       4 and 8 lie within 9 words of each other and 2,200 words behind slot
+       1, and are confirmed together while slot 1 is 64 words into its
+       frame. The leads were measured from the read frame start, which
+       followed slot 1, so the leads of the four clamped at -2,047 words
+       while slot 1 had written fewer than about 150 words of its frame.
+       Every window then held one member, the tie kept slot 1, and the four
+       were held out with DELAY. The far reference rule of TR3 acts only
+       while the block searches, so nothing undid the choice. The packets
+       of frames 16 to 31 chose no new set either: all five members counted
+       before them as IDLE members and after them as payload members, so
+       the map stayed slot 1 alone.
+     - serious
+     - Fixed in the RTL. The window search measures every position from
+       the anchor's own position, folded over the MFI span and not clamped,
+       and the chosen window holds out the candidates that were not within
+       its reach in that measure. A new round also starts when a CTRL change
+       changes which candidates count as payload members. The assertion
+       anchor_level checks in every run that the anchor lies within its own
+       reach.
+     - test=latency, case far_leader_alone, which failed on the RTL before
+       the fix at both sizes and in both revisions (slot 1 OK and the four
+       FAIL 1,000 cycles after their confirming records) and passes after
+       it. The case confirms the four together and covers the window
+       measure only. The new round on the CTRL change was seen in a scratch
+       copy of the testbench, at the first EOS packet with the counted
+       members unchanged, and no case checks it.
    * - MF1
      - Revision B. Member 5 fails in read frame 45, so its removal is named
        47 and held through 47. Member 2 fails by a defect record 14 cycles

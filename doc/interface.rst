@@ -623,10 +623,11 @@ The limit is ``DELAY_LIMIT`` (195 words, 5.0 us, by default, and at most
   range that lies further from its nearest neighbour is held out and raises
   DELAY, the later one when both gaps are equal.
 - With no active member, once the set is chosen its members take the place
-  of the active members in the rule above until the candidates or their
-  CTRLs change and a set is chosen again. A member within the limit of every
-  kept member is therefore not held out when one of them slows or catches
-  up within the rules of the payload bus.
+  of the active members in the rule above until the candidates change, or a
+  CTRL changes which of them count as payload members, and a set is chosen
+  again. A member within the limit of every kept member is therefore not
+  held out when one of them slows or catches up within the rules of the
+  payload bus.
 - A held-out member is tried again at every read frame boundary, and
   released if it lies within the limit. A member that is still in the lane
   map of the read frame that starts there is released only if its
@@ -650,8 +651,8 @@ and then fails, is disabled or loses its MFI stops the judgements of that
 pair, and the next pair makes them against the changed set. A member that
 becomes a candidate is judged in its own slot, in the pair in progress or the
 next one. Either way the judgement comes within 60 cycles of the change. With
-no active member, a change of the candidates, or of which of them count in
-the size of a set, stops every judgement until a new set is chosen, after a
+no active member, a change of the candidates, or of which of them count as
+payload members, stops every judgement until a new set is chosen, after a
 round of MEMBERS scan pairs (264 cycles at eleven members, 312 at twelve). No
 member is held out or released against a window or range that was measured
 without a member that is a candidate at the time of the decision.

@@ -435,56 +435,72 @@ measured member that stops being a candidate before the judging scan ends
 (a failure, a disable, a lost MFI) still widens the measured range, so
 nobody is judged for the rest of that pair. Retries then wait for the next
 pair, about 24 or 26 cycles later. With no active member each slot in turn
-is the anchor of a window that reaches back by the limit from its lead, one
-anchor per pair. The judging scan counts the members in the window, and after
-a round over every slot (MEMBERS pairs, 264 cycles at eleven and 312 at
-twelve) the largest window is chosen. Alignment waits for a round on an
+is the anchor of a window that reaches back by the limit from its position,
+one anchor per pair. The judging scan counts the members in the window, and
+after a round over every slot (MEMBERS pairs, 264 cycles at eleven and 312
+at twelve) the largest window is chosen. Alignment waits for a round on an
 unchanged set of members, and nobody is held out or released while a new
 round is running. The sets are compared in the cycle of each judgement, so a
 member that becomes a candidate in the cycle of its own judging slot is not
 judged against a window chosen without it (row TW2 of *Cromarty-VCAT design
-review*). A change of the counted set, such as a
-packet that gives a member a payload CTRL, starts a new round. The packets of
-a group are accepted one by one, and the members whose packets are still open
-count meanwhile, so the set changes only by members that leave it. Windows
-anchored at members without payload keep the window as wide as it was, so
-members level with it are not held out meanwhile. Because the leads are
-sampled up to MEMBERS cycles apart, a member up to 6 words ahead of the
-anchor counts as level with it.
+review*). A change of the candidates or of which of them count as payload
+members starts a new round. This includes the first payload CTRL of a
+period when every candidate counts both before it, as an IDLE member, and
+after it, as a payload member or one whose packet is still open. The packets
+of a group are accepted one by one, and the members whose packets are still
+open count meanwhile, so the set changes only by members that leave it.
+Windows anchored at members without payload keep the window as wide as it
+was, so members level with it are not held out meanwhile. Because the
+positions are sampled up to MEMBERS cycles apart, a member up to 6 words
+ahead of the anchor counts as level with it.
 
 The chosen window judges every candidate in the first pair after the round
-that chose it on a changed set. From the next pair on, the candidates that
+that chose it on a changed set. It holds out every candidate that was not in
+its reach in the anchor's own pair, so the judgement rests on the same
+measures as the choice. From the next pair on, the candidates that
 are not held out form the measured range in place of the group, and the
 rules of a running group apply: a kept member is held out only as the
 outlier of a range wider than the limit, and a held-out member is let in
-when it fits the range. The anchor's lead moves with its own traffic, so a
-member level with it would otherwise be held out whenever the anchor slowed
-within the legal gaps of the payload bus or was overtaken. A pair measures
+when it fits the range. The anchor's position moves with its own traffic,
+so a member level with it would otherwise be held out whenever the anchor
+slowed within the legal gaps of the payload bus or was overtaken. A pair measures
 the kept members only when no candidate is active and not held out as its
 measuring scan starts, and both of its scans use the same set.
 
 Leads more than 2,047 words (about 4.3 frames) from the reference are
 clamped, and a clamped lead tells only on which side of the reference the
-member lies. Two clamped members look level however far apart they are. A
-member with a clamped lead is therefore never counted within the limit of
-another member, a clamped anchor's window holds only the anchor, and a
-clamped member is held out whenever it is judged. Once the block is aligned
-the reference is the read frame, within about a frame of every kept member,
-so only a member far from the group clamps.
+member lies. Two clamped members look level however far apart they are, so
+a member with a clamped lead is held out whenever it is judged against a
+range. Once the block is aligned the reference is the read frame, which
+follows the tracked members, so only a member far from them clamps. When a
+set is chosen with no active member, the read frame follows the new kept
+members only from the next read frame boundary. Until then they may clamp,
+which narrows their measured range and holds none of them out.
+
+The window search does not use the leads. In the judging scan every
+position is also taken against the anchor's last sampled position and
+folded over the MFI span like the leads, with no clamp. A window
+therefore holds exactly the candidates within the limit of its anchor,
+wherever the reference lies and in whatever part of a frame the round ends.
+The same gap breaks a tie between two windows of equal size in favour of
+the anchor that lies ahead. The anchor's position is taken a pipeline stage
+ahead of the leads, where the first slot of a pair arrives in the cycle that
+ends the pair before, so that slot is taken for the anchor that the pair end
+sets.
 
 While the block searches, the reference is itself a member and may be the
 far one. If the first candidate in slot order lies more than 2,047 words
-from the others, all their leads clamp to one value, and a member 423 words
-behind them looked level with them and held up the common frame (row TR3
-of *Cromarty-VCAT design review*). A measuring scan that runs before a
-window is chosen for the present candidates therefore also counts the
-candidates that are not held out on each side of the clamp. When more lie
-beyond it than within it, the reference counting as within, the reference
-is the far member. It is held out with DELAY, the round starts again, and
-the next candidate in slot order becomes the reference. The measures of
-the new round are exact for every member within 2,047 words of it, so the
-member 423 words behind is held out with DELAY when the round ends, and the
-common frame is taken without it, in whatever slot the far member sits.
+from the others, all their leads clamp to one value, and the latest kept
+member, whose next frame becomes the common frame, cannot be found among
+them (row TR3 of *Cromarty-VCAT design review*). A measuring scan that runs
+before a window is chosen for the present candidates therefore also counts
+the candidates that are not held out on each side of the clamp. When more
+lie beyond it than within it, the reference counting as within, the
+reference is the far member. It is held out with DELAY, the round starts
+again, and the next candidate in slot order becomes the reference. The
+window search holds out a member 423 words behind the others with DELAY
+when the round ends, and the common frame is taken from exact leads without
+it, in whatever slot the far member sits.
 
 Read frame start
 ~~~~~~~~~~~~~~~~
@@ -1551,9 +1567,10 @@ and synthesis drops:
    * - ``lane_map_matches_decision``
      - ``vcat_crossbar``
      - every lane of a decision uses that decision's map
-   * - ``window_within_clamp``
+   * - ``anchor_level``
      - ``vcat_align``
-     - no member is counted in a window with a clamped lead on either side
+     - in the judging scan, a candidate that anchors the window lies within
+       its own reach, measured from its position in the measuring scan
    * - ``write_buffer_free``
      - ``vcat_member_slice``
      - no word completes while the write buffer still waits for the port
