@@ -525,8 +525,9 @@ side still steps from frame to frame, so that members can join at any frame.
 full bus occupancy the block delivers a word in every cycle once aligned,
 except early in the first read frame with words after alignment. That frame
 offers no word in up to two cycles, about 20 words in, while the latest
-member writes its second word. A read frame boundary costs no cycle, the first word of a frame following the
-last word of the frame before in the next cycle.
+member writes its second word. A read frame boundary costs no cycle, the
+first word of a frame following the last word of the frame before in the
+next cycle.
 
 ``dout_ready`` may be low for any number of cycles, and the delay margin of
 the SRAMs then sets how long before a loss of alignment. With the members

@@ -1,18 +1,18 @@
 name,figure,value
 vcat_sink,bench_payload_gbps,128
-vcat_sink,cell_area_um2,11302.4
+vcat_sink,cell_area_um2,11284.2
 vcat_sink,core_area_um2,87787.9
 vcat_sink,die_area_um2,90951.2
 vcat_sink,excepted_endpoints,340
 vcat_sink,exceptions,18
-vcat_sink,hold_slack_ns,0.008755
+vcat_sink,hold_slack_ns,0.006255
 vcat_sink,max_delays_ns,1
 vcat_sink,period_ns,1
-vcat_sink,power_mw,85.6599
-vcat_sink,setup_slack_ns,0.091583
-vcat_sink,synth_cells,54331
-vcat_sink,timed_endpoints,75197
-vcat_sink,wire_length_um,829515
+vcat_sink,power_mw,85.6753
+vcat_sink,setup_slack_ns,0.130758
+vcat_sink,synth_cells,54420
+vcat_sink,timed_endpoints,75397
+vcat_sink,wire_length_um,837643
 vcat_sink_revb,bench_payload_gbps,128
 vcat_sink_revb,cell_area_um2,11302.4
 vcat_sink_revb,cells_moved_pct,0
