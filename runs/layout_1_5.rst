@@ -76,42 +76,70 @@ sizes.
 Sign-off runs on these layouts
 ------------------------------
 
-Only ``vcat_sink`` on final-11 got a whole run of the sign-off command
-with ``--record`` in this round (109 minutes), followed by the project's
-own checks. runs/signoff.csv therefore holds final-11's figures for
-``vcat_sink`` and those of final-10, twelve-8 and their ECOs for the other
-three configurations. The benches of all four configurations passed 16 of
-16 on the mended RTL in sign-off bench items, and ``make known-faults``
-passed at both sizes.
+Whole runs of the sign-off command with ``--record``, one at a time, each
+followed by the project's own checks on the same layout. ``vcat_sink`` and
+``vcat_sink_revb`` took 109 and 121 minutes, ``vcat_sink_twelve``
+111 minutes.
+
+The first run of ``vcat_sink_twelve`` stopped after 58 minutes with no
+verdict, since the disk filled while the DRC check wrote its windows
+(``No space left on device``), and the run of ``vcat_sink_twelve_revb``
+queued behind it failed in its first seconds for the same reason. Build
+folders of earlier rounds were removed and ``vcat_sink_twelve`` was run
+again from the start. ``vcat_sink_twelve_revb`` has not had a whole run
+on twelve-9's ECO, so it is not signed off on this layout, and
+runs/signoff.csv still holds its figures of twelve-8's ECO.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - final-10 (before)
      - final-11
+     - ECO on final-11
+     - twelve-9
    * - verdict
      - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 28 passed
    * - setup, func (SS / TT / FF)
-     - +91.6 / +228.2 / +287.8 ps
      - +130.8 / +251.7 / +304.7 ps
+     - +86.6 / +252.9 / +304.3 ps
+     - +65.9 / +205.4 / +278.4 ps
    * - hold, func (SS / TT / FF)
-     - +17.3 / +15.6 / +8.8 ps
      - +14.5 / +12.0 / +6.3 ps
+     - +14.5 / +12.0 / +6.3 ps
+     - +5.6 / +14.4 / +6.2 ps
    * - IR drop, power at TT on test=workload
-     - 2.78%, 85.7 mW
      - 2.74%, 85.7 mW
+     - 2.74%, 85.5 mW
+     - 2.56%, 92.7 mW
    * - bench, coverage (lines / branches)
-     - 16 of 16 (121.9 s), 99.7% / 99.7%
      - 16 of 16 (112.4 s), 99.7% / 99.7%
+     - 16 of 16 (116.6 s), 99.7% / 99.5%
+     - 16 of 16 (101.0 s), 99.7% / 99.7%
    * - mutants (all / control)
-     - 29 of 30, 19 of 20
      - 28 of 30, 18 of 20 (survivors 27, 29, 93, 104)
+     - 28 of 30, 18 of 20 (survivors 27, 29, 93, 105)
+     - 27 of 30, 19 of 20 (survivors 15, 27, 29, 93)
+   * - SRAM clock lead, least margin (FF / SS)
+     - 8.5 / 10.4 ps
+     - 8.5 / 10.4 ps
+     - 6.3 / 9.3 ps
    * - own checks
-     - checks 4 of 4, check-floorplan passes
      - checks 4 of 4 (reset4, scan 16 chains, slvt, clock at FF and SS),
        check-floorplan passes (352 of 352)
+     - checks 4 of 4, check-floorplan-revb passes, eco-paths setup
+       +85.8 / +343.2 / +470.3 ps and hold +38.5 / +23.5 / +13.3 ps on 36
+       changed endpoints, 95 spares used, 13 mask layers
+     - checks 4 of 4 (scan 16 chains, 18,603 flops), check-floorplan passes (352 of 352)
+
+In revision B's draw the inverted ``u_align.reference_taken`` is mutant
+105; it is the same change as 104 of revision A's draw.
+
+Also run on these layouts and the mended RTL, outside the sign-off runs:
+``make fourstate-join`` (6 of 6 runs at each size), ``make equiv-place``
+(equivalent at both sizes) and ``make handoff-level`` at eleven members
+only; the hand-off views of twelve-9 were not built.
 
 Survivor 27 (``u_align.anchor_folded[10]`` stuck at 1 in the reach
 compare) changes the window only for a member about 1,020 to 1,220 words
@@ -119,6 +147,6 @@ behind an anchor, which no case sets up. Survivor 104
 (``u_align.reference_taken`` inverted) is new in this draw, since the
 window search no longer reads the reference. Neither has a case yet.
 
-Not run on these layouts: whole sign-off of ``vcat_sink_revb``,
-``vcat_sink_twelve`` and ``vcat_sink_twelve_revb``, the hand-off views,
-``make fourstate-join``, ``make equiv-place`` and eco-paths.
+Not run on these layouts: a whole sign-off of ``vcat_sink_twelve_revb``,
+eco-paths at twelve members, the hand-off views of twelve-9 and a release
+run.
