@@ -138,8 +138,8 @@ In revision B's draw the inverted ``u_align.reference_taken`` is mutant
 
 Also run on these layouts and the mended RTL, outside the sign-off runs:
 ``make fourstate-join`` (6 of 6 runs at each size), ``make equiv-place``
-(equivalent at both sizes) and ``make handoff-level`` at eleven members
-only; the hand-off views of twelve-9 were not built.
+(equivalent at both sizes) and ``make handoff-level`` at both sizes (both revisions' views, after the
+sign-off runs).
 
 Survivor 27 (``u_align.anchor_folded[10]`` stuck at 1 in the reach
 compare) changes the window only for a member about 1,020 to 1,220 words
@@ -148,5 +148,4 @@ behind an anchor, which no case sets up. Survivor 104
 window search no longer reads the reference. Neither has a case yet.
 
 Not run on these layouts: a whole sign-off of ``vcat_sink_twelve_revb``,
-eco-paths at twelve members, the hand-off views of twelve-9 and a release
-run.
+eco-paths at twelve members and a release run.
