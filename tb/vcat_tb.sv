@@ -4691,6 +4691,120 @@ module vcat_tb;
     reg_check(REG_MEMBER_0 + 12'(4 * LEADER), 32'h0002_0000, 32'h0003_0000, "MEMBER_1 after the four formed the group");
   endtask
 
+  // AN ANCHOR CATCHING UP
+  // Members 0, 4, 8 and 9 are IDLE at line rate, within 9 words of each other, and the block searches with no
+  // active member. Once their MFIs are confirmed and a window round has run on them, member 8 sends a beat every
+  // CATCH_GAP cycles and then catches up in two runs of beats in consecutive cycles, while the other three hold
+  // theirs. Each run spans both samples of member 8 in the scan pair in which it anchors the window. The samples lie
+  // a scan of MEMBERS + 1 cycles apart, so the anchor moves 6 or 7 words between them. The first run starts so that
+  // member 8 has sent an odd number of beats at its measuring sample, which gives 7 words at twelve members, and the
+  // second, a round later, on the other parity in case the sample lies a cycle off. The four stay within the limit
+  // of each other, so none may be held out and DELAY stays clear.
+  // The block is not yet aligned, so the scan runs freely from the core reset with a pair end CATCH_END cycles into
+  // every pair. The round on the four starts at the first pair end that sees the last confirming record, CATCH_SEEN
+  // cycles after the record is sent, and a sample of slot s takes the beats sent up to s - 6 cycles after the end
+  // of the pair before. These offsets were found with probes outside the tree, and the runs leave 12 cycles of
+  // margin for them either way.
+  localparam int CATCH_SLOT   = 8;
+  localparam int CATCH_GAP    = 120;
+  localparam int CATCH_SLOWED = 1040;        // cycles at CATCH_GAP that the two runs make up
+  localparam int CATCH_MARGIN = 13;          // cycles of a run on either side of the samples
+  localparam int CATCH_SEEN   = 2;
+  localparam int CATCH_END    = 8;
+
+  task automatic anchor_catches_up();
+    int     members [4] = '{0, 4, CATCH_SLOT, 9};
+    int     lag_words [4] = '{2, 0, 5, 9};
+    int     spread;
+    int     most;
+    int     behind;
+    longint confirmed_at;
+    longint round_start;
+    longint aim;                             // first beat after the measuring sample
+    logic [31:0] mask;
+    deadline_ns = $realtime + 2.0 * BEATS * 13.0 * period_ns;
+    power_up(100.0);
+    scan_origin = cycle;
+    mask = '0;
+    foreach (members[i]) begin
+      line_rate(members[i]);
+      first_frame[members[i]] = 0;
+      lag[members[i]] = 2 * lag_words[i];
+      record_mode[members[i]] = AT_BEAT;
+      record_beat[members[i]] = 8;
+      mask[members[i]] = 1'b1;
+    end
+    use_members(mask);
+    reg_write(REG_DELAY_LIMIT, 32'd195);
+    start_group(0);
+
+    // the records of frame 1 confirm the four, and a round runs on them
+    wait_records(2);
+    confirmed_at = 0;
+    foreach (members[i])
+      if (record_sent[members[i]] > confirmed_at)
+        confirmed_at = record_sent[members[i]];
+    round_start = confirmed_at + CATCH_SEEN;
+    round_start += (CATCH_END - pair_offset(round_start) + PAIR) % PAIR;
+    while (cycle < round_start + MEMBERS * PAIR)
+      @(posedge core_clk);
+    foreach (members[i])
+      if (stat_mst[members[i]] !== 1'b0)
+        fail($sformatf("stimulus: member %0d reports FAIL a round after the four were confirmed", members[i]));
+    foreach (members[i])
+      expect_mst(members[i], 2'd0);
+    clear_interrupts();
+
+    // slowed from a beat on, then the runs a round apart
+    while (last_beat[CATCH_SLOT] < cycle)
+      @(posedge core_clk);
+    rate_num[CATCH_SLOT] = 1;
+    rate_den[CATCH_SLOT] = CATCH_GAP;
+    accumulator[CATCH_SLOT] = 0;
+    aim = round_start + CATCH_SLOT * PAIR + CATCH_SLOT - 5;
+    while (aim - CATCH_MARGIN < cycle + CATCH_SLOWED)
+      aim += MEMBERS * PAIR;
+    most = 0;
+    for (int run = 0; run < 2; run++) begin
+      while (cycle + 1 < aim - CATCH_MARGIN || (next_send[CATCH_SLOT] + aim - 1 - cycle) % 2 != 1 - run) begin
+        @(posedge core_clk);
+        spread = 0;
+        foreach (members[a])
+          foreach (members[b])
+            if ((next_send[members[a]] - next_send[members[b]]) / 2 > spread)
+              spread = (next_send[members[a]] - next_send[members[b]]) / 2;
+        most = spread > most ? spread : most;
+      end
+      $display("%0t member %0d sends beats in consecutive cycles from cycle %0d, %0d beats sent by cycle %0d",
+               $realtime, CATCH_SLOT, cycle + 1, next_send[CATCH_SLOT] + aim - 1 - cycle, aim - 1);
+      foreach (members[i])
+        burst[members[i]] = members[i] == CATCH_SLOT ? 1 : BEATS;
+      rate_num[CATCH_SLOT] = 1;
+      rate_den[CATCH_SLOT] = 1;
+      accumulator[CATCH_SLOT] = 0;
+      while (cycle < aim + MEMBERS + CATCH_MARGIN)
+        @(posedge core_clk);
+      foreach (members[i])
+        burst[members[i]] = 1;
+      line_rate(CATCH_SLOT);
+      accumulator[CATCH_SLOT] = 0;
+      aim += MEMBERS * PAIR;
+    end
+
+    // two more rounds, with the four OK throughout
+    wait_cycles(2 * MEMBERS * PAIR);
+    behind = (next_send[members[0]] - next_send[CATCH_SLOT] - lag[CATCH_SLOT] + lag[members[0]]) / 2;
+    $display("%0t member %0d ended %0d words behind its place, the four were at most %0d words apart", $realtime,
+             CATCH_SLOT, behind, most);
+    if (most >= 195 - 6)
+      fail($sformatf("stimulus: the four were %0d words apart, against a limit of 195", most));
+    expect_interrupts(7'd0, 7'b0000001, "after the anchor caught up with no active member");
+    foreach (members[i])
+      reg_check(REG_MEMBER_0 + 12'(4 * members[i]), 32'h0004_0000, 32'h0007_0000,
+                $sformatf("MEMBER_%0d after the anchor caught up", members[i]));
+    check_member_status();
+  endtask
+
   // SWAP CASES OF THE MODEL-CHECKING FINDINGS
   // Members 0 to 9 carry payload from the packets of frames 16 to 31, every member at full bus occupancy, and
   // member 10 joins as the new EOS with the packets of frames 32 to 47, which change the map from read frame
@@ -4970,6 +5084,7 @@ module vcat_tb;
       "far_packet_first":       far_packet_first();
       "far_member_back":        far_member_back();
       "far_leader_alone":       far_leader_alone();
+      "anchor_catches_up":      anchor_catches_up();
       "packet_after_resend":    packet_after_resend();
       "removal_after_stall":    removal_after_stall();
       "late_after_hold":        late_after_hold();
@@ -4996,7 +5111,8 @@ module vcat_tb;
         "lcas_ack":       begin test_lcas_ack(); quiet_bench(); far_close_between(); end
         "lcas_fail":      begin test_lcas_fail(); newcomer_after_disable(3, 0, 340); end
         "lcas_fixed":     begin test_lcas_fixed(); quiet_bench(); packet_after_resend(); quiet_bench(); late_after_hold(); end
-        "delay_join":     begin test_delay_join(); quiet_bench(); af2_case(); quiet_bench(); rejected_packets(); end
+        "delay_join":     begin test_delay_join(); quiet_bench(); af2_case(); quiet_bench(); rejected_packets(); quiet_bench();
+                                anchor_catches_up(); end
         "counters":       test_counters();
         "frame_shifts":   test_frame_shifts();
         default:          fail($sformatf("no test named %s", test_name));
