@@ -53,6 +53,7 @@ module vcat_align #(
 
   output logic [MEMBERS-1:0]     member_ok,
   output logic [MEMBERS-1:0]     member_present,   // enabled, not failed and MFI confirmed, held out or not
+  output logic [2*MEMBERS:0]     window_basis,     // what the window search's choice depends on
   output logic [MEMBERS-1:0]     member_failed,
   output logic [MEMBERS-1:0]     member_held,
   output logic [MEMBERS-1:0]     member_mfi_ok,
@@ -683,8 +684,10 @@ module vcat_align #(
   // With no group, each slot in turn anchors a window that reaches back by the limit from its
   // position, one anchor per scan pair. The judging scan counts the candidates in the window, and
   // after a round over every slot the largest window is chosen, the earlier anchor on a tie.
-  // Positions are sampled up to 11 cycles apart, so a member up to LEVEL words ahead of the anchor
-  // counts as level with it, and the anchor always counts itself. The window is measured from the
+  // A member's position is sampled at most MEMBERS cycles from the anchor's, which is at most 6 words
+  // at either size, so a member up to LEVEL words ahead of the anchor counts as level with it. The
+  // anchor always counts itself, since its own two samples lie a scan of MEMBERS + 1 cycles apart,
+  // in which it can complete ANCHOR_LEVEL words (7 at twelve members). The window is measured from the
   // anchor's own position, not from the reference, so no lead is clamped, and the members that it
   // reached are kept for the judgement of the chosen window.
   localparam logic signed [12:0] LEVEL = 13'sd6;
@@ -703,7 +706,6 @@ module vcat_align #(
   logic               chosen_seen;
   logic [3:0]         chosen_index;
   logic [MEMBERS-1:0] chosen_members;
-  logic [2*MEMBERS:0] window_basis;       // what the choice depends on
   logic [2*MEMBERS:0] round_basis;        // the same for the round in progress
   logic               round_restart;
   logic               round_dirty;
@@ -1214,10 +1216,14 @@ module vcat_align #(
     checks_armed <= reset_seen;
   end
 
-  // The anchor is level with the position taken from it in the measuring scan.
+  // The anchor lies within the words that it can complete in one scan of the position taken from it
+  // in the measuring scan. The bound is taken a cycle late, beside anchor_reach_5.
+  localparam logic signed [17:0] ANCHOR_LEVEL = 18'((MEMBERS + 2) / 2);
+
   anchor_level: assert property (
     @(posedge clk) disable iff ((rst !== 1'b0) || !checks_armed)
-    (member_slot && phase_5 && anchor_seen && in_candidates && (index_5 == anchor)) |-> anchor_reach_5
+    (member_slot && phase_5 && anchor_seen && in_candidates && (index_5 == anchor))
+      |-> $past((anchor_folded >= -18'(limit)) && (anchor_folded <= ANCHOR_LEVEL))
   );
 
 endmodule

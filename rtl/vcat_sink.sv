@@ -170,6 +170,7 @@ module vcat_sink #(
   logic [7:0]            rd_mfi;
   logic                  aligned;
   logic [MEMBERS-1:0]    member_present;
+  logic [2*MEMBERS:0]    window_basis;
   logic [MEMBERS-1:0]    member_failed;
   logic [MEMBERS-1:0]    member_held;
   logic [MEMBERS-1:0]    member_mfi_ok;
@@ -239,6 +240,7 @@ module vcat_sink #(
     .start_found    (start_found),
     .member_ok      (member_ok),
     .member_present (member_present),
+    .window_basis   (window_basis),
     .member_failed  (member_failed),
     .member_held    (member_held),
     .member_mfi_ok  (member_mfi_ok),
@@ -497,14 +499,16 @@ module vcat_sink #(
 
   // A held-out member is released, and stat_mst shows it OK, within the first 2 x MEMBERS + 11
   // cycles of a read frame (33 at eleven members, 35 at twelve), the cycle of the decision that
-  // starts the frame being the first. A change of the candidates delays it to the next scan pair,
-  // at most 60 cycles after the change, or with no active member to the pair after a new window
-  // round, at most 400 cycles after it. While the block is not aligned there is no read frame, and
-  // the search may release a member at any time, so those releases are not checked.
+  // starts the frame being the first. A change of the candidates, or of which of them count as
+  // payload members, delays it to the next scan pair, at most 60 cycles after the change, or with
+  // no active member to the pair after a new window round, at most 400 cycles after it. Every change
+  // of the window search's basis starts such a round. While the block is not aligned there is no
+  // read frame, and the search may release a member at any time, so those releases are not checked.
   localparam logic [5:0] RELEASE_BOUND = 6'(2 * MEMBERS + 11);
 
   logic [MEMBERS-1:0] hold_shown;        // stat_mst shows FAIL because of a hold-out
   logic [MEMBERS-1:0] present_seen;
+  logic [2*MEMBERS:0] basis_seen;
   logic [5:0]         frame_age;
   logic [5:0]         frame_age_now;
   logic [8:0]         change_age;
@@ -514,18 +518,20 @@ module vcat_sink #(
     if (core_rst) begin
       hold_shown <= '0;
       present_seen <= '0;
+      basis_seen <= '0;
       frame_age <= '1;
       change_age <= '1;
       change_groupless <= 1'b0;
     end else begin
       hold_shown <= member_held | (hold_shown & member_present & stat_mst);
       present_seen <= member_present;
+      basis_seen <= window_basis;
       if (frame_begin) begin
         frame_age <= 6'd1;
       end else if (frame_age != '1) begin
         frame_age <= frame_age + 6'd1;
       end
-      if (member_present != present_seen) begin
+      if ((member_present != present_seen) || (window_basis != basis_seen)) begin
         change_age <= 9'd0;
         change_groupless <= active_mask == '0;
       end else if (change_age != '1) begin
