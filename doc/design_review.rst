@@ -941,8 +941,9 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
      - The assertion ``release_early_in_frame`` in ``vcat_sink`` checks
        every release while the block is aligned: within the first 2 x
        MEMBERS + 11 cycles of the read frame (33 at eleven members, 35 at
-       twelve), or within 60 cycles of the last change of the candidates,
-       400 when that change came with no active member. The former bound
+       twelve), or within 60 cycles of the last change of the candidates
+       or of which of them count as payload members, 400 when that change
+       came with no active member. The former bound
        of 32 cycles is missed for slot 10 at eleven members and slots 9 to
        11 at twelve, and after such a change. It failed on a scratch copy
        of the alignment unit that sets the retry flags 32 cycles late.
@@ -1020,8 +1021,9 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        and the chosen window holds out the candidates that were not within
        its reach in that measure. A new round also starts when a CTRL change
        changes which candidates count as payload members. The assertion
-       anchor_level checks in every run that the anchor lies within its own
-       reach.
+       anchor_level checks in every run that the anchor lies within the
+       words that it can complete in one scan (6 at eleven members, 7 at
+       twelve) of its position in the measuring scan.
      - test=latency, case far_leader_alone, which failed on the RTL before
        the fix at both sizes and in both revisions (slot 1 OK and the four
        FAIL 1,000 cycles after their confirming records) and passes after

@@ -359,9 +359,10 @@ shows it MEMBERS + m + 11 cycles after the decision that starts r. That is
 within the first 2 x MEMBERS + 11 cycles of r, counting the decision as the
 first (33 at eleven, 35 at twelve). A measured member that fails, is disabled
 or loses its MFI in that pair delays the release to the next pair, at most 60
-cycles after the change. With no active member any change of the candidates
-delays it until a new set is chosen. Either way the member is in the map from
-read frame r+1 on.
+cycles after the change. With no active member any change of the candidates,
+or of which of them count as payload members, delays it until a new set is
+chosen, at most 400 cycles after the change. Either way the member is in the
+map from read frame r+1 on.
 A held-out member that is released while it is still in the map stays in it.
 If it failed, lost its MFI or was disabled while it was held out, it needs a
 packet as above. The text of *Link capacity adjustment scheme (LCAS) for
@@ -489,10 +490,11 @@ change that the boundary starts to hold (R+2), however long the last
 decisions of R wait after the decision.
 
 With ``dout_ready`` held high, a change for which ``stat_mst`` shows the new
-value 11 or more cycles before the last word of read frame R is offered
-follows the table, and one that shows it after the first word of R+1 is
-offered counts as declared in R+1. Between the two, the table for R, its
-second row, or the table for a change declared in R+1 applies.
+value 11 or more cycles before the last word of read frame R is offered, and
+more by every cycle in which the last three decisions of R wait for a
+member's word, follows the table. One that shows it after the first word of
+R+1 is offered counts as declared in R+1. Between the two, the table for R,
+its second row, or the table for a change declared in R+1 applies.
 
 A member that is OK again before the read frame from which it would leave
 has started stays in the map, in revision B as in revision A, with the

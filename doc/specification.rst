@@ -638,8 +638,9 @@ after that decision. That is within the first 33 cycles of the frame at eleven
 members and 35 at twelve, counting the decision as the first. A measured
 member that leaves the candidates in that pair stops its judgements, and the
 release then comes in the next pair, at most 60 cycles after the change. With
-no active member any change of the candidates holds the release until a new
-window is chosen (see `Alignment`_). Either way the rejoin is named for the
+no active member any change of the candidates, or of which of them count as
+payload members, holds the release until a new window is chosen (see
+`Alignment`_), at most 400 cycles after the change. Either way the rejoin is named for the
 next frame rather than the second, unless it joins a change already pending
 for a later one. With one OK flag per member a
 hold-out looked like a failure, and a released member waited for its next
@@ -1563,14 +1564,17 @@ and synthesis drops:
        within the first 2 x MEMBERS + 11 cycles of the read frame (33 at
        eleven members, 35 at twelve), counting the decision that starts the
        frame as the first, or within 60 cycles of the last change of the
-       candidates, 400 when that change came with no active member
+       candidates or of which of them count as payload members, 400 when
+       that change came with no active member
    * - ``lane_map_matches_decision``
      - ``vcat_crossbar``
      - every lane of a decision uses that decision's map
    * - ``anchor_level``
      - ``vcat_align``
-     - in the judging scan, a candidate that anchors the window lies within
-       its own reach, measured from its position in the measuring scan
+     - in the judging scan, a candidate that anchors the window lies at most
+       the limit behind its position in the measuring scan and at most the
+       words that a scan of MEMBERS + 1 cycles can complete ahead of it (6 at
+       eleven members, 7 at twelve)
    * - ``write_buffer_free``
      - ``vcat_member_slice``
      - no word completes while the write buffer still waits for the port
