@@ -4691,6 +4691,124 @@ module vcat_tb;
     reg_check(REG_MEMBER_0 + 12'(4 * LEADER), 32'h0002_0000, 32'h0003_0000, "MEMBER_1 after the four formed the group");
   endtask
 
+  // PAYLOAD MEMBERS AFTER AN IDLE GROUP
+  // After a core reset five IDLE members are aligned with no group, each sending a beat every MEMBERS cycles. Slots
+  // 0, MEMBERS - 2 and MEMBERS - 1 lie within 5 words of each other and slots 1 and 7 300 words behind them, so the
+  // IDLE window keeps the first three and holds out the late two. Every record goes out at beat 1 of its frame, so
+  // this is settled before the late two start packet period 1, whose packets carry FIXED with SQ 0 and 1 on them.
+  // The first of these to be accepted is the first payload CTRL, and with no active member the round that it starts
+  // chooses the late two. They are released in read frame 32, the early three are held out, and the late two form
+  // the group at the next boundary.
+  // While aligned, a held-out member is tried again only after a read frame boundary. The late two therefore send
+  // their records of period 1 at beat PAYLOAD_RECORD, so that the first packet is accepted 140 to 150 cycles before
+  // the boundary of read frame 32 and the round spans it. From beat 340 to 364 the release then falls in the middle
+  // of frame 32 at both sizes. Without a boundary in the round the early three are held out first, the block aligns
+  // again, and the search makes the release.
+  localparam int PAYLOAD_START  = 14;
+  localparam int PAYLOAD_PERIOD = 16;
+  localparam int PAYLOAD_RECORD = 352;
+  localparam int PAYLOAD_ROUND  = 400;       // cycles from the first closing record to the new set
+
+  task automatic payload_after_idle_group();
+    int     early [3];
+    int     early_words [3] = '{0, 3, 5};
+    int     late [2] = '{1, 7};
+    int     joined;
+    logic [MEMBERS-1:0] early_mask;
+    logic [MEMBERS-1:0] late_mask;
+    logic [31:0] status;
+    longint closed_at;
+    longint released [2];
+    bit     done;
+    deadline_ns = $realtime + real'((PAYLOAD_PERIOD + SWAP_DELAY + 4 - PAYLOAD_START) * BEATS * MEMBERS) * period_ns;
+    power_up(100.0);
+    early = '{0, MEMBERS - 2, MEMBERS - 1};
+    early_mask = '0;
+    late_mask = '0;
+    foreach (early[i]) begin
+      lag[early[i]] = 2 * early_words[i];
+      early_mask[early[i]] = 1'b1;
+    end
+    foreach (late[i]) begin
+      lag[late[i]] = 2 * (300 + 2 * i);
+      send_packets(late[i], PAYLOAD_PERIOD / 16, FIXED, i);
+      late_mask[late[i]] = 1'b1;
+    end
+    for (int m = 0; m < MEMBERS; m++) begin
+      full_rate(m);
+      first_frame[m] = PAYLOAD_START;
+      record_mode[m] = AT_BEAT;
+      record_beat[m] = 1;
+    end
+    use_members(32'(early_mask | late_mask));
+    start_group(PAYLOAD_START);
+
+    // the IDLE window keeps the early three before period 1
+    while (next_send[late[0]] < PAYLOAD_PERIOD * BEATS)
+      @(posedge core_clk);
+    foreach (late[i])
+      record_beat[late[i]] = PAYLOAD_RECORD;
+    reg_read(REG_STATUS, status);
+    if ((stat_mst & (early_mask | late_mask)) !== late_mask || status[7:0] !== 8'h01) begin
+      fail($sformatf("stimulus: stat_mst reads %b and STATUS %h as slot %0d starts frame %0d, expected the early members kept at X = 0",
+                     stat_mst, status, late[0], PAYLOAD_PERIOD));
+      return;
+    end
+    foreach (early[i])
+      expect_mst(early[i], 2'd0);
+    foreach (late[i]) begin
+      expect_mst(late[i], 2'd1);
+      reg_check(REG_MEMBER_0 + 12'(4 * late[i]), 32'h0006_0000, 32'h0007_0000, $sformatf("MEMBER_%0d before period 1", late[i]));
+    end
+    clear_interrupts();
+
+    // the first payload CTRL and the round after it
+    while (!record_out(late[0], PAYLOAD_PERIOD + 15))
+      @(posedge core_clk);
+    closed_at = cycle;
+    foreach (early[i])
+      expect_mst(early[i], ANY);
+    foreach (late[i])
+      expect_mst(late[i], ANY);
+    released = '{-1, -1};
+    while (cycle < closed_at + PAYLOAD_ROUND) begin
+      @(posedge core_clk);
+      foreach (late[i])
+        if (released[i] < 0 && stat_mst[late[i]] === 1'b0)
+          released[i] = cycle - closed_at;
+    end
+    $display("%0t stat_mst reads %b %0d cycles after the first FIXED packet closed, slots %0d and %0d OK after %0d and %0d cycles",
+             $realtime, stat_mst, PAYLOAD_ROUND, late[0], late[1], released[0], released[1]);
+    if ((stat_mst & (early_mask | late_mask)) !== early_mask)
+      fail($sformatf("stat_mst reads %b %0d cycles after the first FIXED packet was accepted, expected the IDLE members held out and the FIXED members OK",
+                     stat_mst, PAYLOAD_ROUND));
+    foreach (early[i]) begin
+      expect_mst(early[i], 2'd1);
+      expect_held[early[i]] = 2'd1;
+    end
+    foreach (late[i])
+      expect_mst(late[i], 2'd0);
+    reg_read(REG_STATUS, status);
+    if (status[15:8] !== 8'(PAYLOAD_PERIOD + 16))
+      fail($sformatf("stimulus: STATUS reads %h after the round, expected read frame %0d in progress", status,
+                     PAYLOAD_PERIOD + 16));
+    foreach (early[i])
+      reg_check(REG_MEMBER_0 + 12'(4 * early[i]), 32'h0006_0000, 32'h0007_0000, $sformatf("MEMBER_%0d after the round", early[i]));
+    expect_interrupts(7'b0000001, 7'b0000001, "after the IDLE members were held out");
+
+    // the late two form the group at the next boundary, a frame later in revision B
+    joined = PAYLOAD_PERIOD + SWAP_DELAY + 1;
+    foreach (late[i])
+      u_model.hold_out(late[i], 0, joined - 1);
+    while (u_model.frame < joined || u_model.word < 64)
+      @(posedge core_clk);
+    expect_map(joined, '{late[0], late[1]});
+    check_frame_registers();
+    check_member_status();
+    wait_done_by(joined, cycle + BEATS * 13, done);
+    check_interrupts(7'b0000001, 7'h7F);
+  endtask
+
   // SWAP CASES OF THE MODEL-CHECKING FINDINGS
   // Members 0 to 9 carry payload from the packets of frames 16 to 31, every member at full bus occupancy, and
   // member 10 joins as the new EOS with the packets of frames 32 to 47, which change the map from read frame
@@ -4970,6 +5088,7 @@ module vcat_tb;
       "far_packet_first":       far_packet_first();
       "far_member_back":        far_member_back();
       "far_leader_alone":       far_leader_alone();
+      "payload_after_idle_group": payload_after_idle_group();
       "packet_after_resend":    packet_after_resend();
       "removal_after_stall":    removal_after_stall();
       "late_after_hold":        late_after_hold();
@@ -4996,7 +5115,8 @@ module vcat_tb;
         "lcas_ack":       begin test_lcas_ack(); quiet_bench(); far_close_between(); end
         "lcas_fail":      begin test_lcas_fail(); newcomer_after_disable(3, 0, 340); end
         "lcas_fixed":     begin test_lcas_fixed(); quiet_bench(); packet_after_resend(); quiet_bench(); late_after_hold(); end
-        "delay_join":     begin test_delay_join(); quiet_bench(); af2_case(); quiet_bench(); rejected_packets(); end
+        "delay_join":     begin test_delay_join(); quiet_bench(); af2_case(); quiet_bench(); rejected_packets(); quiet_bench();
+                                payload_after_idle_group(); end
         "counters":       test_counters();
         "frame_shifts":   test_frame_shifts();
         default:          fail($sformatf("no test named %s", test_name));
