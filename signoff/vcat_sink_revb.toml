@@ -1,5 +1,8 @@
 include = "signoff/vcat_sink.limits.toml"
 design = "build/revb/design.json"
+# The testbench's simulator build took 52 to over 60 minutes on a loaded machine,
+# against the 60-minute time-out of a build.
+patience = 2
 
 [files]
 synth = "build/eco/synth/vcat_sink.v"

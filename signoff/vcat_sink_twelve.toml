@@ -1,5 +1,8 @@
 include = "signoff/vcat_sink_twelve.limits.toml"
 design = "design_twelve.json"
+# The testbench's simulator build took 52 to over 60 minutes on a loaded machine,
+# against the 60-minute time-out of a build.
+patience = 2
 
 [files]
 synth = "build/twelve/synth/vcat_sink_twelve.v"
