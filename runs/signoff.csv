@@ -43,17 +43,17 @@ vcat_sink_twelve,synth_cells,59017
 vcat_sink_twelve,timed_endpoints,81046
 vcat_sink_twelve,wire_length_um,925006
 vcat_sink_twelve_revb,bench_payload_gbps,128
-vcat_sink_twelve_revb,cell_area_um2,12062.2
+vcat_sink_twelve_revb,cell_area_um2,11984.6
 vcat_sink_twelve_revb,cells_moved_pct,0
 vcat_sink_twelve_revb,core_area_um2,95801.1
 vcat_sink_twelve_revb,die_area_um2,99104.3
 vcat_sink_twelve_revb,excepted_endpoints,340
 vcat_sink_twelve_revb,exceptions,18
-vcat_sink_twelve_revb,hold_slack_ns,0.006722
+vcat_sink_twelve_revb,hold_slack_ns,0.005586
 vcat_sink_twelve_revb,max_delays_ns,1
 vcat_sink_twelve_revb,period_ns,1
-vcat_sink_twelve_revb,power_mw,92.8273
-vcat_sink_twelve_revb,setup_slack_ns,0.071011
-vcat_sink_twelve_revb,synth_cells,59281
-vcat_sink_twelve_revb,timed_endpoints,80854
-vcat_sink_twelve_revb,wire_length_um,928170
+vcat_sink_twelve_revb,power_mw,92.6051
+vcat_sink_twelve_revb,setup_slack_ns,0.043736
+vcat_sink_twelve_revb,synth_cells,59140
+vcat_sink_twelve_revb,timed_endpoints,81066
+vcat_sink_twelve_revb,wire_length_um,928665
