@@ -1031,6 +1031,12 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        measure only. The new round on the CTRL change was seen in a scratch
        copy of the testbench, at the first EOS packet with the counted
        members unchanged, and no case checks it.
+       The bound of one scan is reached by test=delay_join, case
+       anchor_catches_up, in which an IDLE anchor slows and then catches up
+       with beats in consecutive cycles (7 words between its samples at
+       twelve members). It failed anchor_level at twelve members in both
+       revisions with the former bound of 6 words, and passes with the new
+       bound at both sizes and in both revisions.
    * - MF1
      - Revision B. Member 5 fails in read frame 45, so its removal is named
        47 and held through 47. Member 2 fails by a defect record 14 cycles
