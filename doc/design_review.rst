@@ -951,7 +951,13 @@ plusarg. Every run also evaluates the RTL assertions, and a check named
        released 56 cycles after the decision that starts the frame at
        eleven members and 60 at twelve, 39 and 43 cycles after a measured
        member failed, and test=latency at twelve members, slot 9 released
-       32 cycles after that decision
+       32 cycles after that decision. test=delay_join, case
+       payload_after_idle_group, releases two FIXED members in the middle
+       of a read frame, 304 cycles (eleven members) and 355 (twelve) after
+       the first payload CTRL with no active member. It failed the
+       assertion at both sizes and in both revisions while only a change
+       of the candidates restarted the count, and passes now that every
+       new round restarts it.
    * - RF8
      - Five IDLE members at the line rate after a core reset, every record
        at the start of its frame, ``DELAY_LIMIT`` 195. Slots 0 to 2 lie
