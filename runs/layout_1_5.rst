@@ -86,9 +86,9 @@ verdict, since the disk filled while the DRC check wrote its windows
 (``No space left on device``), and the run of ``vcat_sink_twelve_revb``
 queued behind it failed in its first seconds for the same reason. Build
 folders of earlier rounds were removed and ``vcat_sink_twelve`` was run
-again from the start. ``vcat_sink_twelve_revb`` has not had a whole run
-on twelve-9's ECO, so it is not signed off on this layout, and
-runs/signoff.csv still holds its figures of twelve-8's ECO.
+again from the start. ``vcat_sink_twelve_revb`` had its whole run on
+twelve-9's ECO later, at commit 0b5d21d with the assertion bounds of
+runs/assertions_1_5.rst, and passed.
 
 .. list-table::
    :header-rows: 1
@@ -147,5 +147,4 @@ behind an anchor, which no case sets up. Survivor 104
 (``u_align.reference_taken`` inverted) is new in this draw, since the
 window search no longer reads the reference. Neither has a case yet.
 
-Not run on these layouts: a whole sign-off of ``vcat_sink_twelve_revb``,
-eco-paths at twelve members and a release run.
+A release run has not been made on these layouts.
