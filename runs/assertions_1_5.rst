@@ -208,6 +208,12 @@ ECO changed; eco-paths, which times the changed endpoints with the
 project's own setup, gives +29.7 ps there, the more pessimistic of the
 two.
 
+Also run on the RTL of 0b5d21d: ``make known-faults`` (2 cases within
+their bounds at each size), ``make fourstate-join`` (6 runs at each size),
+``make model`` (revision B's swap model in 317 s) and ``make
+handoff-level`` at both sizes. ``make model`` needs Debian's ``rumur``,
+which this machine lacked until it was installed for the run.
+
 Not run at 0b5d21d: whole sign-off runs of ``vcat_sink``,
 ``vcat_sink_revb`` and ``vcat_sink_twelve`` (each has only its sign-off
 bench item there), a release run and ``make ci``. So the four
