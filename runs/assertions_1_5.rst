@@ -218,4 +218,10 @@ Not run at 0b5d21d: whole sign-off runs of ``vcat_sink``,
 ``vcat_sink_revb`` and ``vcat_sink_twelve`` (each has only its sign-off
 bench item there), a release run and ``make ci``. So the four
 configurations are not signed off at one commit.
+A whole run of ``vcat_sink`` at commit 5cb205f, whose sign-off inputs are
+those of 0b5d21d, was started with ``-j 12`` and stopped after 46 minutes
+with no verdict (grid, equiv, lvs, electrical, slack and corners had
+passed), since its remaining simulator builds could not end in the time
+that was left. The option did not start more builds at once than the
+default had.
 
